@@ -1,0 +1,160 @@
+royston-ser design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported each fault with its failing case. Rows R1 to R13
+come from that review. Rows R14 to R19 come from a second reading of the plan against the
+requirements, in which nothing was run. Every row names the test or run that covers it. Bench runs
+are named by their plusargs, and the checks by their script or make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A two-bit counter that makes clk_fec from bit 0 and clk_smp from bit 1 lets clk_smp rise on a
+       falling edge of clk_fec. The row hand-off then gets 833 ps in silicon while divide-by
+       generated clocks time it at 1667 ps.
+     - serious
+     - Both divided clocks are pulses of clk_lane passed by root gates whose enables come from one
+       phase counter, so every clk_smp edge is a clk_fec and clk_lane edge. The SDC uses -edges.
+     - RUNS_R1
+   * - R2
+     - A divider flop in the clock path puts its clock pin near 50 ps and the gearbox flops near
+       300 ps. The lane mux select crosses that skew every cycle, about 250 ps against the 80 ps
+       target.
+     - serious
+     - Division by four gates of one type beside the clk_lane pin, no divider flop in a clock path,
+       and the lane mux select from a copy of the phase counter in the gearbox's register group.
+     - clock insertion and skew script on the routed database at SS and FF (first full pass)
+   * - R3
+     - A realign or a soft reset closes a root gate while its domain's synchronous reset is asserted,
+       so the reset never acts and the FIFO pointers and encoders carry on mid-frame.
+     - serious
+     - Any reset opens its domain's gate, run enables reset to running, and a realign holds the
+       resets for 8 clk_smp cycles with the clocks running.
+     - RUNS_R3
+   * - R4
+     - At 24 channels a 2368-bit frame is 14.8 words, so most headers start mid-word, and at 21 or 22
+       channels one fill word per frame can't make up the rate.
+     - serious
+     - A fixed 2400-bit slot of 15 words per sample period. 128 slots fill exactly the data words of
+       30 codeword pairs, so slots start on word boundaries at fixed places.
+     - ``model/check_model.py`` at 21 and 24 channels; RUNS_R4
+   * - R5
+     - Cycle 64 of a pair has only four data symbols left, so popping a whole word drops 120 bits,
+       and zeros after the data change the parity.
+     - serious
+     - The four symbols are zero pad at the head of the pair. With the six shortening zeros they
+       make one all-zero step, and every encoder runs 64 equal steps from zero.
+     - the lane checker's syndromes in every run; ``model/check_model.py`` (8-symbol encoder against
+       a symbol-serial one); the encoder unit test
+   * - R6
+     - One group's valid stops, the aligner waits for equal indices, and after eight periods the
+       other FIFOs overwrite their heads. At exactly eight periods of skew the leader's 65th write hits
+       the read address.
+     - serious
+     - Release on the slot timer: missing groups are zero-filled and flagged, older heads discarded,
+       whole samples dropped when a FIFO is full, and the usable skew stated as 4 sample periods.
+     - RUNS_R6
+   * - R7
+     - The clk_smp gate closes, or the smp domain is reset alone, in the middle of a period while the
+       FEC runs, so a frame is cut after its header reported every group good. An FEC pause in the
+       middle of a pair makes the pair straddle a control word on resume.
+     - serious
+     - Acquisition pauses and resumes at slot boundaries and the FEC at metaframe boundaries. A
+       metaframe carries either 30 pairs or idle words only.
+     - RUNS_R7
+   * - R8
+     - Weighting each unit's cells by its clock gives idle at about 18% of full load against the 15%
+       limit, because the lane branch runs at full rate in both states.
+     - serious
+     - The lane branch keeps only the scrambler, CRC-32, metaframe counter and output registers.
+       PRBS31 has its own gate, and striping sits behind the encoder gate.
+     - idle power script on the final netlist with the bench's idle and workload runs (first full
+       pass); budget by branch at the first placement
+   * - R9
+     - The middle bands of the first outline can't hold the encoders at 50% density with the frame
+       builder and word FIFO, while the north channels sit near 15%.
+     - serious
+     - The north band is the macro height, the south band about 12 um, and the bands are sized from
+       the first synthesis, encoders near 50% and the rest near 55%.
+     - floorplan check script (utilization by region); global-route congestion at the first placement
+   * - R10
+     - An APB read of a core register during ``rst_n`` waits for a handshake from a domain in reset
+       and hangs the bus.
+     - serious
+     - An access that needs a domain in reset or stopped ends at once with ``apb_pslverr``.
+     - RUNS_R10
+   * - R11
+     - Hold buffers at 142 macro inputs each and on 7,500 scan paths come to 5,000 to 7,700 cells,
+       which puts the block near 52,000 placed instances.
+     - minor
+     - ``wmask_in`` tied high in the wrapper, and about 43,000 synthesized and 48,000 placed cells
+       planned.
+     - cell counts at the first synthesis and placement (runs table)
+   * - R12
+     - The macro's pins lie along its 28 um edge on horizontal M4, so the band works only with the
+       macros turned N and FN.
+     - minor
+     - Pairs placed N and FN with their pins facing the channels, and the west strip starts below the
+       macros.
+     - floorplan check script (macro orientation and pin edge)
+   * - R13
+     - During a realign the lane gate stays closed for at least 32 clk_lane cycles while the gearbox
+       keeps sending the frozen lane word.
+     - minor
+     - The gearbox sends zeros while its words are invalid, and the metaframes restart.
+     - RUNS_R13
+   * - R14
+     - Group 1 lags group 0 by two sample periods and the smp domain is reset in mid-traffic. Each
+       group numbers its first frame-start after the reset as 0, so frames pair sample 100 of group 0
+       with sample 98 of group 1 under good status until the next restart.
+     - serious
+     - Restart rule: after every reset, resume and realign the groups are held until all enabled
+       valids have been low for 48 cycles, and each group then counts from its next frame-start.
+     - RUNS_R14
+   * - R15
+     - The slot timer runs on clk_smp, so an acquisition pause stops it while the encoders still read
+       15 words per period and the word FIFO runs dry. On resume a two-bit phase counter can't restore
+       the slot phase against the metaframe.
+     - serious
+     - The slot count sits beside the metaframe counter on the clk_lane branch, which never stops.
+       The clk_smp slot timer is loaded from it after every resume and reset, and the frame builder
+       makes fill slots from it.
+     - RUNS_R15
+   * - R16
+     - An FEC pause at a metaframe boundary stops the frame builder with half a slot in the word
+       FIFO. After resume the frame is completed with rows from 128 N samples later, and its header
+       CRC and parity are both correct.
+     - serious
+     - On pause, frame building ends with the metaframe's last slot and the FIFO drains. On resume the
+       encoder branch opens early enough to prefill the FIFO from slot 0.
+     - RUNS_R16
+   * - R17
+     - A full alignment FIFO drops single rows. A sample stored from row 3 on is then released with
+       row 3 in the place of row 0, under good status.
+     - serious
+     - Whole samples are dropped: a sample is accepted at its frame-start only if the FIFO has room
+       for all its rows.
+     - RUNS_R17
+   * - R18
+     - The clk_lane gate is closed during a realign, which stops the sequencer that must open it
+       again, and the link stays dead until ``rst_n``.
+     - serious
+     - The clk_lane gate stays open through a realign, only the three divided gates are suppressed,
+       and its enable is a flop that a realign never clears.
+     - RUNS_R18
+   * - R19
+     - An APB read is sent to the encoder domain just before an FEC pause closes its gate. The
+       acknowledge never comes and the bus hangs.
+     - serious
+     - The far end of the read handshake runs on the clk_lane branch, which never stops in
+       functional mode, so a read that has started always completes. ``rst_n`` during a read ends it
+       with ``apb_pslverr``, and the four-phase handshake returns to idle before the next request.
+     - RUNS_R19

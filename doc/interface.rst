@@ -1,0 +1,280 @@
+royston-ser interface
+=====================
+
+royston-ser has four interfaces: the eight digitizer groups on the north edge, the five cable lanes
+on the south edge, the APB port and control inputs on the west edge, and the scan port on the east
+edge. This document gives every port with its timing, and the register map with the outcome wherever
+two requests meet on one register or resource. The data formats are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Clock
+     - Timing (functional mode)
+   * - ``clk_lane``
+     - in
+     - 1
+     - south, centre
+     - (clock)
+     - 833.3 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - none
+     - asynchronous, active low
+   * - ``align_strobe``
+     - in
+     - 1
+     - west
+     - clk_lane
+     - valid from 375 ps after the clk_lane edge
+   * - ``grp_data``
+     - in
+     - 288
+     - north
+     - clk_smp
+     - valid from 1.65 ns after the clk_smp edge
+   * - ``grp_valid``
+     - in
+     - 8
+     - north
+     - clk_smp
+     - as ``grp_data``
+   * - ``grp_fstart``
+     - in
+     - 8
+     - north
+     - clk_smp
+     - as ``grp_data``
+   * - ``lane_data``
+     - out
+     - 80
+     - south
+     - clk_lane
+     - needed by the PHY 330 ps before the clk_lane edge
+   * - ``pclk``
+     - in
+     - 1
+     - west
+     - (clock)
+     - 10 ns, asynchronous to clk_lane
+   * - ``presetn``
+     - in
+     - 1
+     - west
+     - none
+     - asynchronous, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - west
+     - pclk
+     - 4.5 ns input delay
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - west
+     - pclk
+     - 4.5 ns input delay
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - west
+     - pclk
+     - 4.5 ns input delay
+   * - ``apb_prdata``
+     - out
+     - 32
+     - west
+     - pclk
+     - 4.5 ns output delay
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - west
+     - pclk
+     - 4.5 ns output delay
+   * - ``scan_clk``
+     - in
+     - 1
+     - east
+     - (clock)
+     - 10 ns, shift mode only
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - east
+     - none
+     - held at 0 in functional mode and at 1 in shift mode
+   * - ``scan_in``
+     - in
+     - 16
+     - east
+     - scan_clk
+     - shift mode only
+   * - ``scan_out``
+     - out
+     - 16
+     - east
+     - scan_clk
+     - shift mode only; low until the chains are stitched
+
+Port budgets count from the mean clock arrival at the port registers. Group g's row is
+``grp_data[36g+35:36g]``, sample k of the row is ``grp_data[36g+12k+11:36g+12k]``, and lane l is
+``lane_data[16l+15:16l]``.
+
+Digitizer groups
+----------------
+
+The group ports are timed to clk_smp, which the block makes inside and the digitizer makes with a
+divider of its own. Both dividers are phased by ``align_strobe``. When the block samples
+``align_strobe`` high on clk_lane edge t, clk_smp rises on edges t + 4 k, and the digitizer launches
+its rows from those edges. From the first clk_smp edge after a strobe, the block and the digitizer
+agree on the phase. The first edge that the block passes after a realign is t + 8.
+
+Each group sends R rows of a sample on consecutive clk_smp cycles, ``grp_fstart`` with the first.
+The restart rule of the specification applies after reset, an acquisition resume and a realign: the
+block accepts no row until every enabled group has held ``grp_valid`` low for 48 consecutive clk_smp
+cycles. Rows that arrive while the smp domain is in reset, stopped or waiting for quiet are ignored.
+Groups may be skewed by up to 32 clk_smp cycles (4 sample periods) without loss.
+
+Lanes
+-----
+
+``lane_data`` changes on every clk_lane edge. Lane l sends bits 31:16 of a lane word on the first of
+two clk_lane cycles and bits 15:0 on the second. The first half of every lane word leaves on the
+clk_lane edge that follows a clk_fec edge, so a console that sees the phase of the dividers sees
+the phase of the lane words. Every metaframe starts on a clk_smp edge: the first half of its lane
+word 0 leaves on the clk_lane edge after a clk_smp edge, which is edge t + 4 k + 1 for a strobe on
+edge t. All five lanes send lane word 0 of a metaframe on the same cycle. The
+lanes send zeros during reset of the core or the lane domain, during a realign, and in the off mode.
+
+APB
+---
+
+The APB port follows the AMBA APB protocol with wait states and error responses. Addresses are byte
+addresses of 32-bit registers. ``apb_paddr[1:0]`` is ignored. Registers of the APB domain answer with
+no wait state. A read of a register kept in a core domain is sent to that domain through a four-phase
+handshake, whose far end is on the clk_lane branch. It completes in five pclk cycles from the setup
+cycle (three wait states), or six when it follows another counter read at once.
+An access to an address that is not in the map, a write to a read-only register, and a read of a core
+register whose domain is in reset or stopped end at once with ``apb_pslverr`` high and
+``apb_prdata`` zero, and have no effect.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - APB
+     - 0x52530001 + C x 0x100
+     - bits 15:8 give ``CHANNELS_PER_GROUP``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - APB
+     - 0x0000FF23
+     - 0: ``acq_run``; 1: ``fec_run``; 5:4: ``lane_mode`` (0 off, 1 training, 2 metaframes,
+       3 off); 15:8: ``group_enable``
+   * - 0x008
+     - ``SOFT_RESET``
+     - RW
+     - APB
+     - 0
+     - 0: smp domain; 1: encoder domain; 2: lane domain. A domain is in reset while its bit is 1.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - APB (synchronized)
+     - see below
+     - 0: acquisition running; 1: FEC running; 3:2: lane mode in effect; 4: aligned; 8: core in
+       reset; 9: smp in reset; 10: encoder in reset; 11: lane in reset; 12: realign in progress
+   * - 0x010
+     - ``FRAMES_RELEASED``
+     - RO
+     - smp
+     - 0
+     - frames released by the aligner
+   * - 0x014
+     - ``FRAMES_SENT``
+     - RO
+     - encoder
+     - 0
+     - slots that carried a frame
+   * - 0x018
+     - ``FILL_SLOTS``
+     - RO
+     - encoder
+     - 0
+     - slots that carried only fill
+   * - 0x01C
+     - ``METAFRAMES``
+     - RO
+     - lane
+     - 0
+     - metaframes started, idle or with codewords
+   * - 0x020
+     - ``REALIGNS``
+     - RO
+     - clk_lane
+     - 0
+     - realigns started by the align strobe
+   * - 0x040 + 4 g
+     - ``GROUP0`` to ``GROUP7``
+     - RO
+     - smp
+     - 0
+     - 15:0: samples of group g discarded; 31:16: frames in which group g was missing
+
+All counters are 32 bits wide (or 16 in the group registers) and wrap. A counter is reset with its
+domain. ``STATUS`` bit 4 is set by the first release after a restart and cleared by the next restart.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+- Only APB writes ``CTRL`` and ``SOFT_RESET``, and only the core writes ``STATUS`` and the counters.
+  No register has two writers, so no write is ever lost.
+- A counter read while it counts returns all 32 bits from one clk_lane cycle, the one in which the
+  handshake's far end takes the request. The count of an event in that same cycle may or may not be
+  included. The order is free.
+- A write of ``CTRL.acq_run`` or ``CTRL.fec_run`` takes effect at the first slot or metaframe
+  boundary at which the core samples the new value. A write that lands within a few clk_lane cycles of
+  the sampling point takes effect there or one boundary later, and the order is free. A pause written
+  and taken back before the boundary has no effect.
+- A read of a core register starts only if its domain is running and out of reset when the access
+  starts. If the domain then stops or enters a soft reset, the read still completes with the value
+  taken by the clk_lane branch, which never stops in functional mode. If ``rst_n`` asserts while the
+  read is pending, the access ends with ``apb_pslverr`` at once, and the handshake returns to its
+  idle state before the next request is sent.
+- An access in the first cycle after a soft reset bit is cleared is a write or read of the APB
+  domain, so it completes normally. A counter read in that cycle may still find the domain in reset,
+  because ``STATUS`` follows through a synchronizer, and then ends with ``apb_pslverr``.
+- ``align_strobe`` sampled during a realign is ignored. A strobe that confirms the phase changes
+  nothing and is not counted.
+- ``SOFT_RESET`` and ``rst_n`` together: the domain is in reset while either is asserted.
+
+Scan
+----
+
+In shift mode (``scan_mode`` and ``scan_en`` at 1) ``scan_clk`` drives every flop through the scan
+clock muxes, the root gates are held open by their test enable, the reset synchronizers are held
+released, and the FIFO macros' enables are held low. There are 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, each within one clock branch.

@@ -1,0 +1,486 @@
+royston-ser specification
+=========================
+
+royston-ser is the cable-link framer and serializer of a probe handle ASIC. It takes 192 ultrasound
+channels from eight front-end groups, aligns them by sample, builds one sample frame per sample
+period, protects the frames with two interleaved RS(544,514) encoders and sends them over five
+16-bit cable lanes at 1.2 GHz. An APB register file controls it. It is one flat block in ASAP7,
+signed off at SS (0.63 V, 100 C) and FF with 5% on-chip variation, and it has one sign-off level,
+``royston_ser``.
+
+The ports, their timing and the register map are in the interface document. This document
+describes the data path, the clocks, the resets and the floorplan, and derives the sizes and margins
+that the RTL, the reference model and the testbench share.
+
+Rates
+-----
+
+Everything follows from the 37.5 MS/s sample rate. One sample period is 26.67 ns, which is 32
+clk_lane cycles, 16 clk_fec cycles or 8 clk_smp cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Channels
+     - 8 groups of ``CHANNELS_PER_GROUP`` (C, 21 to 24)
+   * - Group input
+     - one row of 3 samples x 12 bits per clk_smp cycle per group, 288 bits for all groups
+   * - Rows per sample
+     - R = ceil(C / 3): 7 at C = 21, otherwise 8
+   * - Frame
+     - 64-bit header and 8 x C x 12 sample bits: 2080 bits at C = 21, 2368 at C = 24
+   * - Frame slot
+     - 2400 bits: 75 units of 32 bits, or 15 words of 160 bits, one slot per sample period
+   * - Encoder input
+     - one 160-bit word (16 symbols of 10 bits) per clk_fec cycle
+   * - Codeword pair
+     - 68 clk_fec cycles: 4 pad symbols, 64 data words, 60 parity symbols
+   * - Lane word
+     - 32 bits per lane per clk_fec cycle, sent as two 16-bit halves on clk_lane
+   * - Metaframe
+     - 2048 lane words: 8 control words and 2040 payload words (30 codeword pairs)
+
+A metaframe lasts 2048 clk_fec cycles, which is 128 sample periods. Its 30 codeword pairs carry
+30 x 64 = 1920 data words, which is exactly 128 slots of 15 words. The slot schedule therefore
+repeats in every metaframe, and the console finds every slot from the metaframe sync alone. At
+C = 24 a slot holds the frame and one fill unit. At C = 21 it holds the frame and ten fill units. Counting
+fill units and pad symbols as idle, the lanes are 98.4% full at C = 24 and 87% full at C = 21.
+
+Samples and frames
+------------------
+
+Group rows
+~~~~~~~~~~
+
+Group g delivers one sample of all its channels every sample period, as R rows on consecutive
+clk_smp cycles. ``grp_valid[g]`` is high on each row and ``grp_fstart[g]`` is high on the first row
+only. Row r carries channels 3r, 3r + 1 and 3r + 2 of the group as samples 0, 1 and 2 of the row.
+At C = 22 and C = 23 the last row carries only one or two channels, and its other samples are
+ignored. At C = 21 the eighth cycle of every period has ``grp_valid`` low.
+
+Each group numbers its samples by time. After a restart (see below) the first frame-start of group
+g is its sample 0, and the sample that starts 8 k clk_smp cycles later is sample k. A sample is
+accepted only when its frame-start arrives on time, its R rows follow on consecutive cycles with
+``grp_valid`` high, no other frame-start falls inside it, and the group's FIFO has room for the whole
+sample when its frame-start arrives. Otherwise every row of the sample is discarded and the group's
+discard counter is incremented. A missing frame-start therefore loses one sample, and a spurious
+one loses the sample that it falls in, but neither changes the numbering. A group that stops and
+later resumes at the same cadence keeps its numbering.
+
+Restart rule
+~~~~~~~~~~~~
+
+The ports carry no sample number, so the block can only pair samples of different groups by
+starting every group's count from the same event. After every release of the smp domain from reset
+(``rst_n``, the smp soft reset or a realign) and after every acquisition resume, the group FIFOs are
+emptied, and no row is accepted until every enabled group has held ``grp_valid`` low for 48
+consecutive clk_smp cycles (six sample periods, longer than the usable skew). Each group then counts
+from its next frame-start. The digitizer is expected to pause its output for at least 48 cycles plus
+the skew after each of these events, and the console's software arranges this. A bench that starts
+all groups from quiet, or without skew, does not test this rule, so the bench restarts in mid-traffic
+with skewed groups.
+
+The group enable mask (``CTRL.group_enable``) is read at each restart. A disabled group accepts no
+rows, and its samples in the frame are zero.
+
+Alignment
+~~~~~~~~~
+
+Each group writes accepted rows into its own 64-entry FIFO, a ``fakeregfile_64x64`` macro. The
+FIFO holds eight samples of eight entries, so a sample's rows always sit at one eighth of the macro
+and the aligner reads them by sample and row. Each entry holds the row's 36 bits and the sample
+number.
+
+A slot timer in the clk_smp domain marks the first cycle of every sample period. It is loaded from
+the slot count of the clk_lane domain, which never stops, after every restart and resume, so slots
+always keep their fixed places in the metaframe. The aligner releases at most one sample per slot,
+one row per clk_smp cycle, in step with the slot timer. At the start of a slot it chooses index n:
+
+- Before the first release after a restart, the aligner waits until every enabled group holds its
+  sample 0, or until some enabled group holds its sample 5, whichever is first. The first release
+  is index 0. After that, n increases by one every slot, whether or not any group holds it.
+- A group whose oldest sample is older than n discards it, and the discard counter counts it.
+- A group that holds n gives its rows and is marked present. An enabled group that does not hold n
+  is zero-filled and marked missing.
+
+The usable skew between the earliest and the latest group is the FIFO depth less the aligner's own
+occupancy: of the eight samples, one is being written, one is being read, one waits up to a sample
+period for the slot timer and one covers the commit and read latency. That leaves 4 sample periods
+(32 clk_smp cycles). At 32 cycles of skew no sample is lost. Beyond it, the earliest group's FIFO
+fills, whole samples are discarded at their frame-start, and the frames that should have held them
+mark that group missing, so data is lost but never misplaced.
+
+Frame layout
+~~~~~~~~~~~~
+
+A frame slot is a string of 2400 bits, sent first bit first. The frame header comes first, most
+significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - sample index n, 16 bits, wrapping
+   * - 47:16
+     - group status, group g in bits [4g + 19 : 4g + 16]
+   * - 15:0
+     - CRC-16 of bits 63:16
+
+The header CRC uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021), a start value of 0xFFFF, bits
+taken most significant first, no reflection and no final inversion. Each group status has four
+bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - present
+     - the group's sample n is in the frame
+   * - 1
+     - missing
+     - the group is enabled but did not hold sample n, and its channels are zero
+   * - 2
+     - discarded
+     - at least one sample of the group was discarded since the group's previous frame
+   * - 3
+     - disabled
+     - the group is disabled, and its channels are zero
+
+The samples follow the header in the order in which they arrived: row 0 of group 0 (channels 0, 1
+and 2, each 12 bits, most significant bit first), row 0 of group 1 and so on to group 7, then row 1
+of every group, and so on to row R - 1. A row of a short last row carries only its valid samples. The
+frame builder therefore needs no frame store. The rest of the slot is filled with the fill unit
+0x5A5A5A5A. A slot in which no frame was released holds 75 fill units. Its first 64 bits fail the header
+CRC (the CRC of 0x5A5A5A5A5A5A is 0x354E), so the console can't mistake it for a frame.
+
+The slot's 2400 bits are cut into 15 words of 160 bits. Word j holds slot bits 160 j to 160 j + 159,
+with the earliest bit in word bit 159. Symbol s of a word (s = 0 to 15) is word bits
+[159 - 10 s : 150 - 10 s].
+
+Forward error correction
+------------------------
+
+The code is RS(544,514) over GF(2^10) with the primitive polynomial x^10 + x^3 + 1. The generator
+is g(x) = (x - a^0)(x - a^1) ... (x - a^29), where a is the primitive element x. A codeword is
+c(x) = m(x) x^30 + (m(x) x^30 mod g(x)), sent from the coefficient of x^543 down, so the parity
+symbol of x^29 goes first. The receiver checks the 30 syndromes c(a^j), j = 0 to 29, which are all
+zero for a codeword.
+
+Two encoders, A and B, work side by side. In the stream of a codeword pair, s(0) to s(1087), the
+even symbols belong to encoder A and the odd ones to B. The stream is 4 pad symbols of zero, then
+the 1024 symbols of 64 data words, then 60 parity symbols alternating A, B and starting with the
+first parity symbol of A. Each encoder therefore codes 2 pad symbols and 512 data symbols, which is
+514 message symbols. With six shortening zeros in front of them, its first 8-symbol step is all zero
+and leaves its state at zero, so every encoder runs 64 identical 8-symbol steps from a zero state
+and then shifts out its 30 parity symbols. Output word t of the pair (t = 0 to 67) is s(16 t) to
+s(16 t + 15). Output word 0 holds the pad and the first 12 data symbols, every later word carries
+4 symbols over from the data word before it, and words 64 to 67 end with the parity.
+
+The encoders read one data word per clk_fec cycle on the 64 data cycles of a pair and never during
+the pad, parity or control-word cycles, so a codeword never straddles a control word. The reference
+model checks its 8-symbol encoder against a symbol-serial one, and the lane checker of the bench
+computes the syndromes of every codeword.
+
+Lanes and metaframes
+--------------------
+
+Each lane carries bits [32 l + 31 : 32 l] of every encoder output word. Lane words are 32 bits, and
+the 64-bit control words take two lane words each, most significant half first. The metaframe
+follows the Interlaken meta frame, as described in Highly Efficient Multi-Gigabit Command-Status
+Packet Tunneling Technique, section 2.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane words
+     - Content
+     - Scrambled
+   * - 0, 1
+     - sync word 0x78F678F678F678F6
+     - no
+   * - 2, 3
+     - scrambler state: 0b001010 in bits 63:58, the 58-bit state in bits 57:0
+     - no
+   * - 4, 5
+     - skip word: 0x1E1E1E1E1E1E1E1E when the metaframe carries codewords, 0xE1E1E1E1E1E1E1E1
+       when it is idle
+     - yes
+   * - 6 to 2045
+     - payload: output word t of pair p at lane word 6 + 68 p + t; in an idle metaframe, idle words
+       of zero
+     - yes
+   * - 2046, 2047
+     - diagnostic word: 0b011001 in bits 63:58, zeros in 57:34, ones in 33:32 (lane and link
+       status), CRC-32 in bits 31:0
+     - yes
+
+A metaframe carries either 30 codeword pairs or idle words only, and the skip word says which.
+
+The scrambler is additive, with the polynomial x^58 + x^39 + 1, and is computed 32 bits at a time
+in the parallel form that Alternativas de comunicación serie de alta velocidad en FPGAs describes in
+section 3.1.3.2. Its state is s[57:0], and each step
+makes the bit b = s[57] xor s[38] and shifts it in as s = {s[56:0], b}. Each data bit is xored with
+b, most significant bit first. The scrambler advances 32 steps on every lane word from 4 to 2047
+and holds during words 0 to 3, and the state word carries the state with which lane word 4 is
+scrambled. On reset of the lane domain the state of lane l is 0x3FFFFFFFFFFFF00 + l + 1. It then
+runs on from metaframe to metaframe, and holds while the lanes are off or training.
+
+The diagnostic CRC is CRC-32C: the polynomial 0x1EDC6F41, a start value of 0xFFFFFFFF, bits taken
+most significant first, no reflection, and the result inverted. It covers all 2048 lane words of the
+metaframe before scrambling, with bits 57:0 of the scrambler state word and the CRC field taken as
+zero.
+
+In training, every lane word is the next 32 bits of PRBS31 (x^31 + x^28 + 1), first bit in word bit
+31. The generator state is p[30:0], starting at all ones on reset of the lane domain, and each step
+makes b = p[30] xor p[27] and p = {p[29:0], b}. It advances only in training, and its clock gate is
+open only then.
+
+The lane mode (``CTRL.lane_mode``) changes at a metaframe boundary: off sends zero words, training
+sends PRBS31, and metaframes sends the frame above. The metaframe counter runs in every mode, so the
+boundaries stay fixed.
+
+The gearbox sends each lane word over two clk_lane cycles, bits 31:16 first. It takes its select
+from a copy of the phase counter in its own register group. It sends zeros while its lane words are
+invalid, which is during a reset of the lane domain and during a realign.
+
+Word FIFO schedule
+~~~~~~~~~~~~~~~~~~
+
+The frame builder writes 15 words per slot, one per clk_fec cycle, and rests one cycle. The
+encoders read 64 words per pair and rest 4 cycles, and rest 8 more at the control words. Both
+average 15 words in 16 cycles, but the reads come in bursts, so a flop FIFO of 160-bit words
+absorbs the difference. Let cycle 0 be the clk_fec cycle on which the encoders read the metaframe's
+first data word. Data word q (0 to 1919) is read on cycle 68 floor(q / 64) + (q mod 64), and word j
+of slot k (data word 15 k + j) is written on cycle 16 k + j - 12. The first twelve words of slot 0
+are therefore written before the first read, six of them before the metaframe's sync word. The
+reference model (``model/schedule.py``) finds this the latest start at which every word is written at
+least one cycle before it is read, and 36 words near the end of the metaframe meet that bound with no
+slack. The FIFO then holds at most 12 words, reached at the first read of every metaframe. It is 16
+words deep, which leaves 4 words of margin, and assertions in the RTL check that it neither
+overflows nor underruns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup / hold)
+     - Logic
+   * - clk_lane
+     - port ``clk_lane``, from the PHY's PLL
+     - 833.3 ps
+     - 25 ps / 8 ps
+     - phase counter, metaframe and slot counters, gate enables, realign sequencer, strobe capture,
+       gearboxes
+   * - clk_fec
+     - clk_lane passed by two root gates every second cycle
+     - 1666.7 ps
+     - 50 ps / 8 ps
+     - encoder branch: frame builder, word FIFO, encoders, striping; lane branch: lane_tx, train_seq
+   * - clk_smp
+     - clk_lane passed by a root gate every fourth cycle
+     - 3333.3 ps
+     - 100 ps / 8 ps
+     - grp_in, FIFO macros (both clocks), aligner, slot timer
+   * - pclk
+     - port ``pclk``
+     - 10 ns
+     - 300 ps / 8 ps
+     - csr_apb, asynchronous to all others
+   * - scan_clk
+     - port ``scan_clk``
+     - 10 ns
+     - 300 ps / 8 ps
+     - every flop, in shift mode only
+
+Division by gating
+~~~~~~~~~~~~~~~~~~
+
+clk_lane enters through a scan clock mux and drives four clock gate cells of one type, placed
+together beside the ``clk_lane`` pin: the clk_lane branch, the two clk_fec branches (encoder and
+lane) and the clk_smp branch. A two-bit phase counter on the clk_lane branch counts clk_lane cycles.
+The clk_fec gates pass the clk_lane pulse on which the counter becomes 0 or 2, and the clk_smp gate
+the pulse on which it becomes 0, each also by its run enable. Each divided clock is high for one
+clk_lane high phase (417 ps), and every rising edge of clk_smp is a rising edge of clk_fec and of
+clk_lane by construction. No divider flop sits in any clock path, so all four branches leave the
+root through the same kind of gate, and their trees are balanced against each other by script after
+the tree is built.
+
+The enables come from flops on the clk_lane branch, which is never stopped in functional mode, so a
+stopped clock can always be restarted. The clk_lane branch gate has an enable flop of its own, which
+is set by reset and never cleared in functional mode. A realign suppresses only the three divided
+gates. No gate's enable is a constant, because a static timer then leaves its registers untimed. In
+shift mode the gates' test enable holds them open and scan_clk drives every branch.
+
+The crossings among clk_lane, clk_fec and clk_smp are ordinary timed paths. Two of them bind: the
+288-bit row from the aligner (clk_smp) to the frame builder (clk_fec), which has one clk_fec period,
+and the lane word (clk_fec, lane branch) to the gearbox (clk_lane), which has one clk_lane period
+through the lane mux. pclk crossings use two-flop synchronizers for single bits and a four-phase
+request and acknowledge handshake for multi-bit values.
+
+Phase counter and align strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the clk_lane domain leaves reset, the phase counter starts at 0 and clk_smp rises on every
+clk_lane edge on which the counter becomes 0. The digitizer's divider is reset by the same align
+strobe, and a strobe sampled high on clk_lane edge t asks for clk_smp to rise on edges t + 4 k. If
+the counter becomes 0 on edge t, the strobe confirms the current phase and nothing changes. Any other
+strobe starts a realign:
+
+1. The three divided gates are closed, so no divided pulse passes for at least one clk_smp period.
+2. The phase counter is loaded so that it becomes 0 on edge t + 8, and the gates open again with the
+   smp, encoder and lane domains in reset.
+3. The domains stay in reset for 8 clk_smp cycles with their clocks running, and are released
+   together. The metaframe and slot counters restart, the first metaframe starts at the next clk_smp
+   edge, and the restart rule applies to the groups.
+
+No two divided-clock edges come closer than their own period. The gearbox sends zeros from the
+strobe until the first metaframe after the realign, and frames in flight are lost. A strobe that
+arrives during a realign is ignored. The realign counter counts realigns.
+
+Resets
+------
+
+``rst_n`` is asynchronous. Its synchronizer releases the clk_lane domain first, which starts the
+phase counter. The clk_fec and clk_smp domains are released only after each has had at least four
+of its own edges with its reset asserted. ``presetn`` resets the APB domain alone. The control
+register can also reset the smp, encoder or lane domain alone. Inside each domain the flops reset
+synchronously, because ASAP7's scan flops have no asynchronous reset. A divided domain must
+therefore get its clock during every reset, so any reset opens its domain's gate. The reset
+synchronizers are the only asynchronous-reset flops, and they are kept off the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - During the reset
+     - After it
+   * - ``rst_n``
+     - all but the APB domain
+     - lanes send zeros, group rows are ignored, APB accesses to core registers end with an error
+     - the first metaframe starts at a clk_smp edge after release; the restart rule applies
+   * - ``presetn``
+     - APB domain: control registers to their reset values, handshake
+     - ``apb_pready`` is low, so no access is taken; the core follows the control reset values
+     - an access in the first cycle after the synchronizer releases the domain is taken normally
+   * - smp soft reset
+     - grp_in, FIFO pointers, aligner, slot timer, smp counters
+     - rows are ignored, slots carry fill; its registers read with an error
+     - the slot timer reloads from the slot count; the restart rule applies
+   * - encoder soft reset
+     - frame builder, word FIFO, encoders, encoder counters
+     - the encoder output words are zero, so the pair in flight fails its syndromes and the rest of
+       the metaframe carries all-zero pairs, whose slots hold no valid header
+     - codewords resume with the first metaframe whose prefill starts after the release
+   * - lane soft reset
+     - lane_tx, train_seq, scramblers, CRC, PRBS
+     - lanes send zeros
+     - lanes resume at the next metaframe boundary with reseeded scramblers
+   * - realign
+     - smp, encoder and lane domains, metaframe and slot counters
+     - lanes send zeros
+     - as for ``rst_n``
+
+A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. An all-zero pair is a valid
+codeword, so a console that checks only the syndromes accepts it, but its slots carry no header with
+a good CRC.
+
+Pause and resume
+----------------
+
+Acquisition and the FEC can be paused for idle. Acquisition pauses at a slot boundary and the FEC
+at a metaframe boundary, so no frame or codeword is cut.
+
+Acquisition is controlled by ``CTRL.acq_run``, which is sampled at every slot boundary. When it is 0
+the clk_smp gate closes after the current slot's last row has been released. The frame builder
+keeps making fill slots from the slot count of the clk_lane domain. When it is 1 again, the gate
+opens at the next slot boundary, the slot timer is loaded from the slot count, and the restart rule
+applies.
+
+The FEC is controlled by ``CTRL.fec_run``, which is sampled once per metaframe, 1024 clk_fec cycles
+before the next metaframe's prefill starts. When it is 0, frame building ends with the metaframe's
+128th slot, the encoders read out the last pair and the FIFO is empty, and the encoder branch gate
+closes at the metaframe boundary. The following metaframes are idle. Frames released while the FEC
+is paused are lost, and only ``FRAMES_RELEASED`` counts them. When it is 1 again, the gate opens in
+time for the frame builder to prefill the word FIFO from slot 0, six cycles before the first read of
+the next metaframe, and that metaframe carries codewords. A frame is never split across a pause,
+because the frame builder starts and ends at slot boundaries.
+
+With both paused, only the clk_lane branch, the lane branch of clk_fec and pclk run, and the lanes
+carry idle metaframes.
+
+Throughput
+----------
+
+With all groups running, the block releases one frame per slot, which is one frame every 8 clk_smp
+cycles. The bench's sustained workload measures this as 8 x (sample periods offered) / (frames
+delivered intact), over at least 256 back-to-back frames and a bounded drain. Its specification limit
+is 8.0.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east to west, sized for 53% utilization of cells and
+macros at the floorplan. It is fixed at RTL freeze. The first synthesis gives the cell area from which
+the bands below are sized, and the floorplan script derives the outline from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (north to south)
+     - Contents
+   * - North, the macro height (28 um)
+     - The eight FIFO macros in four back-to-back pairs, orientations N and FN, flush with the north
+       edge. Both pin edges of a pair face outward into channels of about 20 um, which hold the port
+       registers, write logic and read registers of the two groups above.
+   * - Upper middle
+     - aligner, row hand-off registers, frame builder and word FIFO
+   * - Middle
+     - encoder A (west half) and encoder B (east half), each in its own region at about 50% density
+   * - South, about 12 um
+     - lane_tx and gearbox of lanes 0 to 4, west to east under their pins; the clock root, scan mux,
+       root gates, phase counter and counters at the centre beside the ``clk_lane`` pin
+   * - West strip, below the macros
+     - csr_apb, train_seq, reset synchronizers, strobe capture
+
+Pins are on M5 on the north and south edges and on M4 on the east and west edges. Signals route on M2
+to M7. The power grid uses the M1 and M2 rails, M5 and M6 straps, a macro grid from the macros' M4
+pins to M5, and M7 straps that are the block's supply pins. The static IR drop is at most 2% of the
+supply on each rail, fed at the M7 pins, with 1.5 mW taken for each macro.
+
+Scan replaces every flop except the reset synchronizers. There are 16 chains, each within one clock
+branch, stitched by location after global placement, and no chain ends on a synchronizer's first
+stage.
+
+Power
+-----
+
+Idle means acquisition and the FEC paused and the lanes carrying only metaframe and idle words. The
+clk_smp gate and the encoder-branch gate are then closed, and only the clk_lane branch, the lane
+branch of clk_fec and pclk run. The lane branch holds only what idle needs, which is per lane the
+scrambler, the CRC-32, the output register, and the shared metaframe counter. PRBS31 sits behind its
+own gate, and the striping and output registers of the encoders sit on the encoder branch. The idle
+standard-cell power must be at most 15% of the power at full load, where full load is the bench's
+sustained workload. The limit comes from the handle's thermal budget.
+
+SLVT cells are used only where the slow corner needs them, at most 28% of the cells.
+
+References
+----------
+
+- Highly Efficient Multi-Gigabit Command-Status Packet Tunneling Technique in Inter-FPGA Packet
+  Streaming Architecture, section 2.5 (the Interlaken protocol and its meta frame).
+- Alternativas de comunicación serie de alta velocidad en FPGAs, sections 3.1.3.2 (scramblers) and
+  3.1.3.3 (64b/66b framing).
