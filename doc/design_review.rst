@@ -60,7 +60,7 @@ are named by their plusargs, and the checks by their script or make target.
        the read address.
      - serious
      - Release on the slot timer: missing groups are zero-filled and flagged, older heads discarded,
-       whole samples dropped when a FIFO is full, and the usable skew stated as 4 sample periods.
+       whole samples dropped when a FIFO is full, and the usable skew stated as 5 sample periods.
      - RUNS_R6
    * - R7
      - The clk_smp gate closes, or the smp domain is reset alone, in the middle of a period while the

@@ -144,7 +144,7 @@ Each group sends R rows of a sample on consecutive clk_smp cycles, ``grp_fstart`
 The restart rule of the specification applies after reset, an acquisition resume and a realign: the
 block accepts no row until every enabled group has held ``grp_valid`` low for 48 consecutive clk_smp
 cycles. Rows that arrive while the smp domain is in reset, stopped or waiting for quiet are ignored.
-Groups may be skewed by up to 32 clk_smp cycles (4 sample periods) without loss.
+Groups may be skewed by up to 40 clk_smp cycles (5 sample periods) without loss.
 
 Lanes
 -----
@@ -230,7 +230,7 @@ Register map
      - RO
      - lane
      - 0
-     - metaframes started, idle or with codewords
+     - metaframes sent in the metaframes mode, idle or with codewords
    * - 0x020
      - ``REALIGNS``
      - RO

@@ -76,7 +76,7 @@ The ports carry no sample number, so the block can only pair samples of differen
 starting every group's count from the same event. After every release of the smp domain from reset
 (``rst_n``, the smp soft reset or a realign) and after every acquisition resume, the group FIFOs are
 emptied, and no row is accepted until every enabled group has held ``grp_valid`` low for 48
-consecutive clk_smp cycles (six sample periods, longer than the usable skew). Each group then counts
+consecutive clk_smp cycles (six sample periods, longer than the usable skew of five). Each group then counts
 from its next frame-start. The digitizer is expected to pause its output for at least 48 cycles plus
 the skew after each of these events, and the console's software arranges this. A bench that starts
 all groups from quiet, or without skew, does not test this rule, so the bench restarts in mid-traffic
@@ -101,16 +101,20 @@ one row per clk_smp cycle, in step with the slot timer. At the start of a slot i
 - Before the first release after a restart, the aligner waits until every enabled group holds its
   sample 0, or until some enabled group holds its sample 5, whichever is first. The first release
   is index 0. After that, n increases by one every slot, whether or not any group holds it.
-- A group whose oldest sample is older than n discards it, and the discard counter counts it.
 - A group that holds n gives its rows and is marked present. An enabled group that does not hold n
   is zero-filled and marked missing.
+- A sample that completes after its index has been released is discarded and counted. A frame-start
+  whose index lies eight or more ahead of n finds no room, and that sample is discarded and counted.
 
-The usable skew between the earliest and the latest group is the FIFO depth less the aligner's own
-occupancy: of the eight samples, one is being written, one is being read, one waits up to a sample
-period for the slot timer and one covers the commit and read latency. That leaves 4 sample periods
-(32 clk_smp cycles). At 32 cycles of skew no sample is lost. Beyond it, the earliest group's FIFO
-fills, whole samples are discarded at their frame-start, and the frames that should have held them
-mark that group missing, so data is lost but never misplaced.
+The FIFO itself would hold a lead of about six sample periods: of its eight samples, one is being
+written, one is being read and one waits up to a sample period for the slot timer. The start rule
+binds first. A group whose first sample completes after the leader's sample 5 misses the first
+release, and since numbering is by time its samples stay too late until the next restart. The
+usable skew between the earliest and the latest group is therefore 5 sample periods (40 clk_smp
+cycles), at every phase of the groups against the slot timer. From 41 to 46 cycles the outcome
+depends on that phase. From 47 cycles on, the latest groups lose every sample, each one counted as
+a discard and marked missing in its frame, so data is lost but never misplaced. The leading groups
+lose nothing.
 
 Frame layout
 ~~~~~~~~~~~~
@@ -342,8 +346,8 @@ strobe starts a realign:
 2. The phase counter is loaded so that it becomes 0 on edge t + 8, and the gates open again with the
    smp, encoder and lane domains in reset.
 3. The domains stay in reset for 8 clk_smp cycles with their clocks running, and are released
-   together. The metaframe and slot counters restart, the first metaframe starts at the next clk_smp
-   edge, and the restart rule applies to the groups.
+   together on edge t + 40. The metaframe and slot counters restart, lane word 0 of the first
+   metaframe leaves lane_tx on edge t + 44, and the restart rule applies to the groups.
 
 No two divided-clock edges come closer than their own period. The gearbox sends zeros from the
 strobe until the first metaframe after the realign, and frames in flight are lost. A strobe that
@@ -370,7 +374,8 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
    * - ``rst_n``
      - all but the APB domain
      - lanes send zeros, group rows are ignored, APB accesses to core registers end with an error
-     - the first metaframe starts at a clk_smp edge after release; the restart rule applies
+     - the first metaframe starts two clk_fec cycles after release, on a clk_smp edge, and is idle;
+       the restart rule applies
    * - ``presetn``
      - APB domain: control registers to their reset values, handshake
      - ``apb_pready`` is low, so no access is taken; the core follows the control reset values
@@ -409,13 +414,15 @@ keeps making fill slots from the slot count of the clk_lane domain. When it is 1
 opens at the next slot boundary, the slot timer is loaded from the slot count, and the restart rule
 applies.
 
-The FEC is controlled by ``CTRL.fec_run``, which is sampled once per metaframe, 1024 clk_fec cycles
-before the next metaframe's prefill starts. When it is 0, frame building ends with the metaframe's
-128th slot, the encoders read out the last pair and the FIFO is empty, and the encoder branch gate
-closes at the metaframe boundary. The following metaframes are idle. Frames released while the FEC
-is paused are lost, and only ``FRAMES_RELEASED`` counts them. When it is 1 again, the gate opens in
-time for the frame builder to prefill the word FIFO from slot 0, six cycles before the first read of
-the next metaframe, and that metaframe carries codewords. A frame is never split across a pause,
+The FEC is controlled by ``CTRL.fec_run``, which is sampled once per metaframe, on clk_fec cycle
+1015 of the metaframe (lane word 0 leaves on cycle 0), about 1000 cycles before the next metaframe's
+prefill starts. When it is 0, frame building ends with the metaframe's 128th slot, the encoders read
+out the last pair and the FIFO is empty, and the encoder branch gate closes at the metaframe
+boundary. The following metaframes are idle. Frames released while the FEC is paused are lost, and
+only ``FRAMES_RELEASED`` counts them. When it is 1 again, the gate opens in time for the frame
+builder to prefill the word FIFO from slot 0, twelve cycles before the first read of the next
+metaframe, and that metaframe carries codewords. A metaframe carries codewords only if its prefill
+started with the encoder domain running and out of reset. A frame is never split across a pause,
 because the frame builder starts and ends at slot boundaries.
 
 With both paused, only the clk_lane branch, the lane branch of clk_fec and pclk run, and the lanes

@@ -1,0 +1,48 @@
+{
+  "top": "royston_ser",
+  "files": [
+    "rtl/royston_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_bits.sv",
+    "rtl/reset_sync.sv",
+    "rtl/timebase.sv",
+    "rtl/clk_rst.sv",
+    "rtl/align_fifo_ram.sv",
+    "rtl/grp_in.sv",
+    "rtl/aligner.sv",
+    "rtl/frame_builder.sv",
+    "rtl/word_fifo.sv",
+    "rtl/encoder_feed.sv",
+    "rtl/rs_encoder.sv",
+    "rtl/rs_encoder_pair.sv",
+    "rtl/train_seq.sv",
+    "rtl/lane_tx.sv",
+    "rtl/gearbox.sv",
+    "rtl/csr_read_port.sv",
+    "rtl/csr_apb.sv",
+    "rtl/royston_ser.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_lane", "period_ns": 0.83334, "target_ns": 0.83334},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "royston_ser_tb",
+    "files": ["tb/royston_ser_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gen_cases.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/royston_ser/setup.tcl", "sdc": ["constraints/royston_ser_func.sdc"]},
+  "goal": {"figure": "bench_frame_interval_smp", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases after two clock edges
+module reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic       clear_n;
+  logic [1:0] stage;
+
+  // Held released in shift mode, so that scan controls every other flop
+  assign clear_n = rst_async_n | scan_mode;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  assign rst_sync_n = stage[1] | scan_mode;
+
+endmodule
