@@ -32,11 +32,32 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "royston_ser_tb",
-    "files": ["tb/royston_ser_tb.sv"],
+    "files": [
+      "tb/royston_tb_pkg.sv",
+      "tb/royston_tb_clocks.sv",
+      "tb/royston_tb_apb.sv",
+      "tb/royston_tb_digitizer.sv",
+      "tb/royston_tb_lane_checker.sv",
+      "tb/royston_ser_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=skew +skew=32",
+      "+test=skew +skew=56",
+      "+test=groups",
+      "+test=resets",
+      "+test=resets_paused",
+      "+test=realign",
+      "+test=pause +seed=3",
+      "+test=pause +seed=7",
+      "+test=training",
+      "+test=apb"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gen_cases.py",

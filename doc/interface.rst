@@ -261,9 +261,10 @@ When requests meet
   and taken back before the boundary has no effect.
 - A read of a core register starts only if its domain is running and out of reset when the access
   starts. If the domain then stops or enters a soft reset, the read still completes with the value
-  taken by the clk_lane branch, which never stops in functional mode. If ``rst_n`` asserts while the
-  read is pending, the access ends with ``apb_pslverr`` at once, and the handshake returns to its
-  idle state before the next request is sent.
+  taken by the clk_lane branch, which never stops in functional mode. If ``rst_n`` asserts before the
+  far end has answered, the access ends with ``apb_pslverr`` three or four pclk cycles later, and
+  the handshake returns to its idle state before the next request is sent. If the far end has
+  already answered, the read completes with the value that it took before the reset.
 - An access in the first cycle after a soft reset bit is cleared is a write or read of the APB
   domain, so it completes normally. A counter read in that cycle may still find the domain in reset,
   because ``STATUS`` follows through a synchronizer, and then ends with ``apb_pslverr``.

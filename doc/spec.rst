@@ -382,7 +382,8 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - an access in the first cycle after the synchronizer releases the domain is taken normally
    * - smp soft reset
      - grp_in, FIFO pointers, aligner, slot timer, smp counters
-     - rows are ignored, slots carry fill; its registers read with an error
+     - taken and released at slot boundaries, so the frame in flight keeps all its rows; rows are
+       ignored, slots carry fill, and its registers read with an error
      - the slot timer reloads from the slot count; the restart rule applies
    * - encoder soft reset
      - frame builder, word FIFO, encoders, encoder counters
@@ -398,7 +399,9 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - lanes send zeros
      - as for ``rst_n``
 
-A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. An all-zero pair is a valid
+A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. The encoder and lane resets act
+at once. The smp reset waits for the next slot boundary, because the frame builder has already sent
+the header of the frame in flight and would otherwise send it with its last rows zero. An all-zero pair is a valid
 codeword, so a console that checks only the syndromes accepts it, but its slots carry no header with
 a good CRC.
 

@@ -69,6 +69,7 @@ module clk_rst (
   localparam logic [5:0] HOLD_LAST = 6'd37;
   localparam logic [3:0] SLOT_SAMPLE_CYCLE = 4'd14;
   localparam logic [3:0] SLOT_LAST_CYCLE = 4'd15;
+  localparam logic [3:0] SMP_RESET_CYCLE = 4'd12;
 
   import royston_pkg::*;
 
@@ -88,6 +89,7 @@ module clk_rst (
   logic [1:0]  lane_mode_sync;
   logic [1:0]  lane_mode_previous;
   logic        soft_smp;
+  logic        soft_smp_active;
   logic        soft_enc;
   logic        soft_lane;
 
@@ -241,8 +243,19 @@ module clk_rst (
     end
   end
 
+  // The smp soft reset is taken at a slot boundary, so the frame in flight still gets all its
+  // rows. It is taken one clk_smp cycle earlier than the run state, because the domain reset flop
+  // adds a cycle: the aligner then clears on the first edge of the slot.
+  always_ff @(posedge gclk_lane) begin
+    if (core_reset) begin
+      soft_smp_active <= 1'b0;
+    end else if (step && slot_cycle == SMP_RESET_CYCLE) begin
+      soft_smp_active <= soft_smp;
+    end
+  end
+
   // Domain resets
-  assign smp_request = hold | realign_start | soft_smp;
+  assign smp_request = hold | realign_start | soft_smp_active;
   assign enc_request = hold | realign_start | soft_enc;
   assign lane_request = hold | realign_start | soft_lane;
 

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Four-state reset simulation in Icarus; with --fault, a copy of the RTL loses the scrambler reset
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/xcheck
+rtl_root=.
+if [ "${1:-}" = "--fault" ]; then
+    out=build/xcheck_fault
+    rtl_root=$out/copy
+    rm -rf "$rtl_root"
+    mkdir -p "$rtl_root"
+    cp -r rtl "$rtl_root/"
+    sed -i 's/scrambler <= SEED;/scrambler <= scrambler;/' "$rtl_root/rtl/lane_tx.sv"
+    if cmp -s rtl/lane_tx.sv "$rtl_root/rtl/lane_tx.sv"; then
+        echo "fault not planted: the scrambler reset line was not found"
+        exit 1
+    fi
+fi
+mkdir -p "$out"
+
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+sources=""
+for file in $files; do
+    sources="$sources $rtl_root/$file"
+done
+
+# Concurrent assertions are left to Verilator; Icarus reads the rest
+iverilog -g2012 -gsupported-assertions -o "$out/reset_x.vvp" -s reset_x_tb \
+    tests/xcheck/reset_x_tb.sv $sources "$rtl_root/rtl/models/fakeregfile_64x64.sv" \
+    2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
+timeout 300 vvp -n "$out/reset_x.vvp" | tee "$out/sim.log"
+grep -q '^X-CHECK PASS$' "$out/sim.log"

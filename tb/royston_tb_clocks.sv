@@ -1,0 +1,64 @@
+// Clocks and resets of the royston_ser testbench
+`timescale 1ns / 1ps
+
+module royston_tb_clocks (
+  output logic clk_lane,
+  output logic pclk,
+  output logic scan_clk,
+  output logic rst_n,
+  output logic presetn
+);
+  import royston_tb_pkg::*;
+
+  real pclk_period_ns = 10.003;
+
+  initial begin
+    clk_lane = 1'b0;
+    pclk = 1'b0;
+    scan_clk = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
+  // clk_lane, with the edge count updated just before each rising edge
+  initial begin
+    if ($value$plusargs("period_ns=%f", lane_period_ns))
+      $display("clk_lane period %0.4f ns", lane_period_ns);
+    #(lane_period_ns);
+    forever begin
+      lane_edge = lane_edge + 1;
+      clk_lane = 1'b1;
+      #(lane_period_ns / 2.0);
+      clk_lane = 1'b0;
+      #(lane_period_ns / 2.0);
+    end
+  end
+
+  // pclk, asynchronous to clk_lane
+  initial begin
+    #(3.21);
+    forever begin
+      pclk = 1'b1;
+      #(pclk_period_ns / 2.0);
+      pclk = 1'b0;
+      #(pclk_period_ns / 2.0);
+    end
+  end
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    presetn = 1'b1;
+  endtask
+
+endmodule
