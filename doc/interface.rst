@@ -154,7 +154,12 @@ two clk_lane cycles and bits 15:0 on the second. The first half of every lane wo
 clk_lane edge that follows a clk_fec edge, so a console that sees the phase of the dividers sees
 the phase of the lane words. Every metaframe starts on a clk_smp edge: the first half of its lane
 word 0 leaves on the clk_lane edge after a clk_smp edge, which is edge t + 4 k + 1 for a strobe on
-edge t. All five lanes send lane word 0 of a metaframe on the same cycle. The
+edge t. All five lanes send lane word 0 of a metaframe on the same cycle.
+
+After reset the first metaframe comes at a fixed time. If E is the first clk_lane edge that samples
+``rst_n`` high, the first half of lane word 0 of the first metaframe leaves on edge E + 46. After a
+realign on strobe edge t it leaves on edge t + 45. That first metaframe is idle, and ``STATUS`` bit 1
+(FEC running) reads 0 during it. The
 lanes send zeros during reset of the core or the lane domain, during a realign, and in the off mode.
 
 APB

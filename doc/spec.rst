@@ -350,7 +350,8 @@ strobe starts a realign:
    metaframe leaves lane_tx on edge t + 44, and the restart rule applies to the groups.
 
 No two divided-clock edges come closer than their own period. The gearbox sends zeros from the
-strobe until the first metaframe after the realign, and frames in flight are lost. A strobe that
+strobe until the first metaframe after the realign. Frames in flight are lost, and so are the
+samples that the groups hold in their FIFOs, which is more with more skew. A strobe that
 arrives during a realign is ignored. The realign counter counts realigns.
 
 Resets

@@ -40,7 +40,10 @@ class Group:
         self.discards += 1
         self.discarded_flag = True
 
-    def room(self, number, cycle):
+    def room(self, number, cycle, next_index):
+        # A sample eight or more ahead of the next release has no place of its own
+        if number >= next_index + FIFO_SAMPLES:
+            return False
         entry = self.fifo.get(number % FIFO_SAMPLES)
         return entry is None or (entry.free is not None and entry.free <= cycle)
 
@@ -59,7 +62,7 @@ class Group:
             self.discard()
         self.window_state = "lost"
 
-    def clock(self, cycle, valid, start, row, rows):
+    def clock(self, cycle, valid, start, row, rows, next_index):
         start = start and valid
         if not self.started:
             if not start:
@@ -74,7 +77,7 @@ class Group:
         if position == 0:
             self.window = number
             self.window_state = "absent"
-            if start and self.room(number, cycle):
+            if start and self.room(number, cycle, next_index):
                 self.fifo[number % FIFO_SAMPLES] = Entry(number, row)
                 self.window_state = "writing"
             elif start or valid:
@@ -179,7 +182,8 @@ class Aligner:
             if not group.enabled:
                 continue
             if self.armed:
-                group.clock(cycle, valid, start, row, self.rows)
+                next_index = self.index + 1 if self.aligned else 0
+                group.clock(cycle, valid, start, row, self.rows, next_index)
             else:
                 group.quiet = 0 if valid else group.quiet + 1
         return frame

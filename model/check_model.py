@@ -346,7 +346,17 @@ def check_alignment():
         expect(not misplaced and lost == ALIGN_SAMPLES, "C = %d, dead group: %d lost" % (channels, lost))
         expect(0 <= released[0].cycle - ready < aligner.SLOT_CYCLES,
                "C = %d, dead group: first release on cycle %d" % (channels, released[0].cycle))
-    return "C = 21 to 24: skew 32 no loss, skew 56 loss flagged, faults, dead group"
+        # No release yet: samples eight or more ahead of index 0 find no room
+        offsets = [0, 0, 0, 0, 0, 3, 0, 0]
+        faults = [("no_start", 5, sample, 0) for sample in (5, 6, 7)]
+        released, first, model = aligner.restart_run(channels, offsets, 2, ALIGN_SAMPLES, source,
+                                                      group_enable=0x21, faults=faults,
+                                                      stopped={0: set(range(ALIGN_SAMPLES))})
+        expect(not released, "C = %d, stalled start: %d frames released" % (channels, len(released)))
+        expect(model.groups[5].discards == ALIGN_SAMPLES - 5,
+               "C = %d, stalled start: %d discards, %d expected" % (channels, model.groups[5].discards,
+                                                                   ALIGN_SAMPLES - 5))
+    return "C = 21 to 24: skew 32 no loss, skew 56 loss flagged, faults, dead group, stalled start"
 
 
 CHECKS = [

@@ -343,8 +343,8 @@ module royston_ser_tb;
   endtask
 
   // Frames released before the FEC runs are lost, so we start the digitizer once STATUS shows both
-  // running. After rst_n or a realign the first metaframe is idle, and the digitizer starts late
-  // enough for the first frame to fall in the second.
+  // running. After rst_n or a realign the first metaframe is idle, with STATUS showing the FEC
+  // stopped, and the digitizer starts late enough for the first frame to fall in the second.
   task automatic wait_running();
     logic [31:0] status;
     longint limit;
@@ -360,6 +360,8 @@ module royston_ser_tb;
     int base;
     if (timebase_restarted) begin
       wait_locked();
+      if (lane_edge < metaframe_anchor + METAFRAME_EDGES / 2)
+        expect_register(REG_STATUS, 32'h00000000, 32'h00000002);
       wait_edge(metaframe_anchor + METAFRAME_EDGES - 200);
       timebase_restarted = 0;
     end
@@ -394,6 +396,8 @@ module royston_ser_tb;
       expect_zero_from_edge = at_edge + 4;
       realign_watch = 1;
       realign_deadline_edge = at_edge + 96;
+      restart_edge = at_edge;
+      restart_latency = STROBE_TO_METAFRAME_EDGES;
       lane_reseed_edge = at_edge;
       realigns_expected++;
       timebase_restarted = 1;
@@ -609,20 +613,25 @@ module royston_ser_tb;
     for (int g = 0; g < GROUPS; g++)
       read_counter(REG_GROUP0 + 12'(4 * g), start_counts[g], error);
 
-    // Group 5 stops for six samples and resumes at its cadence, group 2 loses a frame-start and
-    // group 6 gets a spurious one.
+    // Group 5 stops for six samples and resumes at its cadence, groups 2 and 7 lose a frame-start
+    // and group 6 gets a spurious one.
     sample = u_digitizer.current_sample() + 4;
-    allow_missing = 8'h64;
-    allow_discard = 8'h44;
+    allow_missing = 8'hE4;
+    allow_discard = 8'hC4;
     u_digitizer.stop_from[5] = sample;
     u_digitizer.stop_until[5] = sample + 6;
-    u_digitizer.drop_fstart_sample[2] = sample + 12;
+    u_digitizer.drop_fstart_from[2] = sample + 12;
+    u_digitizer.drop_fstart_until[2] = sample + 13;
     u_digitizer.extra_fstart_sample[6] = sample + 20;
     u_digitizer.extra_fstart_row[6] = 3;
+    u_digitizer.drop_fstart_from[7] = sample + 28;
+    u_digitizer.drop_fstart_until[7] = sample + 29;
     u_digitizer.wait_sample(sample + 40);
     for (int g = 0; g < GROUPS; g++)
       read_counter(REG_GROUP0 + 12'(4 * g), end_counts[g], error);
     go_strict(8'h00, 8'h00);
+    for (int g = 0; g < GROUPS; g++)
+      sample_counter($sformatf("GROUP%0d missing", g), REG_GROUP0 + 12'(4 * g), COUNT_MISSING, g, 0);
     wait_processed(lane_edge);
     if (missing_seen[5] != 6)
       fail($sformatf("stopped group: %0d frames mark group 5 missing, expected 6", missing_seen[5]));
@@ -632,6 +641,9 @@ module royston_ser_tb;
     if (missing_seen[6] != 1 || discard_flags_seen[6] < 1)
       fail($sformatf("spurious frame-start: group 6 missing in %0d frames, discard flag in %0d",
                      missing_seen[6], discard_flags_seen[6]));
+    if (missing_seen[7] != 1 || discard_flags_seen[7] != 1)
+      fail($sformatf("lost frame-start: group 7 missing in %0d frames, discard flag in %0d", missing_seen[7],
+                     discard_flags_seen[7]));
     if (end_counts[5][31:16] - start_counts[5][31:16] != 6 || end_counts[5][15:0] != start_counts[5][15:0])
       fail($sformatf("GROUP5 goes from 0x%08h to 0x%08h", start_counts[5], end_counts[5]));
     if (end_counts[2][31:16] - start_counts[2][31:16] != 1 || end_counts[2][15:0] - start_counts[2][15:0] != 1)
@@ -639,8 +651,10 @@ module royston_ser_tb;
     if (end_counts[6][31:16] - start_counts[6][31:16] != 1 || end_counts[6][15:0] - start_counts[6][15:0] < 1
         || end_counts[6][15:0] - start_counts[6][15:0] > 2)
       fail($sformatf("GROUP6 goes from 0x%08h to 0x%08h", start_counts[6], end_counts[6]));
+    if (end_counts[7][31:16] - start_counts[7][31:16] != 1 || end_counts[7][15:0] - start_counts[7][15:0] != 1)
+      fail($sformatf("GROUP7 goes from 0x%08h to 0x%08h", start_counts[7], end_counts[7]));
     for (int g = 0; g < GROUPS; g++)
-      if (g != 2 && g != 5 && g != 6 && end_counts[g] != start_counts[g])
+      if (g != 2 && g != 5 && g != 6 && g != 7 && end_counts[g] != start_counts[g])
         fail($sformatf("GROUP%0d goes from 0x%08h to 0x%08h", g, start_counts[g], end_counts[g]));
 
     // Group 3 disabled, which takes effect at the next restart only
@@ -661,6 +675,110 @@ module royston_ser_tb;
     if (epoch_frames_intact[epoch_count - 1] != epoch_samples_offered[epoch_count - 1])
       fail($sformatf("disabled group: %0d of %0d samples intact", epoch_frames_intact[epoch_count - 1],
                      epoch_samples_offered[epoch_count - 1]));
+
+    run_restart_quiet();
+    run_room_before_release();
+  endtask
+
+  // Acquisition resumes in mid-traffic. A quiet of 40 cycles must not arm the groups, and the first
+  // frame-start after exactly 48 is sample 0. The skew makes both quiets whole sample periods.
+  task automatic run_restart_quiet();
+    int burst;
+    int late;
+    int quiet;
+
+    $display("[%0.3f ns] restart quiet of 40 and 48 cycles", $realtime);
+    u_digitizer.clear_faults();
+    set_skew(rows == 8 ? 8 : 9, 0);
+    group_mask = 8'hFF;
+    allow_restart();
+    pause_acquisition(32'h0000FF22);
+    lane_cycles(200);
+    u_digitizer.resume(8, group_mask, next_base, 0);
+    u_digitizer.wait_sample(4);
+    write_register(REG_CTRL, CTRL_RESET);
+    wait_running();
+    lane_cycles(64);
+
+    u_digitizer.stop();
+    burst = epoch_count;
+    quiet = u_digitizer.quiet_from(40);
+    if (quiet != 40)
+      fail($sformatf("restart quiet: %0d cycles instead of 40", quiet));
+    u_digitizer.resume_after_quiet(quiet, group_mask, (next_base + 131) % CASE_SAMPLES);
+    u_digitizer.wait_sample(10);
+    u_digitizer.stop();
+    late = epoch_count;
+    quiet = u_digitizer.quiet_from(48);
+    if (quiet != 48)
+      fail($sformatf("restart quiet: %0d cycles instead of 48", quiet));
+    u_digitizer.resume_after_quiet(quiet, group_mask, (next_base + 262) % CASE_SAMPLES);
+    wait_frames_flowing();
+    go_strict(8'h00, 8'h00);
+    u_digitizer.wait_sample(30);
+    stop_digitizer();
+    wait_processed(lane_edge + 32 * 12);
+    for (int e = burst - 1; e <= burst; e++)
+      if (epoch_frames_intact[e] != 0)
+        fail($sformatf("restart quiet: %0d frames of samples sent before a full quiet", epoch_frames_intact[e]));
+    if (epoch_first_index[late] != 0 || epoch_frames_intact[late] != epoch_samples_offered[late])
+      fail($sformatf("restart quiet: first frame %0d, %0d of %0d samples intact", epoch_first_index[late],
+                     epoch_frames_intact[late], epoch_samples_offered[late]));
+  endtask
+
+  // Groups 0 and 5 enabled, group 0 silent, and group 5 without the frame-starts of its samples 5 to
+  // 7. No release may start, so every sample of group 5 from 5 on is discarded, those from 8 on
+  // because they lie eight or more ahead of index 0.
+  task automatic run_room_before_release();
+    logic [31:0] start_counts [0:7];
+    logic [31:0] end_counts [0:7];
+    logic [31:0] released_before;
+    logic [31:0] released_after;
+    bit error;
+    longint first_edge;
+    int frames;
+    int epoch;
+
+    $display("[%0.3f ns] FIFO room before the first release", $realtime);
+    allow_restart();
+    pause_acquisition(32'h00002122);
+    lane_cycles(200);
+    write_register(REG_CTRL, 32'h00002123);
+    wait_running();
+    for (int g = 0; g < GROUPS; g++)
+      read_counter(REG_GROUP0 + 12'(4 * g), start_counts[g], error);
+    read_counter(REG_FRAMES_RELEASED, released_before, error);
+
+    group_mask = 8'h21;
+    u_digitizer.stop_from[0] = 0;
+    u_digitizer.stop_until[0] = CASE_SAMPLES;
+    u_digitizer.drop_fstart_from[5] = 5;
+    u_digitizer.drop_fstart_until[5] = 8;
+    resume_digitizer();
+    epoch = epoch_count - 1;
+    u_digitizer.wait_sample(0);
+    first_edge = lane_edge;
+    u_digitizer.wait_sample(30);
+    u_digitizer.stop();
+    u_digitizer.wait_cycles(24 + u_digitizer.max_skew());
+    for (int g = 0; g < GROUPS; g++)
+      read_counter(REG_GROUP0 + 12'(4 * g), end_counts[g], error);
+    read_counter(REG_FRAMES_RELEASED, released_after, error);
+    expect_register(REG_STATUS, 32'h00000003, 32'h00000013);
+    wait_processed(lane_edge + 32 * 12);
+
+    frames = logged_count(COUNT_FRAMES, 0, first_edge, lane_edge, 0);
+    if (frames != 0 || released_after != released_before)
+      fail($sformatf("room before release: %0d frames on the lanes and %0d released", frames,
+                     released_after - released_before));
+    if (end_counts[5][15:0] - start_counts[5][15:0] != 16'(epoch_samples_offered[epoch] - 5)
+        || end_counts[5][31:16] != start_counts[5][31:16])
+      fail($sformatf("room before release: GROUP5 goes from 0x%08h to 0x%08h over %0d samples", start_counts[5],
+                     end_counts[5], epoch_samples_offered[epoch]));
+    for (int g = 0; g < GROUPS; g++)
+      if (g != 5 && end_counts[g] != start_counts[g])
+        fail($sformatf("room before release: GROUP%0d goes from 0x%08h to 0x%08h", g, start_counts[g],
+                       end_counts[g]));
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -886,6 +1004,7 @@ module royston_ser_tb;
   task automatic run_realign();
     longint at_edge;
     int epoch;
+    int lost_limit;
 
     set_skew(32, 1);
     startup(0);
@@ -918,10 +1037,12 @@ module royston_ser_tb;
     expect_counter("REALIGNS", REG_REALIGNS, 32'h2);
     stop_digitizer();
     wait_processed(lane_edge + 32 * 12);
-    // The samples in flight at the second realign are lost
+    // The second realign loses the samples that the latest group has not finished, and the slots of
+    // the codeword pairs in flight
+    lost_limit = 8 + u_digitizer.max_skew() / 8;
     for (int e = epoch; e < epoch_count; e++)
       if (epoch_first_index[e] != 0 || epoch_frames_intact[e] > epoch_samples_offered[e]
-          || epoch_frames_intact[e] < epoch_samples_offered[e] - (e == epoch_count - 1 ? 0 : 8))
+          || epoch_frames_intact[e] < epoch_samples_offered[e] - (e == epoch_count - 1 ? 0 : lost_limit))
         fail($sformatf("after realign %0d: first frame %0d, %0d of %0d samples intact", e, epoch_first_index[e],
                        epoch_frames_intact[e], epoch_samples_offered[e]));
   endtask

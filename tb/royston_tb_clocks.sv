@@ -49,8 +49,12 @@ module royston_tb_clocks (
     rst_n = 1'b0;
   endtask
 
+  // Released between edges, so that the next edge is the first to sample it high
   task automatic release_core_reset();
+    @(negedge clk_lane);
     rst_n = 1'b1;
+    restart_edge = lane_edge + 1;
+    restart_latency = RESET_TO_METAFRAME_EDGES;
   endtask
 
   task automatic assert_apb_reset();

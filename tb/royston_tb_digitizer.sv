@@ -11,10 +11,11 @@ module royston_tb_digitizer (
   import royston_tb_pkg::*;
 
   // Group timing in clk_smp cycles, stops and frame-start faults in samples of the epoch
-  int skew [0:7];
+  int skew [0:7] = '{default: 0};
   longint stop_from [0:7];
   longint stop_until [0:7];
-  longint drop_fstart_sample [0:7];
+  longint drop_fstart_from [0:7];
+  longint drop_fstart_until [0:7];
   longint extra_fstart_sample [0:7];
   int extra_fstart_row [0:7];
 
@@ -33,15 +34,19 @@ module royston_tb_digitizer (
     grp_data = '0;
     grp_valid = '0;
     grp_fstart = '0;
+    clear_faults();
+  end
+
+  function automatic void clear_faults();
     for (int g = 0; g < GROUPS; g++) begin
-      skew[g] = 0;
       stop_from[g] = -1;
       stop_until[g] = -1;
-      drop_fstart_sample[g] = -1;
+      drop_fstart_from[g] = -1;
+      drop_fstart_until[g] = -1;
       extra_fstart_sample[g] = -1;
       extra_fstart_row[g] = 0;
     end
-  end
+  endfunction
 
   function automatic int max_skew();
     int result;
@@ -116,7 +121,7 @@ module royston_tb_digitizer (
       if (sample >= 0 && (running || local_cycle < emit_until) && row < rows
           && !(sample >= stop_from[g] && sample < stop_until[g])) begin
         valid_next[g] = 1'b1;
-        fstart_next[g] = (row == 0) && (sample != drop_fstart_sample[g]);
+        fstart_next[g] = (row == 0) && !(sample >= drop_fstart_from[g] && sample < drop_fstart_until[g]);
         if (sample == extra_fstart_sample[g] && row == extra_fstart_row[g])
           fstart_next[g] = 1'b1;
         q = case_sample(epoch, sample);
@@ -173,6 +178,17 @@ module royston_tb_digitizer (
     if (start < emit_until + max_skew() + quiet)
       start = emit_until + max_skew() + quiet;
     start = ((start + 7) / 8) * 8;
+    begin_epoch(start, mask, base, keep_data);
+  endtask
+
+  task automatic begin_epoch(input longint start, input logic [7:0] mask, input int base, input bit keep_data);
+    longint tail_end;
+
+    // The skewed groups finish the old epoch's last samples before the new epoch moves the window
+    tail_end = emit_until + max_skew();
+    if (!running)
+      wait (cycle >= tail_end);
+
     if (keep_data && epoch_count > 0)
       base = int'((longint'(epoch_base[epoch]) + (start - emit_from) / 8) % CASE_SAMPLES);
     epoch = epoch_count;
@@ -184,6 +200,35 @@ module royston_tb_digitizer (
     emit_from = start;
     emit_until = start;
     running = 1;
+  endtask
+
+  // Quiet cycles of every group from the end of the current samples to a new epoch's first row
+  function automatic longint quiet_start(input int quiet);
+    int min_skew;
+    min_skew = skew[0];
+    for (int g = 1; g < GROUPS; g++)
+      if (skew[g] < min_skew)
+        min_skew = skew[g];
+    return emit_until + max_skew() - min_skew + quiet - (8 - rows);
+  endfunction
+
+  function automatic int quiet_from(input int at_least);
+    int quiet;
+    quiet = at_least;
+    while (quiet_start(quiet) % 8 != 0)
+      quiet++;
+    return quiet;
+  endfunction
+
+  // Resume after exactly quiet cycles in which no group sends a row
+  task automatic resume_after_quiet(input int quiet, input logic [7:0] mask, input int base);
+    longint start;
+    longint tail_end;
+    start = quiet_start(quiet);
+    tail_end = emit_until + max_skew();
+    if (running || start % 8 != 0 || start <= tail_end)
+      fail($sformatf("digitizer cannot resume after exactly %0d quiet cycles", quiet));
+    begin_epoch(start, mask, base, 0);
   endtask
 
   function automatic longint current_sample();

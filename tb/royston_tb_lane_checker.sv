@@ -32,6 +32,7 @@ module royston_tb_lane_checker (
   bit zero_error_reported = 0;
   bit self_test_request = 0;
   bit self_test_done = 0;
+  bit first_metaframe = 0;
 
   // Allowances seen at any time during the current period
   bit period_gap = 1;
@@ -186,6 +187,14 @@ module royston_tb_lane_checker (
           timebase_restart_request = 1;
         end
         if (!locked) begin
+          if (restart_edge >= 0) begin
+            $display("lane word 0 leaves %0d edges after the restart edge %0d", found - restart_edge, restart_edge);
+            if (found - restart_edge != restart_latency)
+              fail($sformatf("first metaframe starts on edge %0d, %0d edges after edge %0d, expected %0d", found,
+                             found - restart_edge, restart_edge, restart_latency));
+            restart_edge = -1;
+          end
+          first_metaframe = 1;
           locked = 1;
           checker_locked = 1;
           metaframe_anchor = found;
@@ -233,6 +242,7 @@ module royston_tb_lane_checker (
 
     if (process_now) begin
       process_period(process_count, process_start);
+      first_metaframe = 0;
       processed_edge = locked ? period_start : now_edge;
       start_period();
       self_test_done = 1;
@@ -350,6 +360,8 @@ module royston_tb_lane_checker (
       return;
     end
     idle = (plain[0][4] == SKIP_IDLE);
+    if (first_metaframe && !idle)
+      fail($sformatf("the first metaframe after a reset or realign, at edge %0d, carries codewords", start));
     for (int l = 0; l < lane_count; l++)
       if (plain[l][4] != (idle ? SKIP_IDLE : SKIP_CODEWORDS) || plain[l][5] != plain[l][4]) begin
         fail($sformatf("lane %0d skip word 0x%08h%08h in the metaframe at edge %0d", l, plain[l][4], plain[l][5],

@@ -47,6 +47,12 @@ package royston_tb_pkg;
   bit strobe_known = 0;
   longint strobe_edge = 0;
 
+  // Restart of the timebase by rst_n or a realign, and the edge that must send lane word 0 after it
+  localparam int RESET_TO_METAFRAME_EDGES = 46;
+  localparam int STROBE_TO_METAFRAME_EDGES = 45;
+  longint restart_edge = -1;
+  int restart_latency = 0;
+
   // Sample epochs: group sample n of epoch e is case sample (epoch_base[e] + n) mod 384
   int epoch_count = 0;
   int epoch_base [0:63];
