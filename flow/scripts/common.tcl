@@ -1,0 +1,103 @@
+# Shared setup and checks for the openroad stages
+source flow/royston_ser/setup.tcl
+set_thread_count $::env(THREADS)
+
+# odb keeps the flattened hierarchy in escaped names (u_clk_rst\/u_gate_lane\/u_icg)
+proc inst_name {inst} { return [string map {\\ {}} [$inst getName]] }
+proc find_inst {name} { return [[ord::get_db_block] findInst [regsub -all {[][/]} $name {\\&}]] }
+
+proc read_libraries {} {
+  global libs_ss macro_lib
+  # Standard cells first, so that ps and fF are the session's units
+  foreach lib $libs_ss { read_liberty $lib }
+  read_liberty $macro_lib
+}
+
+proc set_dont_use_cells {} {
+  global dont_use
+  foreach pattern $dont_use { set_dont_use [get_lib_cells */$pattern] }
+}
+
+# Constraint reading
+# An SDC query that matches nothing stops the stage, since a misspelt name
+# would otherwise drop a clock, a budget or an exception with only a warning.
+namespace eval strict {}
+proc strict::query {command args} {
+  set found [uplevel 1 [list ::strict::plain_$command {*}$args]]
+  if {[llength $found] == 0 && "-quiet" ni $args} {
+    error "SDC: $command $args matches nothing"
+  }
+  return $found
+}
+
+proc read_constraints {sdc} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::strict::plain_$command
+    interp alias {} ::$command {} ::strict::query $command
+  }
+  set failed [catch {uplevel #0 [list source $sdc]} message options]
+  foreach command $commands {
+    interp alias {} ::$command {}
+    rename ::strict::plain_$command ::$command
+  }
+  if {$failed} { return -options $options $message }
+}
+
+# Checks that stop a stage
+# Inputs without an input delay are not reported here, because the resets and
+# the scan ports have none in functional mode by design.
+proc check_constrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "check_setup: unconstrained endpoints, unclocked registers, loops or broken generated clocks"
+  }
+  puts "constraint check: every endpoint constrained and clocked"
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not placed and fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "$name is off the manufacturing grid" }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+  foreach fault $faults { puts "macro check: $fault" }
+  if {[llength $faults]} { error "[llength $faults] macro placement faults" }
+  puts "macro check: [expr {[llength $placed] / 2}] macros legal"
+}
+
+# Before legalization the cells sit off the rails, so the grid check then
+# takes only fixed instances (-floorplanning).
+proc check_supplies {args} {
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr floating
+        if {$floating <= 10} { puts "supply check: [$inst getName]/[[$iterm getMTerm] getName] is not connected" }
+      }
+    }
+  }
+  if {$floating} { error "$floating supply pins are not connected" }
+  foreach net {VDD VSS} { check_power_grid -net $net {*}$args }
+  puts "supply check: every supply pin connected, grid whole"
+}

@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# Plants one fault at a time in a copy of the flow's inputs and requires the
+# flow's own checks to stop on it with the expected message.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/flow
+out=build/selftest
+rm -rf "$out"
+mkdir -p "$out"
+openroad="openroad -no_init -no_splash -exit"
+export THREADS="${THREADS:-4}"
+failures=0
+passes=0
+
+for needed in "$build/synth.v" "$build/2_floorplan.odb" "$build/5_dpl.odb"; do
+    if [ ! -f "$needed" ]; then
+        echo "selftest: $needed is missing; build the flow first"
+        exit 1
+    fi
+done
+
+# expect NAME MESSAGE COMMAND...: the command must fail and print MESSAGE
+expect_failure() {
+    local name=$1 message=$2
+    shift 2
+    local log="$out/$name.log"
+    if "$@" > "$log" 2>&1; then
+        echo "FAIL $name: the check passed on a bad input"
+        failures=$((failures + 1))
+    elif grep -q -- "$message" "$log"; then
+        echo "PASS $name: stopped with '$message'"
+        passes=$((passes + 1))
+    else
+        echo "FAIL $name: failed without '$message' (see $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+stage_copy() {
+    local folder="$out/$1"
+    mkdir -p "$folder"
+    shift
+    for file in "$@"; do cp "$build/$file" "$folder/"; done
+    echo "$folder"
+}
+
+# A constraint that matches nothing
+folder=$(stage_copy no_match synth.v)
+sed 's/get_ports align_strobe/get_ports align_strob/' constraints/royston_ser_func.sdc > "$folder/func.sdc"
+expect_failure sdc_no_match "matches nothing" \
+    env FLOW_BUILD="$folder" SDC_FUNC="$folder/func.sdc" $openroad flow/scripts/link.tcl
+
+# An unconstrained endpoint: the lane outputs lose their budget
+folder=$(stage_copy unconstrained synth.v)
+grep -v 'set_output_delay.*lane_data' constraints/royston_ser_func.sdc > "$folder/func.sdc"
+expect_failure unconstrained_endpoint "unconstrained endpoints" \
+    env FLOW_BUILD="$folder" SDC_FUNC="$folder/func.sdc" $openroad flow/scripts/link.tcl
+
+# An illegal macro: one FIFO macro moved onto its neighbour
+folder=$(stage_copy macro 2_floorplan.odb)
+cat > "$folder/overlap.tcl" <<'TCL'
+source flow/scripts/common.tcl
+read_db $build/2_floorplan.odb
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set first [lindex $macros 0]
+set second [lindex $macros 1]
+$second setPlacementStatus PLACED
+$second setLocation {*}[$first getLocation]
+$second setPlacementStatus FIRM
+check_macros
+TCL
+expect_failure macro_overlap "macro placement faults" \
+    env FLOW_BUILD="$folder" $openroad "$folder/overlap.tcl"
+
+# An unconnected supply: the scan stage without its global_connect
+folder=$(stage_copy supply 2_floorplan.odb)
+grep -v '^global_connect$' flow/scripts/scan.tcl > "$folder/scan.tcl"
+expect_failure unconnected_supply "supply pins are not connected" \
+    env FLOW_BUILD="$folder" $openroad "$folder/scan.tcl"
+
+# The floorplan check: a macro pair turned the same way
+folder=$(stage_copy floorplan 2_floorplan.odb 5_dpl.odb)
+cat > "$folder/flip.tcl" <<'TCL'
+read_db $::env(DATABASE)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+write_db $::env(DATABASE)
+TCL
+DATABASE="$folder/5_dpl.odb" $openroad "$folder/flip.tcl" > "$out/flip.log" 2>&1
+expect_failure floorplan_orientation "FAIL  macro orientation" \
+    openroad -python -no_splash scripts/check_floorplan.py flow/royston_ser/setup.tcl \
+    flow/royston_ser/floorplan.tcl "$folder/2_floorplan.odb" "$folder/5_dpl.odb"
+
+# The four-state reset check: a scrambler without its reset
+expect_failure xcheck_unreset "X-CHECK FAIL" scripts/xcheck.sh --fault
+
+# The model's own check: one hex digit changed in a case file
+folder="$out/model"
+mkdir -p "$folder/tests"
+cp -r model "$folder/"
+cp -r tests/cases "$folder/tests/"
+sed -i '3s/^\(.\)./\1f/' "$folder/tests/cases/c24_slots.hex"
+if cmp -s tests/cases/c24_slots.hex "$folder/tests/cases/c24_slots.hex"; then
+    sed -i '3s/^\(.\)./\10/' "$folder/tests/cases/c24_slots.hex"
+fi
+expect_failure model_case_edited "FAIL" sh -c "cd $folder && python3 model/check_model.py"
+
+# The encoder unit test: one parity bit flipped in its vectors
+if [ -x build/rs/unit/rs_encoder_tb ]; then
+    python3 - "$out/rs_pairs_bad.hex" <<'PY'
+import sys
+lines = open("tests/cases/rs_pairs.hex").read().splitlines()
+for number, line in enumerate(lines):
+    if line and not line.startswith("//"):
+        target = number
+lines[target] = lines[target][:-1] + "%x" % (int(lines[target][-1], 16) ^ 1)
+open(sys.argv[1], "w").write("\n".join(lines) + "\n")
+PY
+    expect_failure rs_vector_flipped "FAIL" build/rs/unit/rs_encoder_tb +cases="$out/rs_pairs_bad.hex"
+else
+    echo "FAIL rs_vector_flipped: build/rs/unit/rs_encoder_tb is not built"
+    failures=$((failures + 1))
+fi
+
+echo "$passes passed, $failures failed"
+[ "$failures" -eq 0 ]
