@@ -75,6 +75,7 @@ module frame_builder #(
   logic                   rows_clk;
   logic                   slot_active;
   logic                   slot_frame;
+  logic                   slot_counted;
   logic [63:0]            header;
   logic [ROW_BITS-1:0]    row_stream;
   logic [ROW_BITS-1:0]    last_stream;
@@ -109,12 +110,23 @@ module frame_builder #(
     end
   end
 
+  // Slot counters
+  // They count one cycle after the slot starts, from the registered slot kind. The run state comes
+  // from the clk_lane branch, and through the 32-bit increment it missed one clk_lane period.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_counted <= 1'b0;
+    end else begin
+      slot_counted <= slot_start & slot_active;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       frames_sent <= '0;
       fill_slots <= '0;
-    end else if (slot_start && slot_active) begin
-      if (row_valid && row_first && acq_running) begin
+    end else if (slot_counted) begin
+      if (slot_frame) begin
         frames_sent <= frames_sent + 32'd1;
       end else begin
         fill_slots <= fill_slots + 32'd1;
