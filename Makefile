@@ -87,7 +87,7 @@ clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/synth_files.txt $(BUILD)/abc.constr
 
 # Verification
-.PHONY: model-check cases rs-unit xcheck bench selftest ci
+.PHONY: model-check cases rs-unit xcheck bench selftest ci picture
 model-check:
 	python3 model/check_model.py
 
@@ -122,3 +122,8 @@ ci:
 	wait $$bench; bench_status=$$?; cat build/ci_bench.log; \
 	test $$flow -eq 0 && test $$bench_status -eq 0
 	scripts/flow_selftest.sh
+
+# Layout picture of the placed design (doc/figures, committed with this generator)
+picture: $(BUILD)/5_dpl.odb
+	DATABASE=$< DEF=$(BUILD)/5_dpl.def $(OPENROAD) flow/scripts/write_def.tcl
+	klayout -zz -rd def_file=$(BUILD)/5_dpl.def -rd png=doc/figures/royston_ser_placed.png -r scripts/layout_picture.py

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 They worked concrete cases through it and reported each fault with its failing case. Rows R1 to R13
 come from that review. Rows R14 to R19 come from a second reading of the plan against the
 requirements, in which nothing was run. Every row names the test or run that covers it. Bench runs
-are named by their plusargs, and the checks by their script or make target.
+are named as the sign-off command names them, after their plusargs, and the checks by their script or
+make target.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ are named by their plusargs, and the checks by their script or make target.
      - serious
      - Both divided clocks are pulses of clk_lane passed by root gates whose enables come from one
        phase counter, so every clk_smp edge is a clk_fec and clk_lane edge. The SDC uses -edges.
-     - RUNS_R1
+     - R1 assertion of the lane checker in every bench run (metaframe starts and lane-word boundaries on strobe edge t + 4k + 1), with ``test=realign`` after each realign, and the SVA in clk_rst. A check of the SDC's generated clocks against the gate waveforms in a timing report is not made yet.
    * - R2
      - A divider flop in the clock path puts its clock pin near 50 ps and the gearbox flops near
        300 ps. The lane mux select crosses that skew every cycle, about 250 ps against the 80 ps
@@ -38,14 +39,14 @@ are named by their plusargs, and the checks by their script or make target.
      - serious
      - Any reset opens its domain's gate, run enables reset to running, and a realign holds the
        resets for 8 clk_smp cycles with the clocks running.
-     - RUNS_R3
+     - ``test=resets``, ``test=resets_paused`` and ``test=realign``, each checking the first frame afterwards
    * - R4
      - At 24 channels a 2368-bit frame is 14.8 words, so most headers start mid-word, and at 21 or 22
        channels one fill word per frame can't make up the rate.
      - serious
      - A fixed 2400-bit slot of 15 words per sample period. 128 slots fill exactly the data words of
        30 codeword pairs, so slots start on word boundaries at fixed places.
-     - ``model/check_model.py`` at 21 and 24 channels; RUNS_R4
+     - ``model/check_model.py`` at 21 and 24 channels; the lane checker's slot delineation in every bench run
    * - R5
      - Cycle 64 of a pair has only four data symbols left, so popping a whole word drops 120 bits,
        and zeros after the data change the parity.
@@ -61,7 +62,7 @@ are named by their plusargs, and the checks by their script or make target.
      - serious
      - Release on the slot timer: missing groups are zero-filled and flagged, older heads discarded,
        whole samples dropped when a FIFO is full, and the usable skew stated as 5 sample periods.
-     - RUNS_R6
+     - ``test=skew,skew=32``, ``test=skew,skew=56`` and ``test=groups``
    * - R7
      - The clk_smp gate closes, or the smp domain is reset alone, in the middle of a period while the
        FEC runs, so a frame is cut after its header reported every group good. An FEC pause in the
@@ -69,15 +70,16 @@ are named by their plusargs, and the checks by their script or make target.
      - serious
      - Acquisition pauses and resumes at slot boundaries and the FEC at metaframe boundaries. A
        metaframe carries either 30 pairs or idle words only.
-     - RUNS_R7
+     - ``test=pause,seed=3``, ``test=pause,seed=7`` and ``test=idle``
    * - R8
      - Weighting each unit's cells by its clock gives idle at about 18% of full load against the 15%
        limit, because the lane branch runs at full rate in both states.
      - serious
      - The lane branch keeps only the scrambler, CRC-32, metaframe counter and output registers.
        PRBS31 has its own gate, and striping sits behind the encoder gate.
-     - idle power script on the final netlist with the bench's idle and workload runs (first full
-       pass); budget by branch at the first placement
+     - budget by branch at the first placement (``scripts/power_estimate.sh``: idle 21% of full load
+       at TT, over the limit, so the finding is still open); the idle power script on the final
+       netlist is not written yet
    * - R9
      - The middle bands of the first outline can't hold the encoders at 50% density with the frame
        builder and word FIFO, while the north channels sit near 15%.
@@ -90,7 +92,7 @@ are named by their plusargs, and the checks by their script or make target.
        and hangs the bus.
      - serious
      - An access that needs a domain in reset or stopped ends at once with ``apb_pslverr``.
-     - RUNS_R10
+     - ``test=resets``, ``test=resets_paused`` and ``test=apb``
    * - R11
      - Hold buffers at 142 macro inputs each and on 7,500 scan paths come to 5,000 to 7,700 cells,
        which puts the block near 52,000 placed instances.
@@ -110,7 +112,7 @@ are named by their plusargs, and the checks by their script or make target.
        keeps sending the frozen lane word.
      - minor
      - The gearbox sends zeros while its words are invalid, and the metaframes restart.
-     - RUNS_R13
+     - ``test=realign`` (zeros through the realign, lane word 0 on edge t + 45)
    * - R14
      - Group 1 lags group 0 by two sample periods and the smp domain is reset in mid-traffic. Each
        group numbers its first frame-start after the reset as 0, so frames pair sample 100 of group 0
@@ -118,7 +120,7 @@ are named by their plusargs, and the checks by their script or make target.
      - serious
      - Restart rule: after every reset, resume and realign the groups are held until all enabled
        valids have been low for 48 cycles, and each group then counts from its next frame-start.
-     - RUNS_R14
+     - ``test=skew,skew=32`` (smp reset and resume in mid-traffic with skewed groups), ``test=resets`` (``rst_n`` restart with skew) and ``test=groups`` (quiet of 40 and 48 cycles)
    * - R15
      - The slot timer runs on clk_smp, so an acquisition pause stops it while the encoders still read
        15 words per period and the word FIFO runs dry. On resume a two-bit phase counter can't restore
@@ -127,7 +129,7 @@ are named by their plusargs, and the checks by their script or make target.
      - The slot count sits beside the metaframe counter on the clk_lane branch, which never stops.
        The clk_smp slot timer is loaded from it after every resume and reset, and the frame builder
        makes fill slots from it.
-     - RUNS_R15
+     - ``test=pause,seed=3`` and ``test=pause,seed=7`` (slots keep their places after every resume)
    * - R16
      - An FEC pause at a metaframe boundary stops the frame builder with half a slot in the word
        FIFO. After resume the frame is completed with rows from 128 N samples later, and its header
@@ -135,21 +137,21 @@ are named by their plusargs, and the checks by their script or make target.
      - serious
      - On pause, frame building ends with the metaframe's last slot and the FIFO drains. On resume the
        encoder branch opens early enough to prefill the FIFO from slot 0.
-     - RUNS_R16
+     - ``test=pause,seed=3`` and ``test=pause,seed=7`` (no frame split or spliced across an FEC pause)
    * - R17
      - A full alignment FIFO drops single rows. A sample stored from row 3 on is then released with
        row 3 in the place of row 0, under good status.
      - serious
      - Whole samples are dropped: a sample is accepted at its frame-start only if the FIFO has room
        for all its rows.
-     - RUNS_R17
+     - ``test=skew,skew=56`` and ``test=groups`` (a stalled first release, where samples eight ahead are discarded whole)
    * - R18
      - The clk_lane gate is closed during a realign, which stops the sequencer that must open it
        again, and the link stays dead until ``rst_n``.
      - serious
      - The clk_lane gate stays open through a realign, only the three divided gates are suppressed,
        and its enable is a flop that a realign never clears.
-     - RUNS_R18
+     - ``test=realign`` (the link is back after each realign)
    * - R19
      - An APB read is sent to the encoder domain just before an FEC pause closes its gate. The
        acknowledge never comes and the bus hangs.
@@ -157,4 +159,4 @@ are named by their plusargs, and the checks by their script or make target.
      - The far end of the read handshake runs on the clk_lane branch, which never stops in
        functional mode, so a read that has started always completes. ``rst_n`` during a read ends it
        with ``apb_pslverr``, and the four-phase handshake returns to idle before the next request.
-     - RUNS_R19
+     - ``test=apb`` and ``test=resets`` (reads pending when a domain stops and when ``rst_n`` asserts)

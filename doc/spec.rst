@@ -444,27 +444,33 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, long side east to west, sized for 53% utilization of cells and
-macros at the floorplan. It is fixed at RTL freeze. The first synthesis gives the cell area from which
-the bands below are sized, and the floorplan script derives the outline from it.
+macros at the floorplan. It is fixed at RTL freeze. The floorplan script derives the outline and the
+bands from the synthesized cell areas. At the first synthesis at C = 24 the cells and macros take
+7,580 um2, which gives a core of 151.2 x 94.5 um (14,288 um2) inside a 2.16 um margin, so the die is
+155.52 x 98.82 um. The figures below come from that synthesis and will move a little until the
+outline is fixed.
 
 .. list-table::
    :header-rows: 1
 
    * - Band (north to south)
      - Contents
-   * - North, the macro height (28 um)
+   * - North, 28 um and a 2 um halo
      - The eight FIFO macros in four back-to-back pairs, orientations N and FN, flush with the north
-       edge. Both pin edges of a pair face outward into channels of about 20 um, which hold the port
-       registers, write logic and read registers of the two groups above.
-   * - Upper middle
-     - aligner, row hand-off registers, frame builder and word FIFO
-   * - Middle
-     - encoder A (west half) and encoder B (east half), each in its own region at about 50% density
-   * - South, about 12 um
+       edge. Both pin edges of a pair face outward into channels of 21.1 um (10.5 um at the two
+       ends), which hold the port registers, write logic and read registers of the groups above.
+   * - Upper middle, 17.2 um
+     - aligner, row hand-off registers, frame builder and word FIFO, at 55%
+   * - Middle, 29.0 um
+     - encoder A (west) and encoder B (east), each in an exclusive region of 68.4 x 29.0 um
+   * - South, 12.3 um
      - lane_tx and gearbox of lanes 0 to 4, west to east under their pins; the clock root, scan mux,
        root gates, phase counter and counters at the centre beside the ``clk_lane`` pin
-   * - West strip, below the macros
+   * - West strip, 5.3 um, below the macros
      - csr_apb, train_seq, reset synchronizers, strobe capture
+
+The encoder regions were planned at 50% density, but at 53% overall the macro band and the upper
+band leave them only 29 um of height, so they run at 55%. Each holds 7,371 cells (1,096 um2).
 
 Pins are on M5 on the north and south edges and on M4 on the east and west edges. Signals route on M2
 to M7. The power grid uses the M1 and M2 rails, M5 and M6 straps, a macro grid from the macros' M4
@@ -485,6 +491,39 @@ scrambler, the CRC-32, the output register, and the shared metaframe counter. PR
 own gate, and the striping and output registers of the encoders sit on the encoder branch. The idle
 standard-cell power must be at most 15% of the power at full load, where full load is the bench's
 sustained workload. The limit comes from the handle's thermal budget.
+
+The idle budget by branch was estimated at the first placement, on ideal clocks and with activity
+from the bench's workload and idle runs (TT, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Full load
+     - Idle
+   * - clk_lane (root, gearboxes, APB far end)
+     - 1.30
+     - 1.00
+   * - clk_fec encoder branch
+     - 16.06
+     - 0.02
+   * - clk_fec lane branch
+     - 3.75
+     - 3.46
+   * - clk_smp
+     - 0.85
+     - 0.13
+   * - pclk, port and repair buffers
+     - 0.34
+     - 0.14
+   * - Standard cells
+     - 22.31
+     - 4.75 (21%)
+
+The estimate puts idle at 21% of full load, so the limit is not met as the design stands. The lane
+branch is the cause. Its scramblers and CRC-32 run at full rate in both states, and at idle they
+take 92% of their full-load power. About 1.5 mW must come off the idle figure, and the lane branch is
+where it must come from. The record of this estimate is in ``runs/``.
 
 SLVT cells are used only where the slow corner needs them, at most 28% of the cells.
 

@@ -1,0 +1,72 @@
+royston-ser runs
+================
+
+Each row is a run that decided something. Slacks are setup and hold WNS in ps at the SS corner, from
+the flow's timing report with ideal clocks, 5% derates and the specification's uncertainties. TNS is
+in ps. Overflow is the global placer's routing overflow estimate, since no run has reached global
+routing yet. Area is the design area after the stage, cells and the eight macros (1,872 um2)
+together, taps included from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (worst clock)
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01 first synthesis, C = 24
+     - 173ebce
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,542 um2, 38,389 cells
+     - ``01-first-synthesis.rst``
+   * - 02 first placement
+     - 173ebce
+     - detailed placement
+     - -22.6 (clk_fec)
+     - -45.0
+     - +18.3 (clk_smp)
+     - 30.2 (1.35% of tiles)
+     - not run
+     - 8,208 um2 (57%), 41,457 instances
+     - ``02-first-placement.rst``
+   * - 03 bench on the first RTL
+     - 9dad86f
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``03-bench-and-mutants.rst``
+   * - 04 CI on a clean checkout
+     - 173ebce
+     - detailed placement, early sign-off
+     - -22.6 (clk_fec)
+     - -45.0
+     - +18.3 (clk_smp)
+     - 30.2
+     - not run
+     - 8,208 um2
+     - ``04-ci.rst``
+   * - 05 power estimate at placement
+     - 173ebce
+     - detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``05-power-estimate.rst``

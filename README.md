@@ -1,0 +1,107 @@
+# royston-ser
+
+royston-ser is the cable-link framer and serializer of a probe handle ASIC. It takes 192 ultrasound
+channels from eight digitizer groups at 37.5 MS/s, aligns them by sample, builds one 2400-bit frame
+slot per sample period, protects the slots with two interleaved RS(544,514) encoders and sends them
+as Interlaken-style metaframes over five 16-bit cable lanes at 1.2 GHz. An APB register file
+controls it. It is one flat block in ASAP7 with eight `fakeregfile_64x64` macros, clocked by
+`clk_lane` (833.3 ps) and the `clk_fec` and `clk_smp` clocks that its root gates divide from it,
+with `pclk` for APB and `scan_clk` for scan.
+
+![Placed royston-ser](doc/figures/royston_ser_placed.png)
+
+The placed design at commit 173ebce (`make picture`): the FIFO macros in grey along the north edge
+with the aligner and group logic (blue) around them, the frame builder (cyan) and word FIFO (green)
+below, encoder A (red) and encoder B (orange) in their regions, and the five lanes (purple) along the
+south edge. Clock and reset logic is black, APB brown.
+
+The design is placed, not routed and not signed off.
+
+## Targets
+
+Figures are from commit 173ebce (runs 01 to 05 in `runs/`) unless the row says otherwise. Timing
+at placement is at SS with ideal clocks, 5% derates and the specification's uncertainties.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | bench `test=workload`, 9dad86f | met |
+| Bench runs | all pass | 12 of 12 | 9dad86f and CI run 04 | met |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | run 04 | met |
+| Coverage, lines and branches | 90% | passed (3 of 3 items) | run 04 | met |
+| Setup at placement, clk_lane | WNS no worse than -42 ps | +292.1 ps | run 02 | met |
+| Setup at placement, clk_fec | WNS no worse than -83 ps | -22.6 ps | run 02 | met |
+| Setup at placement, clk_smp | WNS no worse than -167 ps | +86.8 ps | run 02 | met |
+| Hold at placement, all clocks | no violation | +18.3 ps worst | run 02 | met |
+| Setup and hold at SS and FF, routed, 5% OCV | no violation | not run | | open |
+| Size | about 48,000 placed instances | 41,457 (13.6% under) at C = 24 | run 02 | under, see below |
+| Starting utilization | 53% | 53.0% (core 151.2 x 94.5 um) | run 02 | met |
+| Encoder region density | about 50% | 55% | run 02 | open |
+| Idle standard-cell power | at most 15% of full load | 21% at TT, estimate | run 05 | not met |
+| Insertion delay, skew | 350 / 420 ps, 80 ps | not run (no clock tree) | | open |
+| SLVT share | at most 28% | 0% at synthesis | run 01 | open until repair |
+| Static IR drop | at most 2% per rail | not run | | open |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | not run; `--early` passes its checks | run 04 | open |
+
+CHANNELS_PER_GROUP is 24, the top of its range and the setting nearest the planned size. The block
+still comes to 41,457 placed instances, 6,543 (13.6%) under the planned 48,000, because the encoders
+synthesize to 16,787 cells where the plan allowed 24,000. Nothing was added to make up the
+difference.
+
+## What is closed and what is open
+
+Closed: the specification, interface and review table (`doc/`), the reference model and its cases,
+the full RTL, the self-checking bench with all twelve runs passing, mutants and coverage, the
+constraints for both modes, the flow through detailed placement with its own checks, and CI.
+
+Open:
+
+- Clock trees, scan stitching, timing repair, routing, GDS and the whole sign-off run.
+- Idle power. The estimate at placement puts idle at 21% of full load, over the 15% limit. The five
+  lanes' scramblers and CRC-32 run at full rate in both states and take most of the idle figure.
+- The encoder regions run at 55% instead of 50% in the 1.6:1 outline at 53%.
+- A stalled first release. If every active group loses its samples 5 to 7 while another enabled
+  group stays silent, nothing is released until the next restart. The specification states the
+  start rule as it is, and the bench tests it, but a start by time rather than by held samples would
+  remove the stall.
+- Four mutants survive with the reasons given in `runs/03-bench-and-mutants.rst`.
+- The generated clocks are not yet compared with the gate waveforms in a timing report (review
+  finding R1), and the idle power script on the final netlist is not written (R8).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, review table, layout picture |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro's simulation model |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact reference model in Python, and the generator of `tests/cases/` |
+| `tests/` | the model's cases, the encoder unit test and the four-state reset check |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Tcl flow: common stage scripts in `flow/scripts/`, block files in `flow/royston_ser/` |
+| `scripts/` | floorplan check, fault tests of the own checks, power estimate, layout picture |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `runs/` | table of runs and their records |
+
+## Tools and commands
+
+The project needs the `signoff` command (the sign-off tool, installed on the machine), OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs make, Python and git
+from Debian if they are missing.
+
+The test command is `make ci`, which `.ci/run` runs. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make model-check` | the reference model's self-check |
+| `make bench` | `signoff run` on lock, design, bench, coverage and mutants |
+| `make synth`, `floorplan`, `scan`, `place`, `timing` | the flow stages; each reruns only when its inputs' content changes |
+| `make ci-flow` | the flow through placement with both modes' constraint checks and the floorplan check |
+| `make early` | `signoff run --early` on the placed database |
+| `make selftest` | plants a fault for each own check and requires it to fail |
+| `make picture` | redraws `doc/figures/royston_ser_placed.png` from the placed database |
+| `make cases` | regenerates `tests/cases/` from the model |
+| `scripts/power_estimate.sh` | idle and full-load power by branch on the placed database |
+
+Build output goes to `build/`. Only SIGNOFF PASS from a whole `signoff run
+signoff/royston_ser.toml` counts as signed off, and no such run has been made yet.
