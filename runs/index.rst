@@ -70,3 +70,13 @@ together, taps included from the floorplan on.
      - n/a
      - n/a
      - ``05-power-estimate.rst``
+   * - 06 placement after the frame counter change
+     - ae0aabe
+     - detailed placement
+     - +83.0 (clk_smp)
+     - 0
+     - +17.9 (clk_smp)
+     - 27.5 (1.24% of tiles)
+     - not run
+     - 8,206 um2 (57%), 41,439 instances
+     - ``06-placement-after-counter-fix.rst``

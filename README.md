@@ -19,7 +19,7 @@ The design is placed, not routed and not signed off.
 
 ## Targets
 
-Figures are from commit 173ebce (runs 01 to 05 in `runs/`) unless the row says otherwise. Timing
+Figures are from commit 173ebce (runs 01 to 05 in `runs/`) unless the row names another run. Timing
 at placement is at SS with ideal clocks, 5% derates and the specification's uncertainties.
 
 | Target | Limit | Measured | Run | Status |
@@ -28,22 +28,22 @@ at placement is at SS with ideal clocks, 5% derates and the specification's unce
 | Bench runs | all pass | 12 of 12 | 9dad86f and CI run 04 | met |
 | Mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | run 04 | met |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | run 04 | met |
-| Setup at placement, clk_lane | WNS no worse than -42 ps | +292.1 ps | run 02 | met |
-| Setup at placement, clk_fec | WNS no worse than -83 ps | -22.6 ps | run 02 | met |
-| Setup at placement, clk_smp | WNS no worse than -167 ps | +86.8 ps | run 02 | met |
-| Hold at placement, all clocks | no violation | +18.3 ps worst | run 02 | met |
+| Setup at placement, clk_lane | WNS no worse than -42 ps | +275.6 ps | run 06, ae0aabe | met |
+| Setup at placement, clk_fec | WNS no worse than -83 ps | +262.3 ps (-22.6 ps in run 02) | run 06, ae0aabe | met |
+| Setup at placement, clk_smp | WNS no worse than -167 ps | +83.0 ps | run 06, ae0aabe | met |
+| Hold at placement, all clocks | no violation | +17.9 ps worst | run 06, ae0aabe | met |
 | Setup and hold at SS and FF, routed, 5% OCV | no violation | not run | | open |
-| Size | about 48,000 placed instances | 41,457 (13.6% under) at C = 24 | run 02 | under, see below |
+| Size | about 48,000 placed instances | 41,439 (13.7% under) at C = 24 | run 06, ae0aabe | under, see below |
 | Starting utilization | 53% | 53.0% (core 151.2 x 94.5 um) | run 02 | met |
 | Encoder region density | about 50% | 55% | run 02 | open |
 | Idle standard-cell power | at most 15% of full load | 21% at TT, estimate | run 05 | not met |
 | Insertion delay, skew | 350 / 420 ps, 80 ps | not run (no clock tree) | | open |
-| SLVT share | at most 28% | 0% at synthesis | run 01 | open until repair |
+| SLVT share | at most 28% | 0.1% at placement | run 06, ae0aabe | met so far; open until repair |
 | Static IR drop | at most 2% per rail | not run | | open |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | not run; `--early` passes its checks | run 04 | open |
 
 CHANNELS_PER_GROUP is 24, the top of its range and the setting nearest the planned size. The block
-still comes to 41,457 placed instances, 6,543 (13.6%) under the planned 48,000, because the encoders
+still comes to 41,439 placed instances, 6,561 (13.7%) under the planned 48,000, because the encoders
 synthesize to 16,787 cells where the plan allowed 24,000. Nothing was added to make up the
 difference.
 
