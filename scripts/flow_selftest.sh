@@ -100,6 +100,10 @@ expect_failure floorplan_orientation "FAIL  macro orientation" \
     openroad -python -no_splash scripts/check_floorplan.py flow/royston_ser/setup.tcl \
     flow/royston_ser/floorplan.tcl "$folder/2_floorplan.odb" "$folder/5_dpl.odb"
 
+# The SLVT share check: the placed database against a limit of 0%
+expect_failure slvt_share "FAIL  SLVT share" \
+    openroad -python -no_splash scripts/check_slvt.py "$build/5_dpl.odb" 0
+
 # The four-state reset check: a scrambler without its reset
 expect_failure xcheck_unreset "X-CHECK FAIL" scripts/xcheck.sh --fault
 
