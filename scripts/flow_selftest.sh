@@ -104,6 +104,10 @@ expect_failure floorplan_orientation "FAIL  macro orientation" \
 expect_failure slvt_share "FAIL  SLVT share" \
     openroad -python -no_splash scripts/check_slvt.py "$build/5_dpl.odb" 0
 
+# The clock report: a placed database has no clock tree, so its unbuffered clock nets must fail
+expect_failure clock_tree_missing "FAIL  clk_fec insertion" \
+    env DATABASE="$build/5_dpl.odb" CORNER=SS $openroad scripts/clock_report.tcl
+
 # The four-state reset check: a scrambler without its reset
 expect_failure xcheck_unreset "X-CHECK FAIL" scripts/xcheck.sh --fault
 
