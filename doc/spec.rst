@@ -239,7 +239,8 @@ runs on from metaframe to metaframe, and holds while the lanes are off or traini
 The diagnostic CRC is CRC-32C: the polynomial 0x1EDC6F41, a start value of 0xFFFFFFFF, bits taken
 most significant first, no reflection, and the result inverted. It covers all 2048 lane words of the
 metaframe before scrambling, with bits 57:0 of the scrambler state word and the CRC field taken as
-zero.
+zero. An idle metaframe is therefore the same before scrambling on every lane and every time, and
+its CRC is the constant 0x01052C68, which the lanes send while their CRC registers hold.
 
 In training, every lane word is the next 32 bits of PRBS31 (x^31 + x^28 + 1), first bit in word bit
 31. The generator state is p[30:0], starting at all ones on reset of the lane domain, and each step
@@ -487,13 +488,18 @@ Power
 Idle means acquisition and the FEC paused and the lanes carrying only metaframe and idle words. The
 clk_smp gate and the encoder-branch gate are then closed, and only the clk_lane branch, the lane
 branch of clk_fec and pclk run. The lane branch holds only what idle needs, which is per lane the
-scrambler, the CRC-32, the output register, and the shared metaframe counter. PRBS31 sits behind its
+scrambler, the CRC-32 (held in idle metaframes), the output register, and the shared metaframe
+counter. PRBS31 sits behind its
 own gate, and the striping and output registers of the encoders sit on the encoder branch. The idle
 standard-cell power must be at most 15% of the power at full load, where full load is the bench's
 sustained workload. The limit comes from the handle's thermal budget.
 
-The idle budget by branch was estimated at the first placement, on ideal clocks and with activity
-from the bench's workload and idle runs (TT, mW):
+The idle budget by branch is estimated on the placed database, on ideal clocks and with activity
+from the bench's workload and idle runs (TT, mW). The first placement put idle at 21% of full load,
+because every lane's CRC-32 ran at full rate in both states. An idle metaframe is the same before
+scrambling every time, so its CRC is a constant, and the lanes now hold their CRC registers with
+their inputs at zero through idle metaframes and send the constant. The metaframe counter in
+train_seq has its own gate too.
 
 .. list-table::
    :header-rows: 1
@@ -502,28 +508,28 @@ from the bench's workload and idle runs (TT, mW):
      - Full load
      - Idle
    * - clk_lane (root, gearboxes, APB far end)
-     - 1.30
-     - 1.00
+     - 1.29
+     - 0.98
    * - clk_fec encoder branch
-     - 16.06
+     - 16.23
      - 0.02
    * - clk_fec lane branch
-     - 3.75
-     - 3.46
+     - 4.32
+     - 1.38
    * - clk_smp
      - 0.85
      - 0.13
    * - pclk, port and repair buffers
-     - 0.34
+     - 0.33
      - 0.14
    * - Standard cells
-     - 22.31
-     - 4.75 (21%)
+     - 23.03
+     - 2.66 (11.5%)
 
-The estimate puts idle at 21% of full load, so the limit is not met as the design stands. The lane
-branch is the cause. Its scramblers and CRC-32 run at full rate in both states, and at idle they
-take 92% of their full-load power. About 1.5 mW must come off the idle figure, and the lane branch is
-where it must come from. The record of this estimate is in ``runs/``.
+At SS the share is 13.2%. What remains at idle is what the lanes' output needs: the scramblers, the
+output registers, the gearboxes and the clock root. The clock trees are not in these figures, and
+an estimate of their idle share adds about one point. The record of these estimates is in
+``runs/``.
 
 SLVT cells are used only where the slow corner needs them, at most 28% of the cells.
 

@@ -21,6 +21,7 @@ CRC16_CHECK = 0x29B1
 FILL_HEADER_CRC = 0x354E
 CRC32C_CHECK = 0x05440F15
 CRC32C_REFLECTED_CHECK = 0xE3069283
+IDLE_CRC = 0x01052C68
 ENCODER_TRIALS = 12
 ALIGN_SAMPLES = 40
 SKEW_PATTERN = (0, 32, 5, 17, 9, 28, 3, 21)
@@ -231,12 +232,37 @@ def check_golden(channels):
     return "%s, %d pairs" % (name, lanes.PAIRS_PER_METAFRAME)
 
 
+def package_constant(name):
+    path = os.path.join(ROOT, "rtl", "royston_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"\b%s = 32'h([0-9A-Fa-f_]+);" % name, handle.read())
+    expect(match, "%s is missing from %s" % (name, path))
+    return int(match.group(1).replace("_", ""), 16)
+
+
 def check_idle():
     plain = receive_metaframe("idle_metaframe.hex")
     for words in plain:
         expect(words[4] << 32 | words[5] == lanes.SKIP_WORD_IDLE, "idle skip word")
         expect(not any(words[lanes.PAYLOAD_START:lanes.DIAGNOSTIC_WORD]), "idle payload not zero")
-    return "idle metaframe"
+        expect(words[-1] == IDLE_CRC, "idle CRC-32C 0x%08X, 0x%08X expected" % (words[-1], IDLE_CRC))
+
+    # The idle CRC must not depend on the lane or the scrambler state.
+    generator = random.Random(1)
+    for lane in range(lanes.LANES):
+        state = generator.getrandbits(lanes.SCRAMBLER_BITS)
+        sent, _ = lanes.lane_metaframe(None, state)
+        words, crc_ok = lanes.receive_lane(sent)
+        expect(crc_ok and words[-1] == IDLE_CRC, "idle CRC-32C 0x%08X from state 0x%015X" % (words[-1], state))
+
+    rtl_value = package_constant("IDLE_CRC")
+    expect(rtl_value == IDLE_CRC, "royston_pkg IDLE_CRC 0x%08X, 0x%08X expected" % (rtl_value, IDLE_CRC))
+
+    # The lanes preset their CRC register to its value after words 0 to 2, the same in every metaframe.
+    preset = lanes.crc32c(lanes.control_halves(lanes.SYNC_WORD) + [lanes.STATE_TAG << 26]) ^ lanes.LANE_WORD_MASK
+    rtl_value = package_constant("LANE_CRC_PRESET")
+    expect(rtl_value == preset, "royston_pkg LANE_CRC_PRESET 0x%08X, 0x%08X expected" % (rtl_value, preset))
+    return "idle metaframe, CRC-32C 0x%08X, preset 0x%08X" % (IDLE_CRC, preset)
 
 
 def check_regeneration():

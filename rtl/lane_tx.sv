@@ -3,7 +3,8 @@
 // Every clk_fec cycle the lane forms one 32-bit word from the flags of train_seq: sync, scrambler
 // state, skip, payload from the encoder output word, or the diagnostic word. The CRC covers every
 // word before scrambling with the state bits and the CRC field taken as zero, and its field is
-// formed from the same update step that takes that zero word.
+// formed from the same update step that takes that zero word. An idle metaframe's words before
+// scrambling never change, so its CRC is a constant and the CRC register rests.
 module lane_tx #(
   parameter int LANE = 0
 ) (
@@ -33,11 +34,13 @@ module lane_tx #(
   logic [57:0] scrambler_next;
   logic [31:0] keystream;
   logic [31:0] crc;
-  logic [31:0] crc_start;
+  logic        crc_run;
+  logic [31:0] crc_data;
   logic [31:0] crc_next;
   logic [31:0] checked;
   logic [31:0] plain;
-  logic [31:0] sent;
+  logic [31:0] unscrambled;
+  logic [31:0] key;
 
   // Word as covered by the CRC
   always_comb begin
@@ -55,18 +58,33 @@ module lane_tx #(
   end
 
   // CRC-32C, most significant bit first
-  assign crc_start = word_first ? 32'hFFFF_FFFF : crc;
-
-  always_comb begin
-    crc_next = crc_start;
-    for (int i = 31; i >= 0; i--) begin
-      crc_next = {crc_next[30:0], 1'b0} ^ ((crc_next[31] ^ checked[i]) ? LANE_CRC_POLYNOMIAL : 32'd0);
+  // Only metaframes with codewords run the register, from word 3 on. The codewords flag of a new
+  // metaframe arrives one cycle after the flags of its word 0, so the choice is made on the state
+  // word, and word 0 presets the register to the CRC of words 0 to 2, which never change. An idle
+  // metaframe leaves the register and its input at rest and sends IDLE_CRC.
+  always_ff @(posedge clk) begin
+    if (reset || word_crc) begin
+      crc_run <= 1'b0;
+    end else if (word_state) begin
+      crc_run <= codewords;
     end
   end
 
-  // The CRC register needs no reset, because word 0 of every metaframe restarts it.
+  assign crc_data = crc_run ? checked : 32'd0;
+
+  always_comb begin
+    crc_next = crc;
+    for (int i = 31; i >= 0; i--) begin
+      crc_next = {crc_next[30:0], 1'b0} ^ ((crc_next[31] ^ crc_data[i]) ? LANE_CRC_POLYNOMIAL : 32'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    crc <= crc_next;
+    if (word_first) begin
+      crc <= LANE_CRC_PRESET;
+    end else if (crc_run) begin
+      crc <= crc_next;
+    end
   end
 
   // Word as sent, with the state bits and the CRC field filled in
@@ -76,7 +94,7 @@ module lane_tx #(
       plain = word_upper ? {STATE_WORD_TAG, scrambler[57:32]} : scrambler[31:0];
     end
     if (word_crc) begin
-      plain = ~crc_next;
+      plain = crc_run ? ~crc_next : IDLE_CRC;
     end
   end
 
@@ -97,18 +115,25 @@ module lane_tx #(
     end
   end
 
-  assign sent = word_scrambled ? plain ^ keystream : plain;
-
   // Output register
+  // The keystream is xored in last, because at idle it is the only input that toggles.
+  always_comb begin
+    if (send_metaframes) begin
+      unscrambled = plain;
+    end else if (send_prbs) begin
+      unscrambled = prbs_word;
+    end else begin
+      unscrambled = '0;
+    end
+  end
+
+  assign key = (send_metaframes && word_scrambled) ? keystream : '0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_word <= '0;
-    end else if (send_metaframes) begin
-      lane_word <= sent;
-    end else if (send_prbs) begin
-      lane_word <= prbs_word;
     end else begin
-      lane_word <= '0;
+      lane_word <= unscrambled ^ key;
     end
   end
 

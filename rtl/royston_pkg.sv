@@ -39,6 +39,8 @@ package royston_pkg;
   localparam logic [57:0] SCRAMBLER_SEED_BASE = 58'h3FF_FFFF_FFFF_FF00;
   localparam logic [15:0] HEADER_CRC_POLYNOMIAL = 16'h1021;
   localparam logic [31:0] LANE_CRC_POLYNOMIAL = 32'h1EDC_6F41;
+  localparam logic [31:0] LANE_CRC_PRESET = 32'h13F3_AE74;
+  localparam logic [31:0] IDLE_CRC = 32'h0105_2C68;
 
   // Schedule positions in the metaframe (clk_fec cycle numbers, lane word w leaves lane_tx on cycle w)
   // The encoder pair's output word follows its input word by ENCODER_LATENCY cycles.

@@ -3,7 +3,7 @@
 // The metaframe position comes from the timebase and is registered here once, then decoded into
 // word flags that hold during the clk_fec cycle before the lane word they describe. The lane
 // mode is taken from CTRL at every metaframe boundary. PRBS31 runs behind its own gate, which is
-// open only for training words and during reset.
+// open only for training words and during reset, and the metaframe count has a gate of its own.
 module train_seq (
   input  logic        clk,
   input  logic        reset,
@@ -35,6 +35,10 @@ module train_seq (
   logic [10:0] mf_seen;
   logic [10:0] word_index;
   logic        start;
+  logic        state_next;
+  logic        diagnostic_next;
+  logic        count_enable;
+  logic        gclk_count;
   logic        gclk_prbs;
   logic        prbs_enable;
   logic [30:0] prbs_state;
@@ -46,6 +50,8 @@ module train_seq (
 
   assign word_index = mf_seen + WORD_LEAD;
   assign start = (word_index == 11'd0);
+  assign state_next = (word_index[10:1] == 10'd1);
+  assign diagnostic_next = (word_index >= DIAGNOSTIC_FIRST);
 
   // Word flags
   always_ff @(posedge clk) begin
@@ -61,11 +67,12 @@ module train_seq (
     end else begin
       word_first <= start;
       word_sync <= (word_index < 11'd2);
-      word_state <= (word_index[10:1] == 10'd1);
+      word_state <= state_next;
       word_skip <= (word_index[10:1] == 10'd2);
-      word_diagnostic <= (word_index >= DIAGNOSTIC_FIRST);
+      word_diagnostic <= diagnostic_next;
       word_crc <= (word_index == WORD_LAST);
-      word_upper <= ~word_index[0];
+      // Only the state and diagnostic words use word_upper, so it rests through the payload.
+      word_upper <= ~word_index[0] & (state_next | diagnostic_next);
       word_scrambled <= (word_index >= 11'd4);
     end
   end
@@ -83,10 +90,20 @@ module train_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Metaframe count, on its own gate because it changes once in 2048 cycles
+  assign count_enable = reset | (start & (lane_mode_request == LANE_MODE_METAFRAMES));
+
+  clock_gate u_gate_count (
+    .clk_in      (clk),
+    .enable      (count_enable),
+    .test_enable (scan_mode),
+    .clk_out     (gclk_count)
+  );
+
+  always_ff @(posedge gclk_count) begin
     if (reset) begin
       metaframes <= '0;
-    end else if (start && lane_mode_request == LANE_MODE_METAFRAMES) begin
+    end else begin
       metaframes <= metaframes + 32'd1;
     end
   end

@@ -80,3 +80,13 @@ together, taps included from the floorplan on.
      - not run
      - 8,206 um2 (57%), 41,439 instances
      - ``06-placement-after-counter-fix.rst``
+   * - 07 idle power after holding the lane CRC
+     - this commit
+     - detailed placement
+     - +138.6 (clk_fec)
+     - 0
+     - n/a
+     - n/a
+     - not run
+     - 42,996 instances
+     - ``07-lane-idle-power.rst``
