@@ -77,9 +77,9 @@ make target.
      - serious
      - The lane branch keeps only the scrambler, CRC-32, metaframe counter and output registers.
        PRBS31 has its own gate, and striping sits behind the encoder gate.
-     - budget by branch at the first placement (``scripts/power_estimate.sh``: idle 21% of full load
-       at TT, over the limit, so the finding is still open); the idle power script on the final
-       netlist is not written yet
+     - budget by branch at placement (``scripts/power_estimate.sh``): idle was 21% of full load at
+       TT, and 11.5% once the lanes held their CRC through idle metaframes; the measurement on the
+       final netlist is still open
    * - R9
      - The middle bands of the first outline can't hold the encoders at 50% density with the frame
        builder and word FIFO, while the north channels sit near 15%.

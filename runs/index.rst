@@ -81,7 +81,7 @@ together, taps included from the floorplan on.
      - 8,206 um2 (57%), 41,439 instances
      - ``06-placement-after-counter-fix.rst``
    * - 07 idle power after holding the lane CRC
-     - this commit
+     - 97a62cf
      - detailed placement
      - +138.6 (clk_fec)
      - 0

@@ -33,17 +33,17 @@ at placement is at SS with ideal clocks, 5% derates and the specification's unce
 | Setup at placement, clk_smp | WNS no worse than -167 ps | +83.0 ps | run 06, ae0aabe | met |
 | Hold at placement, all clocks | no violation | +17.9 ps worst | run 06, ae0aabe | met |
 | Setup and hold at SS and FF, routed, 5% OCV | no violation | not run | | open |
-| Size | about 48,000 placed instances | 41,439 (13.7% under) at C = 24 | run 06, ae0aabe | under, see below |
+| Size | about 48,000 placed instances | 42,996 (10.4% under) at C = 24 | run 07, 97a62cf | under, see below |
 | Starting utilization | 53% | 53.0% (core 151.2 x 94.5 um) | run 02 | met |
 | Encoder region density | about 50% | 55% | run 02 | open |
-| Idle standard-cell power | at most 15% of full load | 21% at TT, estimate | run 05 | not met |
+| Idle standard-cell power | at most 15% of full load | 11.5% at TT, 13.2% at SS, estimate at placement (21% before the lane CRC was held) | run 07, 97a62cf | met as an estimate; final netlist open |
 | Insertion delay, skew | 350 / 420 ps, 80 ps | not run (no clock tree) | | open |
 | SLVT share | at most 28% | 0.1% at placement | run 06, ae0aabe | met so far; open until repair |
 | Static IR drop | at most 2% per rail | not run | | open |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS | not run; `--early` passes its checks | run 04 | open |
 
 CHANNELS_PER_GROUP is 24, the top of its range and the setting nearest the planned size. The block
-still comes to 41,439 placed instances, 6,561 (13.7%) under the planned 48,000, because the encoders
+still comes to 42,996 placed instances, 5,004 (10.4%) under the planned 48,000, because the encoders
 synthesize to 16,787 cells where the plan allowed 24,000. Nothing was added to make up the
 difference.
 
@@ -56,8 +56,9 @@ constraints for both modes, the flow through detailed placement with its own che
 Open:
 
 - Clock trees, scan stitching, timing repair, routing, GDS and the whole sign-off run.
-- Idle power. The estimate at placement puts idle at 21% of full load, over the 15% limit. The five
-  lanes' scramblers and CRC-32 run at full rate in both states and take most of the idle figure.
+- Idle power on the final netlist. The estimate at placement is 11.5% of full load at TT, after the
+  lanes stopped running their CRC through idle metaframes (it was 21%), but it rests on ideal clocks
+  and a typical-only macro model, and the measurement on the routed netlist is not made yet.
 - The encoder regions run at 55% instead of 50% in the 1.6:1 outline at 53%.
 - A stalled first release. If every active group loses its samples 5 to 7 while another enabled
   group stays silent, nothing is released until the next restart. The specification states the
