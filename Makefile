@@ -14,14 +14,20 @@ common := flow/scripts/common.tcl $(setup)
 sdc := constraints/royston_ser_func.sdc
 rtl = $(shell python3 flow/scripts/rtl_files.py $(DESIGN_JSON))
 
-.PHONY: all synth floorplan scan place timing ci-flow check-modes check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan scan stitch place timing cts grt route final gds signoff ci-flow check-modes check-floorplan early clean-flow FORCE
 all: timing
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
+stitch: $(BUILD)/4_1_stitch.odb
 place: $(BUILD)/5_dpl.odb
 timing: $(BUILD)/reports/timing_summary.txt
+cts: $(BUILD)/6_2_hold.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
 ci-flow: $(BUILD)/4_gpl.odb check-modes check-floorplan
 
 # Content stamps
@@ -44,10 +50,24 @@ $(STAMPS)/scan: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb $(sdc) flow/scripts/scan.tcl $(common))
 $(STAMPS)/gpl: $(BUILD)/3_scan.odb FORCE
 	$(call stamp,$(BUILD)/3_scan.odb $(sdc) flow/scripts/global_place.tcl flow/royston_ser/clock.tcl $(common))
-$(STAMPS)/dpl: $(BUILD)/4_gpl.odb FORCE
-	$(call stamp,$(BUILD)/4_gpl.odb $(sdc) flow/scripts/detail_place.tcl flow/royston_ser/clock.tcl $(common))
+$(STAMPS)/stitch: $(BUILD)/4_gpl.odb FORCE
+	$(call stamp,$(BUILD)/4_gpl.odb $(sdc) flow/scripts/scan_stitch.tcl $(common))
+$(STAMPS)/dpl: $(BUILD)/4_1_stitch.odb FORCE
+	$(call stamp,$(BUILD)/4_1_stitch.odb $(sdc) flow/scripts/detail_place.tcl flow/royston_ser/clock.tcl $(common))
 $(STAMPS)/timing: $(BUILD)/5_dpl.odb FORCE
 	$(call stamp,$(BUILD)/5_dpl.odb $(sdc) flow/scripts/timing.tcl $(common))
+$(STAMPS)/cts: $(BUILD)/5_dpl.odb FORCE
+	$(call stamp,$(BUILD)/5_dpl.odb $(sdc) flow/scripts/clock_tree.tcl flow/royston_ser/clock.tcl $(common))
+$(STAMPS)/hold: $(BUILD)/6_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_1_cts.odb $(sdc) flow/scripts/hold_repair.tcl flow/scripts/corner_report.tcl flow/royston_ser/clock.tcl $(common))
+$(STAMPS)/grt: $(BUILD)/6_2_hold.odb FORCE
+	$(call stamp,$(BUILD)/6_2_hold.odb $(sdc) flow/scripts/global_route.tcl flow/royston_ser/clock.tcl $(common))
+$(STAMPS)/route: $(BUILD)/7_grt.odb FORCE
+	$(call stamp,$(BUILD)/7_grt.odb flow/scripts/detail_route.tcl $(common))
+$(STAMPS)/final: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(BUILD)/8_route.odb $(sdc) flow/scripts/final.tcl flow/scripts/corner_report.tcl flow/royston_ser/clock.tcl $(common))
+$(STAMPS)/gds: $(BUILD)/9_final.odb FORCE
+	$(call stamp,$(BUILD)/9_final.odb flow/scripts/write_def.tcl)
 
 # Stages
 $(BUILD)/synth.v: $(STAMPS)/synth
@@ -66,14 +86,57 @@ $(BUILD)/3_scan.odb: $(STAMPS)/scan
 $(BUILD)/4_gpl.odb: $(STAMPS)/gpl
 	$(OPENROAD) -log $(BUILD)/logs/4_gpl.log flow/scripts/global_place.tcl
 
+$(BUILD)/4_1_stitch.odb: $(STAMPS)/stitch
+	$(OPENROAD) -log $(BUILD)/logs/4_1_stitch.log flow/scripts/scan_stitch.tcl
+
 $(BUILD)/5_dpl.odb: $(STAMPS)/dpl
 	$(OPENROAD) -log $(BUILD)/logs/5_dpl.log flow/scripts/detail_place.tcl
 
 $(BUILD)/reports/timing_summary.txt: $(STAMPS)/timing
 	$(OPENROAD) -log $(BUILD)/logs/6_timing.log flow/scripts/timing.tcl
 
+$(BUILD)/6_1_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) -log $(BUILD)/logs/6_1_cts.log flow/scripts/clock_tree.tcl
+
+$(BUILD)/6_2_hold.odb: $(STAMPS)/hold
+	$(OPENROAD) -log $(BUILD)/logs/6_2_hold.log flow/scripts/hold_repair.tcl
+	for corner in SS FF; do \
+	  DATABASE=$@ CORNER=$$corner REPORT=$(BUILD)/reports/cts_timing_$$corner.txt \
+	    $(OPENROAD) -log $(BUILD)/logs/6_3_report_$$corner.log flow/scripts/corner_report.tcl || exit 1; \
+	done
+
+$(BUILD)/7_grt.odb: $(STAMPS)/grt
+	$(OPENROAD) -log $(BUILD)/logs/7_grt.log flow/scripts/global_route.tcl
+
+$(BUILD)/8_route.odb: $(STAMPS)/route
+	$(OPENROAD) -log $(BUILD)/logs/8_route.log flow/scripts/detail_route.tcl
+
+$(BUILD)/9_final.odb: $(STAMPS)/final
+	$(OPENROAD) -log $(BUILD)/logs/9_final.log flow/scripts/final.tcl
+	DATABASE=$@ CORNER=FF EXTRACT=1 REPORT=$(BUILD)/reports/final_timing_FF.txt \
+	  $(OPENROAD) -log $(BUILD)/logs/9_report_FF.log flow/scripts/corner_report.tcl
+
+# GDS
+# The KLayout technology is written beside the DEF, because it finds its LEFs
+# relative to the DEF's folder and a GDS streamed with wrong paths loses its
+# vias with only a warning. The SRAMs have no layout in the kit.
+kit = $(FLOW_HOME)/platforms/asap7
+flavours = R L SL
+lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(flavours),$(kit)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(kit)/lef/fakeregfile_64x64.lef
+cell_gds = $(foreach flavour,$(flavours),$(kit)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(BUILD)/9_final.gds: $(STAMPS)/gds
+	DATABASE=$(BUILD)/9_final.odb DEF=$(BUILD)/9_final.def $(OPENROAD) -log $(BUILD)/logs/9_def.log flow/scripts/write_def.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(lefs)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=royston_ser -rd in_def=$(BUILD)/9_final.def \
+	  -rd in_files="$(cell_gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/9_gds.log 2>&1 || (tail -20 $(BUILD)/logs/9_gds.log; rm -f $@; exit 1)
+	grep -E 'WARNING|ERROR|INFO.*(orphan|matching)' $(BUILD)/logs/9_gds.log | head -20
+
 # Checks
-check-modes: $(BUILD)/4_gpl.odb
+check-modes: $(BUILD)/4_1_stitch.odb
 	DATABASE=$< MODE=func $(OPENROAD) -log $(BUILD)/logs/check_func.log flow/scripts/check_mode.tcl
 	DATABASE=$< MODE=shift $(OPENROAD) -log $(BUILD)/logs/check_shift.log flow/scripts/check_mode.tcl
 
@@ -84,7 +147,13 @@ early: $(BUILD)/4_gpl.odb
 	signoff run signoff/royston_ser.toml --early $< --out build/signoff/early
 
 clean-flow:
-	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/synth_files.txt $(BUILD)/abc.constr
+	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/klayout.lyt \
+	  $(BUILD)/synth.v $(BUILD)/synth_files.txt $(BUILD)/abc.constr
+
+# Sign-off
+# Rebuilds every stage whose inputs changed, then runs the whole sign-off.
+signoff: $(BUILD)/9_final.gds
+	signoff run signoff/royston_ser.toml -j $(THREADS) --out build/signoff/full
 
 # Verification
 .PHONY: model-check cases rs-unit xcheck bench selftest ci picture

@@ -167,14 +167,63 @@ for inst in placed.getInsts():
 verdict("scan flops", not plain and scan > 0,
         "; ".join(plain[:5]) or f"{scan} scan flops, {synchronizers} reset synchronizer flops kept plain")
 
-# Chains, once stitched: scan_in ports drive scan inputs
-stitched = 0
-for bterm in placed.getBTerms():
-    if bterm.getName().startswith("scan_in") and bterm.getNet() is not None:
-        if any(iterm.getMTerm().getName() == "SI" for iterm in bterm.getNet().getITerms()):
-            stitched += 1
-if stitched:
-    verdict("scan chains", stitched == 16, f"{stitched} of 16 chains start at scan_in")
+# Chains, once stitched: each scan_in port leads through buffers to a scan
+# input, each flop's QN to the next scan input or to its scan_out port
+def buffered_loads(net, seen=None):
+    """Scan inputs and scan_out ports that a net reaches through buffers."""
+    seen = seen if seen is not None else set()
+    if net is None or net.getName() in seen:
+        return []
+    seen.add(net.getName())
+    found = [("port", bterm) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
+            found.append(("flop", iterm.getInst()))
+        elif master.startswith(("BUF", "HB")):
+            output = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal())
+            found += buffered_loads(output.getNet(), seen)
+    return found
+
+
+def first_stage(inst):
+    return re.search(r"u_sync_\w*/stage\[0\]", inst.getName().replace("\\", "")) is not None
+
+
+scan_flops = {inst.getName() for inst in placed.getInsts() if inst.getMaster().getName().startswith("SDF")}
+faults, on_chains, chains = [], set(), 0
+for bterm in sorted(placed.getBTerms(), key=lambda term: term.getName()):
+    if not bterm.getName().startswith("scan_in"):
+        continue
+    loads = buffered_loads(bterm.getNet())
+    if not loads:
+        continue
+    chains += 1
+    length, last = 0, None
+    while True:
+        if len(loads) != 1:
+            faults.append(f"{bterm.getName()} chain forks or breaks after {length} flops")
+            break
+        kind, item = loads[0]
+        if kind == "port":
+            if last is not None and first_stage(last):
+                faults.append(f"{bterm.getName()} chain ends on {last.getName()}")
+            break
+        if item.getName() in on_chains:
+            faults.append(f"{item.getName()} is on two chains")
+            break
+        on_chains.add(item.getName())
+        length += 1
+        last = item
+        loads = buffered_loads(item.findITerm("QN").getNet())
+if chains:
+    missing = len(scan_flops - on_chains)
+    if missing:
+        faults.append(f"{missing} scan flops on no chain")
+    verdict("scan chains", chains == 16 and not faults,
+            "; ".join(faults[:5]) or f"{chains} chains hold all {len(on_chains)} scan flops, none ends on a synchronizer's first stage")
 else:
     print("NOTE  scan chains: not stitched yet, so not counted")
 

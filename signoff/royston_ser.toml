@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +34,13 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# Functional mode: the tester holds the scan ports, timed with no outside delay
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Shift mode: the tester drives and strobes every port on scan_clk
 [[timing.port]]

@@ -47,3 +47,215 @@ if {![[find_inst u_clk_rst/u_gate_lane/u_icg] isFixed]} {
 # Clock nets are estimated on M5 (19 ohm/um) instead of the platform's
 # 51 ohm/um average.
 set_wire_rc -clock -layer M5
+
+# Clock tree cells
+# LVT buffers keep the insertion delay inside its limits on the largest
+# branch (4,100 sinks across the die).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The delay cells drive the wire from the root gate to the tree, so a strong
+# one keeps each step small.
+set clock_delay_cell BUFx8_ASAP7_75t_R
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, which clocked them well
+# ahead of their registers. They are taken off the clk_smp net before the tree
+# is built and put back after it. Each macro's two clock pins (25 fF each,
+# fifty times a flop's) get a buffer of their own beside the nearest leaf
+# buffer of the clk_smp tree. It is driven from two levels above that leaf,
+# because the heavy load costs it about one level's delay, so the macros are
+# clocked with their registers.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      lappend detached $iterm
+    }
+  }
+  return $detached
+}
+
+proc attach_macro_clocks {detached} {
+  global branch_of_root macro_clock_buffer
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set root [clock_root [[$driver getInst] findITerm A] $branch_of_root]
+    if {$root eq "" || [dict get $branch_of_root $root] ne "smp"} continue
+    lappend leaves [$driver getInst]
+  }
+  if {![llength $leaves]} { error "clock: no leaf buffers on the clk_smp tree" }
+
+  set master [[ord::get_db] findMaster $macro_clock_buffer]
+  set buffers {}
+  foreach iterm $detached {
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $buffers [$macro getName]]} {
+      set nearest ""
+      set nearest_distance 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+      set index [dict size $buffers]
+      set buffer [odb::dbInst_create $block $master clock_macro_$index]
+      set net [odb::dbNet_create $block clock_macro_net_$index]
+      $net setSigType CLOCK
+      set source [[$nearest findITerm A] getNet]
+      foreach candidate [$source getITerms] {
+        if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+          set source [[[$candidate getInst] findITerm A] getNet]
+        }
+      }
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      lassign [$nearest getLocation] leaf_x leaf_y
+      $buffer setLocation $leaf_x $leaf_y
+      $buffer setPlacementStatus PLACED
+      dict set buffers [$macro getName] $net
+      puts "clock: [inst_name $macro] clocks from clock_macro_$index beside [inst_name $nearest]"
+    }
+    $iterm connect [dict get $buffers [$macro getName]]
+  }
+  global_connect
+}
+
+# Clock pins by branch
+# Register and macro clock pins, grouped by the root gate or mux that starts
+# their branch. Clock gate pins are not sinks.
+proc branch_clock_pins {} {
+  global branch_of_root
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set names {rclk wclk}
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set names {CLK}
+    } else {
+      continue
+    }
+    foreach name $names {
+      set root [clock_root [$inst findITerm $name] $branch_of_root]
+      if {$root eq ""} { error "clock: no root for [inst_name $inst]/$name" }
+      dict lappend pins [dict get $branch_of_root $root] [get_pins "[inst_name $inst]/$name"]
+    }
+  }
+  return $pins
+}
+
+# Latest rising arrival at each pin, over the loaded corners
+proc pin_arrivals {pins} {
+  set values {}
+  foreach pin $pins { lappend values [get_property $pin arrival_max_rise] }
+  return $values
+}
+
+proc branch_summary {pins} {
+  set summary {}
+  dict for {branch members} $pins {
+    set values [pin_arrivals $members]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set summary $branch [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  return $summary
+}
+
+proc report_branches {title pins {file ""}} {
+  set lines [list "$title" [format "%-9s %6s %9s %9s %9s %9s" branch pins min_ps mean_ps max_ps spread_ps]]
+  dict for {branch figures} [branch_summary $pins] {
+    lassign $figures low mean high count
+    lappend lines [format "%-9s %6d %9.1f %9.1f %9.1f %9.1f" $branch $count $low $mean $high [expr {$high - $low}]]
+  }
+  puts [join $lines \n]
+  if {$file ne ""} {
+    set channel [open $file a]
+    puts $channel [join $lines \n]
+    puts $channel ""
+    close $channel
+  }
+}
+
+# Branch balance
+# The encoder branch of clk_fec is the deepest, since most of its registers
+# sit behind a second gate (word FIFO entries, frame builder rows). The other
+# branches get delay cells beside their root gate until their mean arrival
+# is within half a cell of the encoder branch's, less an offset for each. The
+# clk_lane branch sits 75 ps early to keep its latest register inside
+# 350 ps, and the clk_fec lane branch 45 ps early so that the gearbox
+# crossing between the two stays inside 80 ps. clk_smp sits 35 ps early to
+# keep the row hand-off to the frame builder inside 80 ps. A cell's delay is
+# measured as it goes in, and no cell may take a branch's latest pin within
+# 10 ps of its insertion limit. The clk_lane gate's enable flop, which sits
+# on the root ahead of the gates, gets its delay cells on its own clock pin.
+set branch_offsets {fec_lane 45 smp 35 lane 75}
+set branch_ceilings {fec_lane 410 smp 410 lane 340}
+
+proc balance_branches {pins} {
+  global clock_delay_cell branch_offsets branch_ceilings
+  set gates {
+    lane u_clk_rst/u_gate_lane/u_icg
+    fec_lane u_clk_rst/u_gate_fec_lane/u_icg
+    smp u_clk_rst/u_gate_smp/u_icg
+  }
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set steps {fec_lane 20.0 smp 20.0 lane 20.0 root 20.0}
+  set added 0
+  estimate_parasitics -placement
+  set summary [branch_summary $pins]
+  for {set round 0} {$round < 40} {incr round} {
+    set reference [lindex [dict get $summary fec_enc] 1]
+    set grown {}
+    dict for {branch gate} $gates {
+      lassign [dict get $summary $branch] low mean high
+      set step [dict get $steps $branch]
+      if {$reference - [dict get $branch_offsets $branch] - $mean <= $step / 2} continue
+      if {$high + $step > [dict get $branch_ceilings $branch]} continue
+      lassign [[find_inst $gate] getLocation] x y
+      insert_buffer -buffer_cell $clock_delay_cell -net [get_nets -of_objects [get_pins $gate/GCLK]] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clock_balance_${branch}_$added -net_name clock_balance_${branch}_$added
+      incr added
+      lappend grown $branch
+    }
+    set lane_mean [lindex [dict get $summary lane] 1]
+    foreach pin [dict get $pins root] {
+      if {$lane_mean - [get_property $pin arrival_max_rise] <= [dict get $steps root] / 2} continue
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin \
+        -buffer_name clock_balance_root_$added -net_name clock_balance_root_$added
+      incr added
+      lappend grown root
+    }
+    if {![llength $grown]} break
+
+    estimate_parasitics -placement
+    set previous $summary
+    set summary [branch_summary $pins]
+    foreach branch [lsort -unique $grown] {
+      dict set steps $branch [expr {[lindex [dict get $summary $branch] 1] - [lindex [dict get $previous $branch] 1]}]
+    }
+  }
+  puts "clock: $added delay cells added to balance the branches"
+}

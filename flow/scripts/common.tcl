@@ -18,6 +18,64 @@ proc set_dont_use_cells {} {
   foreach pattern $dont_use { set_dont_use [get_lib_cells */$pattern] }
 }
 
+# Clock root of a clock pin
+# Follows the clock back through buffers, inverters and inner clock gates to
+# the first instance whose name is a key of roots, and returns that name.
+proc clock_root {iterm roots} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[dict exists $roots [inst_name $inst]]} { return [inst_name $inst] }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} { lappend inputs $candidate }
+    }
+    if {[llength $inputs] != 1} { return "" }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Clock branches: the root gates and scan clock muxes that start them
+set branch_of_root {
+  u_clk_rst/u_gate_lane/u_icg lane
+  u_clk_rst/u_mux_lane/u_mux root
+  u_clk_rst/u_gate_fec_enc/u_icg fec_enc
+  u_clk_rst/u_gate_fec_lane/u_icg fec_lane
+  u_clk_rst/u_gate_smp/u_icg smp
+  u_clk_rst/u_mux_pclk/u_mux pclk
+}
+
+# Setup and hold by capturing clock, for the one corner that is loaded
+proc report_clock_timing {file title} {
+  set report [open $file w]
+  puts $report $title
+  puts $report [format "%-10s %10s %10s %8s %10s %10s %8s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
+  foreach clock [lsort -unique [lmap clock [all_clocks] {get_name $clock}]] {
+    set figures {}
+    foreach side {max min} {
+      set failing [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+      set worst [find_timing_paths -path_delay $side -to [get_clocks $clock]]
+      lappend figures [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}] $total [llength $failing]
+    }
+    puts $report [format "%-10s %10.1f %10.1f %8d %10.1f %10.1f %8d" $clock {*}$figures]
+  }
+  close $report
+  puts [read [open $file]]
+}
+
 # Constraint reading
 # An SDC query that matches nothing stops the stage, since a misspelt name
 # would otherwise drop a clock, a budget or an exception with only a warning.

@@ -1,6 +1,6 @@
 # Stage 5: port buffers, electrical repair and detailed placement
 source flow/scripts/common.tcl
-read_db $build/4_gpl.odb
+read_db $build/4_1_stitch.odb
 read_libraries
 set_dont_use_cells
 read_constraints $sdc_func

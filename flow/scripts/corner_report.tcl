@@ -1,0 +1,19 @@
+# Timing of one stage's database at one corner (DATABASE, CORNER, REPORT,
+# and EXTRACT=1 for a routed database)
+source flow/scripts/common.tcl
+read_db $::env(DATABASE)
+foreach flavour $flavours {
+  foreach lib [flavour_libs $::env(CORNER) $flavour] { read_liberty $lib }
+}
+read_liberty $macro_lib
+source $platform/setRC.tcl
+source flow/royston_ser/clock.tcl
+set ::clock_tree_built 1
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+read_constraints $sdc_func
+report_clock_timing $::env(REPORT) "$::env(DATABASE) ($::env(CORNER))"
