@@ -152,8 +152,19 @@ clean-flow:
 
 # Sign-off
 # Rebuilds every stage whose inputs changed, then runs the whole sign-off.
+# The sign-off command, then the project's own checks on the same database. Each one
+# runs even if an earlier one fails, and the target fails if any of them did.
 signoff: $(BUILD)/9_final.gds
-	signoff run signoff/royston_ser.toml -j $(THREADS) --out build/signoff/full
+	status=0; \
+	signoff run signoff/royston_ser.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	for corner in SS FF; do \
+	  DATABASE=$(BUILD)/9_final.odb CORNER=$$corner SPEF=build/signoff/full/parasitics/$$corner.spef \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	openroad -python -no_splash scripts/check_slvt.py $(BUILD)/9_final.odb || status=1; \
+	scripts/scan_shift_sim.sh $(BUILD)/4_1_stitch.odb $(BUILD)/reports/scan_chains.txt || status=1; \
+	scripts/xcheck.sh || status=1; \
+	exit $$status
 
 # Verification
 .PHONY: model-check cases rs-unit xcheck bench selftest ci picture

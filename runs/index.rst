@@ -3,8 +3,8 @@ royston-ser runs
 
 Each row is a run that decided something. Slacks are setup and hold WNS in ps at the SS corner, from
 the flow's timing report with ideal clocks, 5% derates and the specification's uncertainties. TNS is
-in ps. Overflow is the global placer's routing overflow estimate, since no run has reached global
-routing yet. Area is the design area after the stage, cells and the eight macros (1,872 um2)
+in ps. Overflow is the global placer's routing overflow estimate up to run 07, and the global
+router's from run 08 on. Area is the design area after the stage, cells and the eight macros (1,872 um2)
 together, taps included from the floorplan on.
 
 .. list-table::
@@ -90,3 +90,13 @@ together, taps included from the floorplan on.
      - not run
      - 42,996 instances
      - ``07-lane-idle-power.rst``
+   * - 08 first full pass and whole sign-off
+     - fec6fcb (flow), intermediate lane RTL
+     - GDS, whole sign-off (FAIL, 7 checks)
+     - +24 (SS, sign-off)
+     - 0
+     - -7.2 (FF func), -99 (shift)
+     - 0 (global route)
+     - 0 router violations
+     - 46,664 cells, 61.4%
+     - ``08-first-full-pass.rst``

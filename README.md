@@ -8,14 +8,16 @@ controls it. It is one flat block in ASAP7 with eight `fakeregfile_64x64` macros
 `clk_lane` (833.3 ps) and the `clk_fec` and `clk_smp` clocks that its root gates divide from it,
 with `pclk` for APB and `scan_clk` for scan.
 
-![Placed royston-ser](doc/figures/royston_ser_placed.png)
+![Routed royston-ser](doc/figures/royston_ser_routed.png)
 
-The placed design at commit 173ebce (`make picture`): the FIFO macros in grey along the north edge
-with the aligner and group logic (blue) around them, the frame builder (cyan) and word FIFO (green)
-below, encoder A (red) and encoder B (orange) in their regions, and the five lanes (purple) along the
-south edge. Clock and reset logic is black, APB brown.
+The routed design of run 08 (`scripts/layout_picture.py` on its DEF): the FIFO macros in grey along
+the north edge with the aligner and group logic (blue) around them, the frame builder (cyan) and
+word FIFO (green) below, encoder A (red) and encoder B (orange) in their regions, and the five lanes
+(purple) along the south edge. Clock and reset logic is black, APB brown, and clock and hold buffers
+light grey. `doc/figures/royston_ser_placed.png` is the placed design of commit 173ebce.
 
-The design is placed, not routed and not signed off.
+The design has been routed to a GDS once and run through the whole sign-off command once, which
+gave SIGNOFF FAIL on seven checks (run 08). It is not signed off.
 
 ## Targets
 
@@ -32,15 +34,18 @@ at placement is at SS with ideal clocks, 5% derates and the specification's unce
 | Setup at placement, clk_fec | WNS no worse than -83 ps | +262.3 ps (-22.6 ps in run 02) | run 06, ae0aabe | met |
 | Setup at placement, clk_smp | WNS no worse than -167 ps | +83.0 ps | run 06, ae0aabe | met |
 | Hold at placement, all clocks | no violation | +17.9 ps worst | run 06, ae0aabe | met |
-| Setup and hold at SS and FF, routed, 5% OCV | no violation | not run | | open |
+| Setup at SS, TT and FF, routed, 5% OCV | no violation | +24 ps worst (SS) | run 08, sign-off | met on run 08's layout |
+| Hold at SS, TT and FF, routed, 5% OCV | no violation | -7.2 ps at FF in `func` (46 endpoints); -99 ps in `shift` | run 08, sign-off | not met |
 | Size | about 48,000 placed instances | 42,996 (10.4% under) at C = 24 | run 07, 97a62cf | under, see below |
 | Starting utilization | 53% | 53.0% (core 151.2 x 94.5 um) | run 02 | met |
 | Encoder region density | about 50% | 55% | run 02 | open |
 | Idle standard-cell power | at most 15% of full load | 11.5% at TT, 13.2% at SS, estimate at placement (21% before the lane CRC was held) | run 07, 97a62cf | met as an estimate; final netlist open |
-| Insertion delay, skew | 350 / 420 ps, 80 ps | not run (no clock tree) | | open |
+| Insertion delay, skew | 350 / 420 ps, 80 ps | clk_fec encoder branch 421 ps and clk_fec spread 89 ps on the flow's estimate; `scripts/clock_report.tcl` not yet run on the final database | run 08 | open |
 | SLVT share | at most 28% | 0.1% at placement | run 06, ae0aabe | met so far; open until repair |
-| Static IR drop | at most 2% per rail | not run | | open |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS | not run; `--early` passes its checks | run 04 | open |
+| Static IR drop | at most 2% per rail | 1.17% (8.2 mV) | run 08, sign-off | met |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | run 08, sign-off | met |
+| Scan chains | 16, shift through every chain | 16 chains, `SCAN PASS` (4,228 bits) on the stitched database | run 08 | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: rtl, structure, crossings, slack, electrical, sdc, record | run 08 | open, listed in `signoff/pending` |
 
 CHANNELS_PER_GROUP is 24, the top of its range and the setting nearest the planned size. The block
 still comes to 42,996 placed instances, 5,004 (10.4%) under the planned 48,000, because the encoders
@@ -51,11 +56,16 @@ difference.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and its cases,
 the full RTL, the self-checking bench with all twelve runs passing, mutants and coverage, the
-constraints for both modes, the flow through detailed placement with its own checks, and CI.
+constraints for both modes, the flow to GDS with its own checks, and CI.
 
 Open:
 
-- Clock trees, scan stitching, timing repair, routing, GDS and the whole sign-off run.
+- A rebuild of the layout from the committed RTL. Run 08's layout came from an intermediate version
+  of the lane CRC change, and two of its steps were done by hand (see the record).
+- The sign-off misses in `signoff/pending`: hold at FF and in shift mode, slew at the lane_tx
+  `word_upper` buffers, the crossing entries, the unread APB inputs and the recorded figures.
+- The clock insertion and skew report and the idle power measurement on the final database. RTL
+  freeze is not declared, and the outline is not fixed yet.
 - Idle power on the final netlist. The estimate at placement is 11.5% of full load at TT, after the
   lanes stopped running their CRC through idle metaframes (it was 21%), but it rests on ideal clocks
   and a typical-only macro model, and the measurement on the routed netlist is not made yet.
@@ -100,7 +110,12 @@ The test command is `make ci`, which `.ci/run` runs. Other targets:
 | `make ci-flow` | the flow through placement with both modes' constraint checks and the floorplan check |
 | `make early` | `signoff run --early` on the placed database |
 | `make selftest` | plants a fault for each own check and requires it to fail |
+| `make cts`, `grt`, `route`, `final`, `gds` | the back-end stages, each saving its database |
+| `make signoff` | rebuilds every stage from the RTL and runs the whole sign-off command |
 | `make picture` | redraws `doc/figures/royston_ser_placed.png` from the placed database |
+| `scripts/clock_report.tcl` | clock insertion and skew per domain and at the two binding crossings, at one corner |
+| `scripts/scan_shift_sim.sh` | shifts a pattern through every scan chain of a stitched database |
+| `scripts/check_slvt.py` | SLVT share of the cells |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `scripts/power_estimate.sh` | idle and full-load power by branch on the placed database |
 
