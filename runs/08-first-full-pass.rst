@@ -142,6 +142,40 @@ Failed, each listed in ``signoff/pending``:
      - no row in ``runs/signoff.csv``
      - no run recorded yet
 
-Not run: the project's clock insertion and skew report and the idle power script on this final
-database, the scan shift simulation on the routed netlist (it ran on the stitched placed database),
-and a rebuild from the committed RTL.
+The project's clock report (``scripts/clock_report.tcl``) on this database with the sign-off
+command's extracted parasitics, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+     - Limit
+   * - clk_lane insertion / skew
+     - 320.6 / 40.5
+     - 178.9 / 26.3
+     - 350 / 80
+   * - clk_fec insertion / skew
+     - 426.3 / 91.5
+     - 241.4 / 60.8
+     - 420 / 80
+   * - clk_smp insertion / skew
+     - 385.8 / 39.9
+     - 225.5 / 35.4
+     - 420 / 80
+   * - row hand-off skew
+     - 59.8
+     - 39.3
+     - 80
+   * - gearbox skew
+     - 83.2
+     - 49.7
+     - 80
+
+The clk_fec insertion and skew and the gearbox skew miss at SS, and are listed in
+``signoff/pending``. The second gates inside the word FIFO and frame builder add a gate delay to
+most clk_fec flops and not to the others.
+
+Not run: the idle power script on this final database, the scan shift simulation on the routed
+netlist (it ran on the stitched placed database), and a rebuild from the committed RTL.

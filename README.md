@@ -40,7 +40,8 @@ at placement is at SS with ideal clocks, 5% derates and the specification's unce
 | Starting utilization | 53% | 53.0% (core 151.2 x 94.5 um) | run 02 | met |
 | Encoder region density | about 50% | 55% | run 02 | open |
 | Idle standard-cell power | at most 15% of full load | 11.5% at TT, 13.2% at SS, estimate at placement (21% before the lane CRC was held) | run 07, 97a62cf | met as an estimate; final netlist open |
-| Insertion delay, skew | 350 / 420 ps, 80 ps | clk_fec encoder branch 421 ps and clk_fec spread 89 ps on the flow's estimate; `scripts/clock_report.tcl` not yet run on the final database | run 08 | open |
+| Insertion delay, skew at SS | 350 / 420 ps, 80 ps | clk_lane 320.6 / 40.5, clk_smp 385.8 / 39.9, row hand-off 59.8 pass; clk_fec 426.3 ps and 91.5 ps, gearbox 83.2 ps fail | run 08, `scripts/clock_report.tcl` | not met |
+| Insertion delay, skew at FF | 350 / 420 ps, 80 ps | all pass (clk_fec 241.4 / 60.8, gearbox 49.7) | run 08, `scripts/clock_report.tcl` | met |
 | SLVT share | at most 28% | 0.1% at placement | run 06, ae0aabe | met so far; open until repair |
 | Static IR drop | at most 2% per rail | 1.17% (8.2 mV) | run 08, sign-off | met |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | run 08, sign-off | met |
@@ -64,8 +65,10 @@ Open:
   of the lane CRC change, and two of its steps were done by hand (see the record).
 - The sign-off misses in `signoff/pending`: hold at FF and in shift mode, slew at the lane_tx
   `word_upper` buffers, the crossing entries, the unread APB inputs and the recorded figures.
-- The clock insertion and skew report and the idle power measurement on the final database. RTL
-  freeze is not declared, and the outline is not fixed yet.
+- Clock insertion and skew at SS: clk_fec at 426.3 ps and 91.5 ps, and the gearbox crossing at
+  83.2 ps, over their limits (listed in `signoff/pending`).
+- The idle power measurement on the final database. RTL freeze is not declared, and the outline is
+  not fixed yet.
 - Idle power on the final netlist. The estimate at placement is 11.5% of full load at TT, after the
   lanes stopped running their CRC through idle metaframes (it was 21%), but it rests on ideal clocks
   and a typical-only macro model, and the measurement on the routed netlist is not made yet.
