@@ -32,7 +32,8 @@ make target.
      - serious
      - Division by four gates of one type beside the clk_lane pin, no divider flop in a clock path,
        and the lane mux select from a copy of the phase counter in the gearbox's register group.
-     - clock insertion and skew script on the routed database at SS and FF (first full pass)
+     - ``scripts/clock_report.tcl`` on the routed database at SS and FF: within clk_lane 40.5 ps at
+       SS; the gearbox crossing is 83.2 ps at SS, still over the limit
    * - R3
      - A realign or a soft reset closes a root gate while its domain's synchronous reset is asserted,
        so the reset never acts and the FIFO pointers and encoders carry on mid-frame.
