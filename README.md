@@ -28,7 +28,7 @@ at placement is at SS with ideal clocks, 5% derates and the specification's unce
 |---|---|---|---|---|
 | Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | bench `test=workload`, 9dad86f | met |
 | Bench runs | all pass | 12 of 12 | 9dad86f and CI run 04 | met |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | run 04 | met |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 / 19 of 20 (20 of 20 before the lane CRC change) | run 07, 97a62cf | met |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | run 04 | met |
 | Setup at placement, clk_lane | WNS no worse than -42 ps | +275.6 ps | run 06, ae0aabe | met |
 | Setup at placement, clk_fec | WNS no worse than -83 ps | +262.3 ps (-22.6 ps in run 02) | run 06, ae0aabe | met |
