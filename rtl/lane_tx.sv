@@ -4,12 +4,13 @@
 // state, skip, payload from the encoder output word, or the diagnostic word. The CRC covers every
 // word before scrambling with the state bits and the CRC field taken as zero, and its field is
 // formed from the same update step that takes that zero word. An idle metaframe's words before
-// scrambling never change, so its CRC is a constant and the CRC register rests.
+// scrambling never change, so its CRC is a constant and the CRC register's clock stops.
 module lane_tx #(
   parameter int LANE = 0
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_mode,
   input  logic        word_first,
   input  logic        word_sync,
   input  logic        word_state,
@@ -35,6 +36,8 @@ module lane_tx #(
   logic [31:0] keystream;
   logic [31:0] crc;
   logic        crc_run;
+  logic        crc_enable;
+  logic        gclk_crc;
   logic [31:0] crc_data;
   logic [31:0] crc_next;
   logic [31:0] checked;
@@ -79,10 +82,20 @@ module lane_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CRC register on a gate of its own, stopped through idle metaframes
+  assign crc_enable = word_first | crc_run;
+
+  clock_gate u_gate_crc (
+    .clk_in      (clk),
+    .enable      (crc_enable),
+    .test_enable (scan_mode),
+    .clk_out     (gclk_crc)
+  );
+
+  always_ff @(posedge gclk_crc) begin
     if (word_first) begin
       crc <= LANE_CRC_PRESET;
-    end else if (crc_run) begin
+    end else begin
       crc <= crc_next;
     end
   end

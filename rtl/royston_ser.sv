@@ -270,6 +270,7 @@ module royston_ser #(
     ) u_lane_tx (
       .clk             (gclk_fec_lane),
       .reset           (lane_reset),
+      .scan_mode       (scan_mode),
       .word_first      (word_first),
       .word_sync       (word_sync),
       .word_state      (word_state),

@@ -48,9 +48,19 @@ def macros(block):
                   key=lambda inst: inst.getBBox().xMin())
 
 
-# Utilization at the floorplan: cells and macros over the core, taps left out
-target = float(settings["utilization"])
+# Outline fixed at RTL freeze, and the starting utilization it was sized for
 core = floorplan.getCoreArea()
+die = floorplan.getDieArea()
+margin = float(settings["core_margin"])
+expected_core = (margin, margin, margin + float(settings["core_width"]), margin + float(settings["core_height"]))
+expected_die = (0.0, 0.0, expected_core[2] + margin, expected_core[3] + margin)
+for item, box, expected in (("core", core, expected_core), ("die", die, expected_die)):
+    measured = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+    verdict(f"{item} outline", all(abs(a - b) < 0.0005 for a, b in zip(measured, expected)),
+            "({:.3f} {:.3f}) to ({:.3f} {:.3f}) um".format(*measured)
+            + ", fixed at ({:.3f} {:.3f}) to ({:.3f} {:.3f})".format(*expected))
+
+target = 0.53
 used = sum(area(inst.getBBox()) for inst in floorplan.getInsts()
            if inst.getMaster().getType() != "CORE_WELLTAP")
 utilization = used / area(core)

@@ -72,3 +72,8 @@ input_ns = [0.0, 0.375]
 [[goal]]
 figure = "bench_frame_interval_smp"
 max = 8.0
+
+# outline fixed at RTL freeze: die 156.816 x 99.630 um, 53% starting utilization, 1.6:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 15624

@@ -19,21 +19,21 @@ proc cell_area {pattern} {
 }
 
 # Outline
-# The core holds the synthesized cells and the SRAMs at 53%, as a 1.6:1
-# rectangle with the long side east to west.
-set utilization 0.53
-set aspect 1.6
+# Fixed at RTL freeze: the frozen netlist's cells and macros (7,745.5 um2)
+# at 53% in a 1.6:1 core, on the site and row grid, inside a 2.16 um margin.
+# A later netlist keeps this outline and reports its own utilization.
+set core_width 152.496
+set core_height 95.310
 set core_margin 2.16
 set total_area [cell_area *]
-set core_width [snap [expr {sqrt($total_area / $utilization * $aspect)}] 0.432]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $core_margin}]
 set die_uy [expr {$core_uy + $core_margin}]
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um" $total_area $core_width $core_height]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, %.1f%%" \
+  $total_area $core_width $core_height [expr {100 * $total_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
