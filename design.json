@@ -47,8 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=skew +skew=32",
-      "+test=skew +skew=56",
+      "+test=skew +skew=40",
       "+test=groups",
       "+test=resets",
       "+test=resets_paused",
@@ -56,7 +55,8 @@
       "+test=pause +seed=3",
       "+test=pause +seed=7",
       "+test=training",
-      "+test=apb"
+      "+test=apb",
+      "+test=discards +watchdog_us=300"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,6 +41,7 @@ make target.
      - Any reset opens its domain's gate, run enables reset to running, and a realign holds the
        resets for 8 clk_smp cycles with the clocks running.
      - ``test=resets``, ``test=resets_paused`` and ``test=realign``, each checking the first frame afterwards
+       and the first counter read once ``STATUS`` shows the domain out of reset
    * - R4
      - At 24 channels a 2368-bit frame is 14.8 words, so most headers start mid-word, and at 21 or 22
        channels one fill word per frame can't make up the rate.
@@ -63,7 +64,8 @@ make target.
      - serious
      - Release on the slot timer: missing groups are zero-filled and flagged, older heads discarded,
        whole samples dropped when a FIFO is full, and the usable skew stated as 5 sample periods.
-     - ``test=skew,skew=32``, ``test=skew,skew=56`` and ``test=groups``
+     - ``test=skew,skew=40`` (no loss at 40 cycles at every slot phase, loss at 41 cycles at some
+       phase and at 48 cycles) and ``test=groups``
    * - R7
      - The clk_smp gate closes, or the smp domain is reset alone, in the middle of a period while the
        FEC runs, so a frame is cut after its header reported every group good. An FEC pause in the
@@ -93,7 +95,9 @@ make target.
        and hangs the bus.
      - serious
      - An access that needs a domain in reset or stopped ends at once with ``apb_pslverr``.
-     - ``test=resets``, ``test=resets_paused`` and ``test=apb``
+     - ``test=resets``, ``test=resets_paused`` and ``test=apb``, with ``test=resets`` and
+       ``test=realign`` reading a counter in the first cycle in which ``STATUS`` shows its domain
+       out of reset
    * - R11
      - Hold buffers at 142 macro inputs each and on 7,500 scan paths come to 5,000 to 7,700 cells,
        which puts the block near 52,000 placed instances.
@@ -121,7 +125,9 @@ make target.
      - serious
      - Restart rule: after every reset, resume and realign the groups are held until all enabled
        valids have been low for 48 cycles, and each group then counts from its next frame-start.
-     - ``test=skew,skew=32`` (smp reset and resume in mid-traffic with skewed groups), ``test=resets`` (``rst_n`` restart with skew) and ``test=groups`` (quiet of 40 and 48 cycles)
+     - ``test=skew,skew=40`` (smp reset and resume in mid-traffic with skewed groups), ``test=resets``
+       (``rst_n`` and the smp soft reset with skewed rows still arriving) and ``test=groups`` (quiet of
+       40 and 48 cycles)
    * - R15
      - The slot timer runs on clk_smp, so an acquisition pause stops it while the encoders still read
        15 words per period and the word FIFO runs dry. On resume a two-bit phase counter can't restore
@@ -145,7 +151,8 @@ make target.
      - serious
      - Whole samples are dropped: a sample is accepted at its frame-start only if the FIFO has room
        for all its rows.
-     - ``test=skew,skew=56`` and ``test=groups`` (a stalled first release, where samples eight ahead are discarded whole)
+     - ``test=skew,skew=40`` (skew beyond the usable limit) and ``test=groups`` (a stalled first
+       release, where samples eight ahead are discarded whole)
    * - R18
      - The clk_lane gate is closed during a realign, which stops the sequencer that must open it
        again, and the link stays dead until ``rst_n``.

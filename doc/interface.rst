@@ -251,9 +251,12 @@ Register map
 
 All counters are 32 bits wide (or 16 in the group registers) and wrap. A counter is reset with its
 domain. ``STATUS`` bit 4 is set by the first release after a restart and cleared by the next restart.
-``STATUS`` follows the core through two-flop synchronizers, about two pclk cycles behind. The lane
-mode field (bits 3:2) takes a new value only after two pclk samples agree, so a read during a mode
-change returns the old or the new mode and never a mix of their bits.
+``STATUS`` follows the core through two-flop synchronizers, about two pclk cycles behind. A write
+that sets or clears the encoder or lane bit of ``SOFT_RESET`` shows in bit 10 or 11 from the third
+pclk cycle after the write: a read whose setup phase falls in the first or second cycle after the
+write still returns the old value, and one set up later returns the new one. The lane mode field
+(bits 3:2) takes a new value only after two pclk samples agree, so a read during a mode change
+returns the old or the new mode and never a mix of their bits.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -280,10 +283,72 @@ When requests meet
   nothing and is not counted.
 - ``SOFT_RESET`` and ``rst_n`` together: the domain is in reset while either is asserted.
 
+Resets
+------
+
+Each reset acts on its own domains, and no port takes a transfer while the logic behind it is in
+reset. The specification's reset table says what each reset clears. The table below gives what is
+seen at the ports while the reset is asserted, what the first access after it gets, and the bench
+runs that show both. E is the first clk_lane edge that samples ``rst_n`` high, and t the strobe edge
+of a realign. A counter read is refused while ``STATUS`` shows its domain in reset, and one set up
+right after the ``STATUS`` read that shows the domain out of reset is served.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Reset
+     - At the ports while asserted
+     - After it
+     - Bench runs
+   * - ``rst_n``
+     - Lanes send zeros and rows are ignored. A read of a core register ends at once with
+       ``apb_pslverr``, and so does a counter read that is pending when ``rst_n`` asserts. ``ID``,
+       ``CTRL``, ``SOFT_RESET`` and ``STATUS`` answer as usual.
+     - Lane word 0 of the first metaframe, an idle one, leaves on edge E + 46. Rows are ignored until
+       the restart rule is met, so ``FRAMES_RELEASED`` and ``GROUPn`` read 0 meanwhile. The first
+       counter read after ``STATUS`` bits 8 to 11 read 0 is served.
+     - ``test=resets`` (rows and a counter read in flight), ``test=resets_paused``, ``test=apb``
+   * - ``presetn``
+     - ``apb_pready`` stays low, so no access is taken. ``CTRL`` and ``SOFT_RESET`` return to their
+       reset values and the core follows them. Lanes and group ports carry on.
+     - The domain leaves reset on the second pclk edge after ``presetn`` rises. An access set up in the
+       next cycle is taken with no wait state, and one set up in the cycle before gets one wait
+       state.
+     - ``test=resets`` (in mid-traffic), ``test=resets_paused``
+   * - smp soft reset (``SOFT_RESET`` bit 0)
+     - Taken and released at slot boundaries, so the frame in flight is whole. Rows are ignored,
+       slots carry fill, and reads of ``FRAMES_RELEASED`` and ``GROUPn`` end with ``apb_pslverr``.
+     - Rows are ignored until the restart rule is met, and ``FRAMES_RELEASED`` and ``GROUPn`` read 0
+       until then. The first counter read after ``STATUS`` bit 9 reads 0 is served.
+     - ``test=resets`` (rows through the reset), ``test=skew,skew=40``, ``test=resets_paused``
+   * - encoder soft reset (bit 1)
+     - The pair in flight fails its syndromes and the rest of the metaframe carries all-zero pairs.
+       Reads of ``FRAMES_SENT`` and ``FILL_SLOTS`` end with ``apb_pslverr``.
+     - Codewords resume with the first metaframe whose prefill starts after the release. The first
+       counter read after ``STATUS`` bit 10 reads 0 is served.
+     - ``test=resets``, ``test=resets_paused``
+   * - lane soft reset (bit 2)
+     - Lanes send zeros, and a read of ``METAFRAMES`` ends with ``apb_pslverr``.
+     - Lanes resume with reseeded scramblers on the next metaframe if its lane word 0 leaves more
+       than 8 clk_lane cycles after the pclk edge that ends the clearing write, and on the one after
+       if it leaves less than 7 cycles after. In between either can happen, because the write
+       crosses into clk_lane through a synchronizer. The first ``METAFRAMES`` read after ``STATUS``
+       bit 11 reads 0 is served.
+     - ``test=resets`` (cleared 8.5 cycles before a metaframe, which then carries codewords),
+       ``test=resets_paused``
+   * - realign (``align_strobe``)
+     - Lanes send zeros, rows are ignored, and the smp, encoder and lane domains are held in reset
+       for 8 clk_smp cycles with their clocks running.
+     - Lane word 0 of the first metaframe, an idle one, leaves on edge t + 45. The first lane
+       counter read after ``STATUS`` bits 9 to 12 read 0 is served.
+     - ``test=realign``, ``test=apb``
+
 Scan
 ----
 
 In shift mode (``scan_mode`` and ``scan_en`` at 1) ``scan_clk`` drives every flop through the scan
 clock muxes, the root gates are held open by their test enable, the reset synchronizers are held
 released, and the FIFO macros' enables are held low. There are 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, each within one clock branch.
+``scan_out[i]``, each within one clock branch. Functional use starts from shift mode only through
+``rst_n``, because shift mode leaves every flop holding scan data.

@@ -107,14 +107,16 @@ one row per clk_smp cycle, in step with the slot timer. At the start of a slot i
   whose index lies eight or more ahead of n finds no room, and that sample is discarded and counted.
 
 The FIFO itself would hold a lead of about six sample periods: of its eight samples, one is being
-written, one is being read and one waits up to a sample period for the slot timer. The start rule
-binds first. A group whose first sample completes after the leader's sample 5 misses the first
-release, and since numbering is by time its samples stay too late until the next restart. The
-usable skew between the earliest and the latest group is therefore 5 sample periods (40 clk_smp
-cycles), at every phase of the groups against the slot timer. From 41 to 46 cycles the outcome
-depends on that phase. From 47 cycles on, the latest groups lose every sample, each one counted as
-a discard and marked missing in its frame, so data is lost but never misplaced. The leading groups
-lose nothing.
+written, one is being read and one waits up to a sample period for the slot timer. Room is decided
+by the index alone, so sample n + 8 may start while sample n is still being read, because each of
+its rows is written after the read of the same row. The start rule binds first. A group whose first
+sample completes after the leader's sample 5 misses the first release, and since numbering is by
+time its samples stay too late until the next restart. The usable skew between the earliest and the
+latest group is therefore 5 sample periods (40 clk_smp cycles), at every phase of the groups against
+the slot timer. From 41 to 47 cycles the outcome depends on that phase, and at 41 cycles one phase in
+eight loses. From 48 cycles on, the latest groups lose every sample at every phase, each one counted
+as a discard and marked missing in its frame, so data is lost but never misplaced. The leading
+groups lose nothing.
 
 Frame layout
 ~~~~~~~~~~~~
@@ -445,11 +447,13 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, long side east to west, sized for 53% utilization of cells and
-macros at the floorplan. It is fixed at RTL freeze. The floorplan script derives the outline and the
-bands from the synthesized cell areas. At the first synthesis at C = 24 the cells and macros take
-7,580 um2, which gives a core of 151.2 x 94.5 um (14,288 um2) inside a 2.16 um margin, so the die is
-155.52 x 98.82 um. The figures below come from that synthesis and will move a little until the
-outline is fixed.
+macros at the floorplan, and it was fixed at RTL freeze. The frozen netlist's cells and macros took
+7,745.5 um2. At 53% that is a core of 14,614 um2, which on the 0.432 um placement grid and the
+0.270 um row pitch becomes 152.496 x 95.310 um (14,534 um2, 1.6:1, 53.3%). A 2.16 um margin on
+every side gives a die of 156.816 x 99.630 um (15,624 um2). The floorplan script takes these figures
+as fixed, and the floorplan check holds the layout to them, so a later netlist keeps the outline and
+only its utilization moves. The bands below were derived at the first synthesis and scale with the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +492,7 @@ Power
 Idle means acquisition and the FEC paused and the lanes carrying only metaframe and idle words. The
 clk_smp gate and the encoder-branch gate are then closed, and only the clk_lane branch, the lane
 branch of clk_fec and pclk run. The lane branch holds only what idle needs, which is per lane the
-scrambler, the CRC-32 (held in idle metaframes), the output register, and the shared metaframe
+scrambler, the CRC-32 (on its own gate, closed in idle metaframes), the output register, and the shared metaframe
 counter. PRBS31 sits behind its
 own gate, and the striping and output registers of the encoders sit on the encoder branch. The idle
 standard-cell power must be at most 15% of the power at full load, where full load is the bench's
@@ -499,7 +503,9 @@ from the bench's workload and idle runs (TT, mW). The first placement put idle a
 because every lane's CRC-32 ran at full rate in both states. An idle metaframe is the same before
 scrambling every time, so its CRC is a constant, and the lanes now hold their CRC registers with
 their inputs at zero through idle metaframes and send the constant. The metaframe counter in
-train_seq has its own gate too.
+train_seq has its own gate too. The first routed design still spent the clock power of the 160 CRC
+flops at idle, since they were held by an enable, so each lane's CRC register now sits behind a
+gate of its own that opens on word 0 of a metaframe and while the register runs.
 
 .. list-table::
    :header-rows: 1

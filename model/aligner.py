@@ -7,12 +7,10 @@ SLOT_CYCLES = 8
 QUIET_CYCLES = 48
 FIRST_RELEASE_LIMIT = 5
 
-# A sample is seen by the aligner COMMIT_CYCLES after the cycle that follows its last row, and its
-# FIFO eighth takes a new frame-start FREE_CYCLES after the cycle that follows its last read. With
-# these latencies no sample is lost at any slot phase up to 39 cycles of skew (40 at C = 21), so
-# the RTL may add up to 7 cycles to them before the 32-cycle figure is at risk.
+# A sample is seen by the aligner COMMIT_CYCLES after the cycle that follows its last row. Room is
+# by index alone: sample n + 8 may start while sample n is still being read, because its rows are
+# written behind the reads. The start rule then limits the skew to 40 cycles at every slot phase.
 COMMIT_CYCLES = 1
-FREE_CYCLES = 1
 
 
 class Entry:
@@ -40,12 +38,9 @@ class Group:
         self.discards += 1
         self.discarded_flag = True
 
-    def room(self, number, cycle, next_index):
+    def room(self, number, next_index):
         # A sample eight or more ahead of the next release has no place of its own
-        if number >= next_index + FIFO_SAMPLES:
-            return False
-        entry = self.fifo.get(number % FIFO_SAMPLES)
-        return entry is None or (entry.free is not None and entry.free <= cycle)
+        return number < next_index + FIFO_SAMPLES
 
     def holds(self, number, cycle):
         entry = self.fifo.get(number % FIFO_SAMPLES)
@@ -77,7 +72,7 @@ class Group:
         if position == 0:
             self.window = number
             self.window_state = "absent"
-            if start and self.room(number, cycle, next_index):
+            if start and self.room(number, next_index):
                 self.fifo[number % FIFO_SAMPLES] = Entry(number, row)
                 self.window_state = "writing"
             elif start or valid:
@@ -158,7 +153,7 @@ class Aligner:
             entry = group.holds(self.index, cycle)
             if entry is not None:
                 bits = frames.PRESENT
-                entry.free = cycle + self.rows + FREE_CYCLES
+                entry.free = cycle
                 values = [value for row in entry.rows for value in row]
                 samples[group_number] = values[:self.channels]
             else:

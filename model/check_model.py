@@ -24,6 +24,7 @@ CRC32C_REFLECTED_CHECK = 0xE3069283
 IDLE_CRC = 0x01052C68
 ENCODER_TRIALS = 12
 ALIGN_SAMPLES = 40
+USABLE_SKEW = 40
 SKEW_PATTERN = (0, 32, 5, 17, 9, 28, 3, 21)
 
 
@@ -318,8 +319,11 @@ def check_alignment():
         def source(sample, channels=channels):
             return gen_cases.stimulus_sample(channels, sample)
 
+        # Usable skew: none lost at any slot phase, one cycle more loses at some phase, and a
+        # sample period more than that loses at every phase
+        losing_phases = 0
         for slot_offset in range(aligner.SLOT_CYCLES):
-            for skew in (32, 56):
+            for skew in (USABLE_SKEW, USABLE_SKEW + 1, USABLE_SKEW + aligner.SLOT_CYCLES):
                 offsets = [offset * skew // 32 for offset in SKEW_PATTERN]
                 released, first, model = aligner.restart_run(channels, offsets, slot_offset, ALIGN_SAMPLES, source)
                 misplaced, lost = frame_errors(released, first, source, ALIGN_SAMPLES)
@@ -327,10 +331,15 @@ def check_alignment():
                 flagged = any(bits & frames.DISCARDED for frame in released for bits in frame.group_status)
                 where = "C = %d, skew %d, slot offset %d" % (channels, skew, slot_offset)
                 expect(not misplaced, "%s: data misplaced" % where)
-                if skew == 32:
+                if skew == USABLE_SKEW:
                     expect(not lost and not discards, "%s: %d samples lost" % (where, lost))
+                elif skew == USABLE_SKEW + 1:
+                    losing_phases += bool(lost)
+                    expect(not lost or (discards and flagged), "%s: loss not flagged" % where)
                 else:
                     expect(lost and discards and flagged, "%s: no loss flagged" % where)
+        expect(0 < losing_phases < aligner.SLOT_CYCLES,
+               "C = %d, skew %d: %d of 8 slot phases lose samples" % (channels, USABLE_SKEW + 1, losing_phases))
 
         # Faults after alignment
         faults = [("no_start", 3, 10, 0), ("extra_start", 5, 12, 3), ("gap", 1, 14, 2)]
@@ -382,7 +391,8 @@ def check_alignment():
         expect(model.groups[5].discards == ALIGN_SAMPLES - 5,
                "C = %d, stalled start: %d discards, %d expected" % (channels, model.groups[5].discards,
                                                                    ALIGN_SAMPLES - 5))
-    return "C = 21 to 24: skew 32 no loss, skew 56 loss flagged, faults, dead group, stalled start"
+    return "C = 21 to 24: skew %d no loss, %d lost at some phases, %d at all, faults, dead group, stalled start" % (
+        USABLE_SKEW, USABLE_SKEW + 1, USABLE_SKEW + aligner.SLOT_CYCLES)
 
 
 CHECKS = [

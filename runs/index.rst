@@ -122,3 +122,13 @@ together, taps included from the floorplan on.
      - 0
      - 9,239 um2 (63.6%), 50,823 instances
      - ``10-hold-at-global-route-and-swaps.rst``
+   * - 11 bench for the mutant survivors, usable skew and resets alone
+     - on 92e9ed4 (RTL of 64b1c2e with the lane CRC gate)
+     - RTL simulation: bench 12 of 12, mutants 28 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``11-bench-mutants-and-resets.rst``

@@ -92,13 +92,14 @@ module royston_ser_tb;
   // Run settings
   string test_name = "workload";
   int seed = 1;
-  int skew_limit = 32;
+  int skew_limit = 40;
   real watchdog_us = 120.0;
   logic [7:0] random_state = 8'h1;
   int next_base = 0;
   logic [7:0] group_mask = 8'hFF;
   int realigns_expected = 0;
   int restart_margin = 40;
+  localparam int DISCARD_SAMPLES = 8192;
   bit timebase_restarted = 1;
 
   // Counter readings checked against the lane log at the end of the run
@@ -427,6 +428,72 @@ module royston_ser_tb;
     u_clocks.release_core_reset();
   endtask
 
+  // rst_n while the digitizer keeps sending on its own clk_smp phase. The strobe history is
+  // dropped only after the digitizer has stopped, because its rows follow that history.
+  task automatic core_reset_assert_in_traffic();
+    allow_restart();
+    u_digitizer.hold_divider = 1;
+    u_clocks.assert_core_reset();
+    timebase_restart_request = 1;
+    checker_locked = 0;
+    strobe_known = 0;
+    expect_zero = 1;
+    expect_zero_from_edge = lane_edge + 4;
+    lane_reseed_edge = lane_edge;
+    realigns_expected = 0;
+    timebase_restarted = 1;
+  endtask
+
+  // presetn from just after one pclk edge for three cycles, released just after another edge
+  task automatic apb_reset_pulse();
+    @(posedge pclk);
+    #(1.0);
+    u_clocks.assert_apb_reset();
+    repeat (3) begin
+      @(posedge pclk);
+      #(0.1);
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is high during presetn");
+    end
+    #(0.9);
+    u_clocks.release_apb_reset();
+    @(posedge pclk);
+    #(1.0);
+  endtask
+
+  // A write that ends 8.5 clk_lane cycles before lane word 0 of the metaframe at the boundary edge.
+  // pclk is asynchronous, so we move its phase to put the write's last edge there.
+  task automatic write_before_boundary(input logic [11:0] address, input logic [31:0] data,
+                                       input longint boundary);
+    realtime edge_time;
+    realtime period;
+    realtime setup;
+    wait_edge(boundary - 64);
+    edge_time = $realtime;
+    @(posedge clk_lane);
+    period = $realtime - edge_time;
+    setup = edge_time + (64.0 - 8.5) * period - 2.0 * u_clocks.pclk_period_ns;
+    u_clocks.place_pclk_edge(setup);
+    #(setup - 0.5 * u_clocks.pclk_period_ns - $realtime);
+    write_register(address, data);
+  endtask
+
+  // Read STATUS until the bits under mask read as given. The next access starts in the cycle
+  // after the read that saw them.
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    read_register(REG_STATUS, status);
+    while ((status & mask) != value && reads < 100) begin
+      read_register(REG_STATUS, status);
+      reads++;
+    end
+    if ((status & mask) != value)
+      fail($sformatf("STATUS reads 0x%08h after %0d reads, expected 0x%08h under mask 0x%08h", status, reads, value,
+                     mask));
+  endtask
+
   // The period that starts on the first boundary at least ahead edges away is checked strictly
   task automatic strict_at_boundary(input int ahead, input logic [7:0] missing, input logic [7:0] discard);
     wait_edge(next_boundary(ahead) - 8);
@@ -537,16 +604,18 @@ module royston_ser_tb;
                      last_codeword_edge));
   endtask
 
-  // Skew at the limit or beyond, with restarts in mid-traffic
+  // Skew at the usable limit, with restarts in mid-traffic, then every slot phase at the limit and
+  // one cycle beyond it
   task automatic run_skew();
-    logic [7:0] loss;
     int first_epoch;
-    int lost;
+    int epoch;
+    int losing;
+    int flags;
+    int missing;
 
-    loss = (skew_limit > 32) ? 8'hFF : 8'h00;
     set_skew(skew_limit, 1);
     startup(1);
-    go_strict(loss, loss);
+    go_strict(8'h00, 8'h00);
     u_digitizer.wait_sample(70);
     sample_counter("GROUP0 missing", REG_GROUP0, COUNT_MISSING, 0, 0);
     sample_counter("GROUP7 missing", REG_GROUP0 + 28, COUNT_MISSING, 7, 0);
@@ -563,7 +632,7 @@ module royston_ser_tb;
     first_epoch = epoch_count;
     resume_digitizer();
     wait_frames_flowing();
-    go_strict(loss, loss);
+    go_strict(8'h00, 8'h00);
     u_digitizer.wait_sample(50);
 
     // Acquisition pause and resume with skewed groups
@@ -574,29 +643,65 @@ module royston_ser_tb;
     write_register(REG_CTRL, CTRL_RESET);
     resume_digitizer();
     wait_frames_flowing();
-    go_strict(loss, loss);
+    go_strict(8'h00, 8'h00);
     u_digitizer.wait_sample(60);
     stop_digitizer();
     wait_processed(lane_edge + 32 * (u_digitizer.max_skew() / 8 + 12));
 
-    if (skew_limit <= 32) begin
-      for (int e = first_epoch; e < epoch_count; e++)
-        if (epoch_first_index[e] != 0)
-          fail($sformatf("restart %0d: first frame has index %0d", e, epoch_first_index[e]));
-      // the samples in flight when a reset or a pause cuts an epoch are lost
-      for (int e = 0; e < epoch_count; e++)
-        if (epoch_frames_intact[e] < epoch_samples_offered[e] - (skew_limit / 8 + 3)
-            || epoch_frames_intact[e] > epoch_samples_offered[e])
-          fail($sformatf("epoch %0d: %0d samples offered at skew %0d, %0d frames intact", e,
-                         epoch_samples_offered[e], skew_limit, epoch_frames_intact[e]));
-    end else begin
-      lost = 0;
-      for (int g = 0; g < GROUPS; g++)
-        lost += missing_seen[g];
-      if (lost == 0)
-        fail($sformatf("skew %0d beyond the usable skew loses no sample", skew_limit));
-      $display("skew %0d: %0d group samples marked missing", skew_limit, lost);
+    for (int e = first_epoch; e < epoch_count; e++)
+      if (epoch_first_index[e] != 0)
+        fail($sformatf("restart %0d: first frame has index %0d", e, epoch_first_index[e]));
+    // the samples in flight when a reset or a pause cuts an epoch are lost
+    for (int e = 0; e < epoch_count; e++)
+      if (epoch_frames_intact[e] < epoch_samples_offered[e] - (skew_limit / 8 + 3)
+          || epoch_frames_intact[e] > epoch_samples_offered[e])
+        fail($sformatf("epoch %0d: %0d samples offered at skew %0d, %0d frames intact", e,
+                       epoch_samples_offered[e], skew_limit, epoch_frames_intact[e]));
+
+    // Every phase of the groups against the slot timer. Group 1 is the latest, and where it loses
+    // it misses the first release and then every sample of the epoch.
+    for (int phase = 0; phase < 8; phase++) begin
+      skew_epoch(skew_limit, phase, 8'h00, epoch);
+      if (epoch_first_index[epoch] != 0 || epoch_frames_intact[epoch] != epoch_samples_offered[epoch])
+        fail($sformatf("skew %0d, phase %0d: first frame %0d, %0d of %0d samples intact", skew_limit, phase,
+                       epoch_first_index[epoch], epoch_frames_intact[epoch], epoch_samples_offered[epoch]));
     end
+    losing = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      flags = discard_flags_seen[1];
+      skew_epoch(skew_limit + 1, phase, 8'h02, epoch);
+      if (epoch_frames_intact[epoch] == 0 && discard_flags_seen[1] > flags)
+        losing++;
+      else if (epoch_frames_intact[epoch] != epoch_samples_offered[epoch])
+        fail($sformatf("skew %0d, phase %0d: %0d of %0d samples intact", skew_limit + 1, phase,
+                       epoch_frames_intact[epoch], epoch_samples_offered[epoch]));
+    end
+    $display("skew %0d loses group 1 at %0d of 8 phases", skew_limit + 1, losing);
+    if (losing == 0 || losing == 8)
+      fail($sformatf("skew %0d loses samples at %0d of 8 phases", skew_limit + 1, losing));
+    missing = missing_seen[1];
+    skew_epoch(skew_limit + 8, 0, 8'h02, epoch);
+    if (epoch_frames_intact[epoch] != 0 || missing_seen[1] - missing < epoch_samples_offered[epoch])
+      fail($sformatf("skew %0d: %0d frames intact, group 1 missing in %0d", skew_limit + 8,
+                     epoch_frames_intact[epoch], missing_seen[1] - missing));
+  endtask
+
+  // One restart by an acquisition pause, with the groups spread over the given skew and moved by
+  // phase clk_smp cycles against the slot timer
+  task automatic skew_epoch(input int spread, input int phase, input logic [7:0] loss, output int epoch);
+    pause_acquisition(32'h0000FF22);
+    lane_cycles(300);
+    set_skew(spread, 1);
+    for (int g = 0; g < GROUPS; g++)
+      u_digitizer.skew[g] += phase;
+    write_register(REG_CTRL, CTRL_RESET);
+    resume_digitizer();
+    epoch = epoch_count - 1;
+    wait_frames_flowing();
+    go_strict(loss, loss);
+    u_digitizer.wait_sample(24);
+    stop_digitizer();
+    wait_processed(lane_edge + 32 * (u_digitizer.max_skew() / 8 + 12));
   endtask
 
   // A stopped group, a lost and a spurious frame-start, and a disabled group
@@ -781,12 +886,50 @@ module royston_ser_tb;
                        end_counts[g]));
   endtask
 
+  // Every group loses the frame-start of 8,192 samples in a row, so each one counts a discard and a
+  // missing frame, and GROUPn must read 0x20002000. The FEC is paused and the lanes are off
+  // meanwhile, which takes 40% off the run's time.
+  task automatic run_discards();
+    logic [31:0] data;
+    bit error;
+    longint first;
+
+    startup(2);
+    go_strict(8'h00, 8'h00);
+    u_digitizer.wait_sample(20);
+    for (int g = 0; g < GROUPS; g++)
+      expect_counter($sformatf("GROUP%0d", g), REG_GROUP0 + 12'(4 * g), 32'h0);
+
+    $display("[%0.3f ns] frame-starts dropped for %0d samples", $realtime, DISCARD_SAMPLES);
+    allow_gap = 1;
+    allow_idle = 1;
+    allow_missing = 8'hFF;
+    allow_discard = 8'hFF;
+    allow_zero = 1;
+    write_register(REG_CTRL, 32'h0000FF01);
+    first = u_digitizer.current_sample() + 4;
+    for (int g = 0; g < GROUPS; g++) begin
+      u_digitizer.drop_fstart_from[g] = first;
+      u_digitizer.drop_fstart_until[g] = first + DISCARD_SAMPLES;
+    end
+    u_digitizer.wait_sample(first + DISCARD_SAMPLES / 2);
+    read_counter(REG_GROUP0 + 12'h14, data, error);
+    if (error || data[15:0] < 16'(DISCARD_SAMPLES / 2 - 2) || data[15:0] > 16'(DISCARD_SAMPLES / 2 + 2))
+      fail($sformatf("GROUP5 reads 0x%08h halfway", data));
+    u_digitizer.wait_sample(first + DISCARD_SAMPLES + 4);
+    for (int g = 0; g < GROUPS; g++)
+      expect_counter($sformatf("GROUP%0d", g), REG_GROUP0 + 12'(4 * g),
+                     {16'(DISCARD_SAMPLES), 16'(DISCARD_SAMPLES)});
+    stop_digitizer();
+  endtask
+
   // Each reset alone in mid-traffic, with an access in the first cycle after it
   task automatic run_resets();
     logic [31:0] data;
     bit error;
     int waits;
     longint base;
+    longint boundary;
     int epoch;
 
     set_skew(32, 1);
@@ -808,11 +951,24 @@ module royston_ser_tb;
     if (error || data != CTRL_RESET || waits < 4 || waits > 12)
       fail($sformatf("access across presetn: pslverr %0d, 0x%08h after %0d wait states", error, data, waits));
     expect_register(REG_SOFT_RESET, 32'h0, 32'hFFFFFFFF);
+
+    // An access set up in the first pclk cycle after the synchronizer releases the domain is taken
+    // with no wait state, and one set up in the last cycle of the reset waits one cycle.
+    $display("[%0.3f ns] accesses on either side of the presetn release", $realtime);
+    apb_reset_pulse();
+    write_register(REG_CTRL, CTRL_RESET);
+    apb_reset_pulse();
+    u_apb.idle_cycles(0);
+    u_apb.access(0, REG_ID, 32'h0, 8, data, error, waits);
+    if (error || waits != 1 || data != 32'h52530001 + 32'(channels) * 32'h100)
+      fail($sformatf("access set up in the last cycle of presetn: pslverr %0d, 0x%08h after %0d wait states", error,
+                     data, waits));
     u_digitizer.wait_sample(u_digitizer.current_sample() + 20);
 
-    // smp soft reset with fill slots and restarted counters
+    // smp soft reset while rows keep arriving. Slots carry fill, and the rows during the reset and
+    // after it are ignored until every group has been quiet.
     $display("[%0.3f ns] smp soft reset in mid-traffic", $realtime);
-    stop_digitizer();
+    allow_gap = 1;
     write_register(REG_SOFT_RESET, 32'h1);
     lane_cycles(64);
     expect_register(REG_STATUS, 32'h00000200, 32'h00000200);
@@ -821,8 +977,16 @@ module royston_ser_tb;
     write_register(REG_SOFT_RESET, 32'h0);
     expect_register(REG_CTRL, CTRL_RESET, 32'hFFFFFFFF);
     read_counter(REG_FRAMES_RELEASED, data, error);
-    if (!error && data > 1)
+    if (!error && data != 0)
       fail($sformatf("FRAMES_RELEASED reads %0d just after the smp reset", data));
+    wait_status(32'h00000200, 32'h0);
+    expect_counter("FRAMES_RELEASED", REG_FRAMES_RELEASED, 32'h0);
+    u_digitizer.wait_sample(u_digitizer.current_sample() + 12);
+    expect_register(REG_STATUS, 32'h00000000, 32'h00000010);
+    expect_counter("FRAMES_RELEASED", REG_FRAMES_RELEASED, 32'h0);
+    for (int g = 0; g < GROUPS; g++)
+      expect_counter($sformatf("GROUP%0d", g), REG_GROUP0 + 12'(4 * g), 32'h0);
+    stop_digitizer();
     base = lane_edge;
     resume_digitizer();
     epoch = epoch_count - 1;
@@ -837,16 +1001,23 @@ module royston_ser_tb;
     allow_bad_pairs = 1;
     allow_idle = 1;
     write_register(REG_SOFT_RESET, 32'h2);
+    u_apb.idle_cycles(1);
+    expect_register(REG_STATUS, 32'h00000000, 32'h00000400);
+    expect_register(REG_STATUS, 32'h00000400, 32'h00000400);
     lane_cycles(64);
     expect_counter_error("FRAMES_SENT", REG_FRAMES_SENT);
     write_register(REG_SOFT_RESET, 32'h0);
     expect_register(REG_ID, 32'h52530001 + 32'(channels) * 32'h100, 32'hFFFFFFFF);
+    expect_register(REG_STATUS, 32'h00000000, 32'h00000400);
     base = lane_edge;
+    wait_status(32'h00000400, 32'h0);
+    sample_counter("FRAMES_SENT", REG_FRAMES_SENT, COUNT_FRAMES, 0, base);
     strict_at_boundary(METAFRAME_EDGES + 64, 8'h00, 8'h00);
     lane_cycles(32 * 20);
     sample_counter("FRAMES_SENT", REG_FRAMES_SENT, COUNT_FRAMES, 0, base);
 
-    // Lane soft reset, with zeros and then reseeded metaframes from the next boundary
+    // Lane soft reset, with zeros and then reseeded metaframes. It is cleared at the latest time from
+    // which the lanes still resume with the next metaframe.
     $display("[%0.3f ns] lane soft reset in mid-traffic", $realtime);
     allow_gap = 1;
     allow_cut = 1;
@@ -855,16 +1026,25 @@ module royston_ser_tb;
     lane_reseed_edge = lane_edge;
     expect_zero = 1;
     expect_zero_from_edge = lane_edge + 24;
+    u_apb.idle_cycles(2);
+    expect_register(REG_STATUS, 32'h00000800, 32'h00000800);
     lane_cycles(64);
     expect_counter_error("METAFRAMES", REG_METAFRAMES);
-    write_register(REG_SOFT_RESET, 32'h0);
+    boundary = next_boundary(256);
+    write_before_boundary(REG_SOFT_RESET, 32'h0, boundary);
     expect_register(REG_CTRL, CTRL_RESET, 32'hFFFFFFFF);
-    base = lane_edge;
-    strict_at_boundary(256, 8'h00, 8'h00);
+    go_strict(8'h00, 8'h00);
+    base = boundary - 8;
+    wait_status(32'h00000800, 32'h0);
+    sample_counter("METAFRAMES", REG_METAFRAMES, COUNT_METAFRAMES, 0, base);
+    wait_processed(boundary + METAFRAME_EDGES);
+    if (!(boundary inside {metaframe_log_edge}))
+      fail($sformatf("lane reset cleared 8.5 cycles before edge %0d, but no metaframe starts there", boundary));
     lane_cycles(32 * 10);
     sample_counter("METAFRAMES", REG_METAFRAMES, COUNT_METAFRAMES, 0, base);
 
-    // rst_n with a counter read pending. The read ends with an error and the next one is served.
+    // rst_n with a counter read pending and rows still arriving. The read ends with an error, the
+    // first counter read after the core domains leave reset is served, and the rows are ignored.
     $display("[%0.3f ns] rst_n in mid-traffic", $realtime);
     fork
       begin
@@ -876,12 +1056,24 @@ module royston_ser_tb;
       begin
         @(posedge pclk);
         #(13.0);
-        core_reset(120.0);
+        core_reset_assert_in_traffic();
+        #(120.0);
+        u_clocks.release_core_reset();
+        base = lane_edge;
       end
     join
     expect_register(REG_CTRL, CTRL_RESET, 32'hFFFFFFFF);
-    wait_locked();
+    wait_status(32'h00000F00, 32'h0);
     expect_counter("REALIGNS", REG_REALIGNS, 32'h0);
+    sample_counter("METAFRAMES", REG_METAFRAMES, COUNT_METAFRAMES, 0, base);
+    wait_locked();
+    expect_register(REG_STATUS, 32'h00000000, 32'h00000010);
+    expect_counter("FRAMES_RELEASED", REG_FRAMES_RELEASED, 32'h0);
+    for (int g = 0; g < GROUPS; g++)
+      expect_counter($sformatf("GROUP%0d", g), REG_GROUP0 + 12'(4 * g), 32'h0);
+    stop_digitizer();
+    u_digitizer.wait_cycles(8 + u_digitizer.max_skew());
+    u_digitizer.hold_divider = 0;
     align(2);
     resume_digitizer();
     epoch = epoch_count - 1;
@@ -1017,11 +1209,15 @@ module royston_ser_tb;
     u_digitizer.wait_sample(u_digitizer.current_sample() + 10);
     expect_counter("REALIGNS", REG_REALIGNS, 32'h0);
 
-    // Realign, and a strobe of another phase inside it that the block must ignore
+    // Realign, and a strobe of another phase inside it that the block must ignore. A lane counter
+    // read right after the realign ends is served.
     align(1);
     epoch = epoch_count;
     at_edge = lane_edge + 10;
     u_digitizer.strobe_ignored(at_edge);
+    wait_status(32'h00001000, 32'h00001000);
+    wait_status(32'h00001E00, 32'h0);
+    sample_counter("METAFRAMES", REG_METAFRAMES, COUNT_METAFRAMES, 0, strobe_edge);
     resume_digitizer();
     wait_frames_flowing();
     go_strict(8'h00, 8'h00);
@@ -1278,6 +1474,7 @@ module royston_ser_tb;
       "pause": run_pause();
       "training": run_training();
       "apb": run_apb();
+      "discards": run_discards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1286,6 +1483,7 @@ module royston_ser_tb;
   end
 
   initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run has not ended after %0.1f us", watchdog_us));
     finish_run();

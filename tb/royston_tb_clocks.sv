@@ -11,6 +11,7 @@ module royston_tb_clocks (
   import royston_tb_pkg::*;
 
   real pclk_period_ns = 10.003;
+  real pclk_stretch_ns = 0.0;
 
   initial begin
     clk_lane = 1'b0;
@@ -34,16 +35,31 @@ module royston_tb_clocks (
     end
   end
 
-  // pclk, asynchronous to clk_lane
+  // pclk, asynchronous to clk_lane. A stretch set while pclk is high lengthens the next low phase
+  // once, which moves the phase of every later edge.
   initial begin
+    real stretch;
     #(3.21);
     forever begin
       pclk = 1'b1;
       #(pclk_period_ns / 2.0);
       pclk = 1'b0;
-      #(pclk_period_ns / 2.0);
+      stretch = pclk_stretch_ns;
+      pclk_stretch_ns = 0.0;
+      #(pclk_period_ns / 2.0 + stretch);
     end
   end
+
+  // Move pclk so that it rises at the given time, which must lie at least a period ahead
+  task automatic place_pclk_edge(input realtime at_ns);
+    real ahead;
+    @(posedge pclk);
+    ahead = at_ns - $realtime - pclk_period_ns;
+    if (ahead < 0.0)
+      fail($sformatf("pclk edge at %0.3f ns asked for too late", at_ns));
+    else
+      pclk_stretch_ns = ahead - pclk_period_ns * $floor(ahead / pclk_period_ns);
+  endtask
 
   task automatic assert_core_reset();
     rst_n = 1'b0;

@@ -29,6 +29,11 @@ module royston_tb_digitizer (
   longint ignored_request = -1;
   logic [7:0] garbage = 8'h5B;
 
+  // The divider follows the last strobe. With hold_divider it keeps running while the block's
+  // strobe history is void, as it does through a reset of the block.
+  bit hold_divider = 0;
+  longint divider_edge = 0;
+
   initial begin
     align_strobe = 1'b0;
     grp_data = '0;
@@ -70,6 +75,7 @@ module royston_tb_digitizer (
       join_none
     if (strobe_request == now_edge) begin
       strobe_edge = now_edge;
+      divider_edge = now_edge;
       strobe_known = 1;
       strobe_request = -1;
       fork
@@ -95,7 +101,7 @@ module royston_tb_digitizer (
         end
       join_none
     end
-    if (strobe_known && ((now_edge - strobe_edge) % 4) == 0)
+    if ((strobe_known || hold_divider) && ((now_edge - divider_edge) % 4) == 0)
       smp_edge();
   end
 
