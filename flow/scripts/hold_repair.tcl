@@ -29,9 +29,10 @@ if {$mode eq "shift"} {
 }
 report_clock_timing $reports/hold_${mode}_before_repair.txt "before hold repair ($mode, FF)"
 
-# The margin covers the spread between this estimate and the extracted
-# wires, which left 7 ps of hold misses at scan inputs with a 10 ps margin.
-repair_timing -hold -hold_margin 20
+# The margin is that of the repair on global-route parasitics, which catches
+# what the routed wires take from here. Run 10's tree had 3,670 endpoints
+# under a 20 ps margin here and 3,119 under 8 ps.
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,33 +39,9 @@ for {set extra [expr {$chain_count - [dict size $chains_of]}]} {$extra > 0} {inc
 }
 
 # Order by location
-# Each branch's flops are split by recursive bisection along the longer side
-# into one area per chain, and each area is walked in serpentine strips.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc bisect {members pieces} {
-  if {$pieces == 1} { return [list $members] }
-  set xs {}
-  set ys {}
-  foreach inst $members {
-    lassign [centre $inst] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach inst $members { lappend keyed [list [lindex [centre $inst] $axis] $inst] }
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
-  set low_pieces [expr {$pieces / 2}]
-  set split [expr {round(double([llength $sorted]) * $low_pieces / $pieces)}]
-  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $low_pieces] \
-    [bisect [lrange $sorted $split end] [expr {$pieces - $low_pieces}]]]
 }
 
 set strip [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
@@ -82,11 +58,64 @@ proc serpentine {members} {
   return $ordered
 }
 
+# Leaf groups
+# Each flop goes with the clock gate or mux that drives its clock pin, and a
+# chain walks one such group before it moves to the next. Neighbours on
+# different gates differ in clock arrival by up to the branch's skew, and
+# every such pair cost a chain of hold buffers on its scan input.
+proc leaf_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { error "scan: no driver ahead of [inst_name $inst]/CLK" }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} { return [inst_name $source] }
+    foreach candidate [$source getITerms] {
+      if {[$candidate isInputSignal]} { set iterm $candidate }
+    }
+  }
+  error "scan: no clock gate within 16 cells of [inst_name $inst]/CLK"
+}
+
+proc group_centre {members} {
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [centre $inst] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+# Groups are taken in serpentine order of their centres, each group's flops
+# in serpentine strips, and the walk is cut into the branch's chains.
+set group_strip [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
 set chains {}
 foreach branch [lsort [dict keys $flops]] {
-  foreach piece [bisect [dict get $flops $branch] [dict get $chains_of $branch]] {
-    lappend chains [list $branch [serpentine $piece]]
+  set groups {}
+  foreach inst [dict get $flops $branch] { dict lappend groups [leaf_gate $inst] $inst }
+  set keyed {}
+  dict for {gate members} $groups {
+    lassign [group_centre $members] x y
+    set row [expr {$y / $group_strip}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $gate]
   }
+  set walk {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend walk {*}[serpentine [dict get $groups [lindex $entry 2]]]
+  }
+  set count [dict get $chains_of $branch]
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set first [expr {round(double([llength $walk]) * $piece / $count)}]
+    set last [expr {round(double([llength $walk]) * ($piece + 1) / $count) - 1}]
+    lappend chains [list $branch [lrange $walk $first $last]]
+  }
+  puts "scan: $branch holds [dict size $groups] clock gate groups"
 }
 
 # Ports
