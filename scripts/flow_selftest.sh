@@ -37,6 +37,12 @@ expect_failure() {
     fi
 }
 
+# The slow cases run side by side, each leaving its verdict line in a file
+background_failure() {
+    local name=$1
+    ( expect_failure "$@" > "$out/$name.verdict" ) &
+}
+
 stage_copy() {
     local folder="$out/$1"
     mkdir -p "$folder"
@@ -100,6 +106,12 @@ expect_failure floorplan_orientation "FAIL  macro orientation" \
     openroad -python -no_splash scripts/check_floorplan.py flow/royston_ser/setup.tcl \
     flow/royston_ser/floorplan.tcl "$folder/2_floorplan.odb" "$folder/5_dpl.odb"
 
+# The floorplan check: an outline other than the one fixed at freeze
+echo "set core_width 151.200" > "$folder/outline.tcl"
+expect_failure floorplan_outline "FAIL  core outline" \
+    openroad -python -no_splash scripts/check_floorplan.py flow/royston_ser/setup.tcl \
+    flow/royston_ser/floorplan.tcl "$folder/outline.tcl" "$build/2_floorplan.odb" "$build/5_dpl.odb"
+
 # The SLVT share check: the placed database against a limit of 0%
 expect_failure slvt_share "FAIL  SLVT share" \
     openroad -python -no_splash scripts/check_slvt.py "$build/5_dpl.odb" 0
@@ -109,8 +121,32 @@ expect_failure idle_power_limit "% at SS (limit 1%)" \
     env DATABASE="$build/5_dpl.odb" CORNERS=SS LIMIT_PCT=1 OUT="$out/idle_power" scripts/idle_power.sh
 
 # The clock report: a placed database has no clock tree, so its unbuffered clock nets must fail
-expect_failure clock_tree_missing "FAIL  clk_fec insertion" \
+background_failure clock_tree_missing "FAIL  clk_fec insertion" \
     env DATABASE="$build/5_dpl.odb" CORNER=SS $openroad scripts/clock_report.tcl
+
+# The crossing skew: the placed database against a skew limit of 1 ps
+background_failure crossing_skew_limit "FAIL  clk_smp to clk_fec crossing skew" \
+    env DATABASE="$build/5_dpl.odb" CORNER=SS SKEW_LIMIT=1 $openroad scripts/clock_report.tcl
+
+# The crossing skew: the row hand-off cut from the timer by a false path
+folder="$out/crossing_untimed"
+mkdir -p "$folder"
+cp constraints/royston_ser_func.sdc "$folder/func.sdc"
+echo 'set_false_path -from [get_clocks clk_smp] -to [get_clocks clk_fec]' >> "$folder/func.sdc"
+background_failure crossing_untimed "no timed path, though the netlist joins" \
+    env DATABASE="$build/5_dpl.odb" CORNER=SS SDC_FUNC="$folder/func.sdc" $openroad scripts/clock_report.tcl
+
+# The generated clock edges: clk_smp declared one clk_lane cycle late
+folder="$out/clock_edges"
+mkdir -p "$folder"
+sed 's/-edges {1 2 9}/-edges {3 4 11}/' constraints/royston_ser_func.sdc > "$folder/func.sdc"
+if cmp -s constraints/royston_ser_func.sdc "$folder/func.sdc"; then
+    echo "FAIL clock_edges_shifted: the clk_smp -edges line was not found"
+    failures=$((failures + 1))
+else
+    background_failure clock_edges_shifted "FAIL  clk_fec edges" \
+        env DATABASE="$build/5_dpl.odb" SDC_FUNC="$folder/func.sdc" OUT="$folder" scripts/check_clock_edges.sh
+fi
 
 # The four-state reset check: a scrambler without its reset
 expect_failure xcheck_unreset "X-CHECK FAIL" scripts/xcheck.sh --fault
@@ -142,6 +178,16 @@ else
     echo "FAIL rs_vector_flipped: build/rs/unit/rs_encoder_tb is not built"
     failures=$((failures + 1))
 fi
+
+wait
+for verdict in "$out"/*.verdict; do
+    cat "$verdict"
+    if grep -q '^PASS' "$verdict"; then
+        passes=$((passes + 1))
+    else
+        failures=$((failures + 1))
+    fi
+done
 
 echo "$passes passed, $failures failed"
 [ "$failures" -eq 0 ]

@@ -262,6 +262,80 @@ proc balance_branches {pins} {
   puts "clock: $added delay cells added to balance the branches"
 }
 
+# Crossing registers of the lane branch
+# The clk_lane registers of u_clk_rst and u_csr_apb sit on the early side of
+# the lane branch, while the divided registers that they talk to come late,
+# so their crossings reached 80 to 90 ps of skew (SS, estimate) although the
+# branch means were balanced. Each leaf net of such registers gets delay
+# cells ahead of them until its latest register is within half a cell of the
+# lane branch's latest, and no cell may take them past the branch's ceiling.
+# A cell on a leaf net adds 30 to 40 ps (SS). The gearbox keeps its place,
+# since its crossing is balanced by the branch offsets and its outputs are
+# the lane ports.
+proc crossing_lane_pins {pins} {
+  set lane {}
+  foreach pin [dict get $pins lane] {
+    set name [get_full_name $pin]
+    if {![string match *u_gearbox/* $name]} { dict set lane $name $pin }
+  }
+  set found {}
+  foreach other {clk_fec clk_smp} {
+    foreach {from to side} [list clk_lane $other launch $other clk_lane capture] {
+      set ends {}
+      foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+      }
+      if {![llength $ends]} continue
+      if {$side eq "launch"} {
+        set clock_pins [get_fanin -to $ends -startpoints_only -flat]
+      } else {
+        set clock_pins {}
+        foreach end $ends {
+          set clock_pin [get_pins -quiet [file dirname [get_full_name $end]]/CLK]
+          if {[llength $clock_pin]} { lappend clock_pins $clock_pin }
+        }
+      }
+      foreach pin $clock_pins {
+        set name [get_full_name $pin]
+        if {[dict exists $lane $name]} { dict set found $name [dict get $lane $name] }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc balance_crossings {pins} {
+  global clock_delay_cell branch_ceilings
+  estimate_parasitics -placement
+  set crossing [crossing_lane_pins $pins]
+  set groups {}
+  foreach pin $crossing { dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin }
+  set target [tcl::mathfunc::max {*}[pin_arrivals [dict get $pins lane]]]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set ceiling [dict get $branch_ceilings lane]
+  set step 35.0
+  set added 0
+  dict for {net members} $groups {
+    for {set round 0} {$round < 4} {incr round} {
+      set latest [tcl::mathfunc::max {*}[pin_arrivals $members]]
+      if {$target - $latest <= $step / 2 || $latest + $step > $ceiling} break
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $members 0]] -filter "direction == output"]]
+      lassign [[find_inst [get_full_name $driver]] getLocation] x y
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins $members \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clock_crossing_$added -net_name clock_crossing_$added
+      incr added
+      estimate_parasitics -placement
+      set step [expr {[tcl::mathfunc::max {*}[pin_arrivals $members]] - $latest}]
+      puts [format "clock: delay cell %d on %s, %d registers, latest %.1f to %.1f ps" \
+        $added $net [llength $members] $latest [expr {$latest + $step}]]
+    }
+  }
+  puts [format "clock: %d delay cells ahead of %d crossing registers of the lane branch on %d leaf nets, latest lane pin %.1f ps" \
+    $added [llength $crossing] [dict size $groups] $target]
+}
+
 # Inner clock gates
 # The word FIFO entries, the frame builder rows and the training counter and
 # PRBS sit behind a second gate. The tree builder takes the gates' clock pins

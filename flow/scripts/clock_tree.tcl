@@ -40,6 +40,10 @@ balance_branches $clock_pins
 detailed_placement
 estimate_parasitics -placement
 report_branches "after branch balance" $clock_pins $reports/cts_branches.txt
+balance_crossings $clock_pins
+detailed_placement
+estimate_parasitics -placement
+report_branches "after the crossing registers" $clock_pins $reports/cts_branches.txt
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
