@@ -164,23 +164,63 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds
 	grep -E 'WARNING|ERROR|INFO.*(orphan|matching)' $(BUILD)/logs/9_gds.log | head -20
 
 # Hand-off views
-views_dir := build/views
+# VIEWS_FROM is the folder of the final database, the flow's build folder
+# unless another run's database is named. Everything is made from that
+# database alone: the GDS is streamed from its own DEF, and the SPEF and the
+# resolved constraints come from its own extraction.
+VIEWS ?= build/views
+VIEWS_FROM ?= $(BUILD)
 view_files := royston_ser.gds royston_ser.lef royston_ser.v royston_ser_SS.spef royston_ser_FF.spef \
   royston_ser_SS.lib royston_ser_FF.lib royston_ser_func.sdc royston_ser_shift.sdc
 .PHONY: views
-views: $(BUILD)/9_final.gds
-	rm -rf $(views_dir)
-	mkdir -p $(views_dir) $(BUILD)/logs
-	cp $< $(views_dir)/royston_ser.gds
-	cp constraints/royston_ser_func.sdc constraints/royston_ser_shift.sdc $(views_dir)/
-	DATABASE=$(BUILD)/9_final.odb VIEWS=$(views_dir) \
-	  $(OPENROAD) -log $(BUILD)/logs/views_abstract.log flow/scripts/views_abstract.tcl
+views: $(VIEWS_FROM)/9_final.odb
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	DATABASE=$< DEF=$(VIEWS)/work/royston_ser.def $(OPENROAD) -log $(VIEWS)/logs/def.log flow/scripts/write_def.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
+	  --output $(VIEWS)/work/klayout.lyt --reference-dir $(VIEWS)/work --lef-files $(lefs)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=royston_ser -rd in_def=$(VIEWS)/work/royston_ser.def \
+	  -rd in_files="$(cell_gds)" -rd seal_file= -rd out_file=$(VIEWS)/royston_ser.gds \
+	  -rd tech_file=$(VIEWS)/work/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(VIEWS)/logs/gds.log 2>&1 || { tail -20 $(VIEWS)/logs/gds.log; exit 1; }
+	grep -q 'No orphan cells' $(VIEWS)/logs/gds.log || { echo "views: cells without layout in the GDS"; exit 1; }
+	DATABASE=$< VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/logs/abstract.log flow/scripts/views_abstract.tcl
 	for corner in SS FF; do \
-	  DATABASE=$(BUILD)/9_final.odb CORNER=$$corner VIEWS=$(views_dir) \
-	    $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/scripts/views_timing.tcl || exit 1; \
+	  DATABASE=$< CORNER=$$corner VIEWS=$(VIEWS) \
+	    $(OPENROAD) -log $(VIEWS)/logs/timing_$$corner.log flow/scripts/views_timing.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  DATABASE=$< MODE=$$mode VIEWS=$(VIEWS) \
+	    $(OPENROAD) -log $(VIEWS)/logs/sdc_$$mode.log flow/scripts/views_sdc.tcl || exit 1; \
 	done
 	for view in $(view_files); do \
-	  test -s $(views_dir)/$$view || { echo "views: $(views_dir)/$$view is missing or empty"; exit 1; }; \
+	  test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view is missing or empty"; exit 1; }; \
+	done
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode PLATFORM=$(kit) sta -no_init -no_splash -exit \
+	      flow/scripts/views_check.tcl > $(VIEWS)/logs/check_$${mode}_$$corner.log 2>&1 || \
+	      { tail -20 $(VIEWS)/logs/check_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -no_splash -exit flow/scripts/views_model_check.tcl \
+	    > $(VIEWS)/logs/model_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$$corner.log; exit 1; }; \
+	  tail -12 $(VIEWS)/logs/model_$$corner.log; \
+	done
+
+# Interface timing
+# Port budgets, slacks and path delays per interface at SS and FF in
+# functional mode, as rst tables for the integration notes, on the final
+# database and the flow's extraction of it.
+INTERFACE ?= build/interface
+SPEF_SS ?= $(VIEWS_FROM)/9_final.spef
+SPEF_FF ?= $(VIEWS_FROM)/reports/final_timing_FF.spef
+.PHONY: interface-timing
+interface-timing: $(VIEWS_FROM)/9_final.odb
+	mkdir -p $(INTERFACE)
+	for corner in SS FF; do \
+	  spef=$(SPEF_SS); test $$corner = FF && spef=$(SPEF_FF); \
+	  DATABASE=$< CORNER=$$corner SPEF=$$spef REPORT=$(INTERFACE)/interface_$$corner.rst \
+	    $(OPENROAD) -log $(INTERFACE)/interface_$$corner.log scripts/interface_timing.tcl || exit 1; \
 	done
 
 # Checks
@@ -210,8 +250,11 @@ signoff: $(BUILD)/9_final.gds
 	  DATABASE=$(BUILD)/9_final.odb CORNER=$$corner SPEF=build/signoff/full/parasitics/$$corner.spef \
 	    $(OPENROAD) -log $(BUILD)/logs/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; \
+	DATABASE=$(BUILD)/9_final.odb OUT=$(BUILD)/reports/clock_edges scripts/check_clock_edges.sh || status=1; \
 	DATABASE=$(BUILD)/9_final.odb SPEF_SS=build/signoff/full/parasitics/SS.spef \
 	  SPEF_FF=build/signoff/full/parasitics/FF.spef scripts/idle_power.sh || status=1; \
+	$(MAKE) interface-timing SPEF_SS=build/signoff/full/parasitics/SS.spef \
+	  SPEF_FF=build/signoff/full/parasitics/FF.spef || status=1; \
 	openroad -python -no_splash scripts/check_slvt.py $(BUILD)/9_final.odb || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/4_1_stitch.odb $(BUILD)/reports/scan_chains.txt || status=1; \
 	scripts/xcheck.sh || status=1; \

@@ -1,80 +1,429 @@
 royston-ser integration
 =======================
 
-royston-ser goes into the handle ASIC as one hard block. The top sees its signal pins on the block's
-edges (M5 on the north and south edges, M4 on the east and west edges), its VDD and VSS pins as the
-M7 straps, and nothing it may route over below M8. The ports and their timing are in the interface
-document.
+royston-ser goes into the handle ASIC as one hard block of 156.816 x 99.630 um. The top sees its
+signal pins on the block's edges (M5 on the north and south edges, M4 on the east and west edges),
+its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. The ports and their
+timing are in the interface document.
+
+Unless a figure names another source, it is from run 10 (RTL of commit 64b1c2e, flow of commit
+c33761b), the last full run. Run 10 is not signed off, and the tables will be renewed from the
+release run.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database into ``build/views/``. The folder is
-emptied first and every view is written again, and the target fails if any view is missing or
-empty.
+``make views`` writes the views into ``build/views/`` from the final routed database and nothing
+else. The folder is emptied first, so every view is written again. ``VIEWS_FROM`` names another
+folder that holds a ``9_final.odb`` (the flow's build folder by default), and ``VIEWS`` another
+output folder.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - View
-     - Corner and mode
      - Made by
+     - Checked by
    * - ``royston_ser.gds``
      - layout
-     - none
-     - a copy of the flow's GDS, which KLayout streams from the final DEF
+     - ``write_def`` of the database, streamed by KLayout with the kit's cell layouts
+     - the stream log (no missing cell but the SRAMs)
    * - ``royston_ser.lef``
      - abstract
-     - none
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - each signal pin on its edge and layer, VDD and VSS on every M7 strap, obstructions on M1 to
+       M7 only
    * - ``royston_ser.v``
      - netlist
-     - none
-     - ``write_verilog -remove_cells`` on the final database, without taps and fillers
+     - ``write_verilog``, without taps and fillers
+     - read and linked in a plain ``sta`` at both corners
    * - ``royston_ser_SS.spef``, ``royston_ser_FF.spef``
      - parasitics
-     - SS and FF
-     - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``
+     - ``extract_parasitics`` with the kit's rules
+     - every net with a load annotated in the plain ``sta``
    * - ``royston_ser_SS.lib``, ``royston_ser_FF.lib``
-     - timing model
-     - SS and FF, functional mode
-     - ``write_timing_model`` on the extracted database, one session for each corner
+     - timing model, functional mode
+     - ``write_timing_model``, one session a corner
+     - the model in a wrapper against the block's own port slacks
    * - ``royston_ser_func.sdc``, ``royston_ser_shift.sdc``
      - constraints
-     - functional and shift mode
-     - copies of the committed constraints, in ps and fF
-
-``flow/scripts/views_abstract.tcl`` writes the LEF and the netlist, and
-``flow/scripts/views_timing.tcl`` writes the SPEF and the Liberty of the corner that it is given.
+     - the committed SDC of each mode, read on the layout and written out by ``write_sdc``
+     - read in the plain ``sta`` with the netlist, the cell and SRAM Liberty and the SPEF, every
+       query matched, every endpoint constrained and clocked
 
 The SRAM macros are empty cells in the GDS, because the kit has no layout for them. The LEF blocks
-the whole outline on every layer that the block uses (M1 to M7, and the threshold implant layers),
-pins included, so the top reaches the pins from outside the block and the supply from above M7. The
-netlist has no supply connections. It leaves out every cell without a signal pin, which is the
-taps and the fillers.
+the whole outline on every layer from M1 to M7 (and the threshold implants), pins included, so the
+top reaches the signal pins from outside the block and the supply from above M7. The netlist has no
+supply connections. The kit's extraction rules hold a single model, so the two SPEF files carry the
+same resistance and capacitance, and the corners differ in their cell libraries only. The 245
+drivers without parasitics drive nothing (28 unused read data bits of each SRAM and the 21 unread
+APB inputs).
 
-The kit's extraction rules hold a single model, so the two SPEF files carry the same resistance and
-capacitance and differ only in the date in their header. Min and max RC are therefore equal, and
-the two corners differ in their cell libraries only. Sign-off treats this kit in the same way.
-Coupling capacitance under 0.1 fF is grounded.
+The committed SDC takes each port budget from the register nearest its clock's mean arrival, which
+a helper of the sign-off installation finds on the layout. The written SDC names that register as
+``-reference_pin`` in every port delay, so it reads in any timer without the helper. The registers
+are chosen at SS. At FF the sign-off command picks its own, and the port slacks then differ by
+about 1 ps. In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at
+1, so a timer of that kind needs the gates' ``SE`` pins set to 0 by case analysis, as the check
+does.
 
-Each timing model is written in a session that has only its own corner's libraries loaded. With
-both corners in one session the fast model takes the slow corner's clock-to-output, which would
-hide hold misses at the top. The session reads the functional SDC with the clock trees built and
-propagated, but without its ``set_driving_cell`` line. ``write_timing_model`` would otherwise count
-the driver of the ``clk_lane`` and ``pclk`` ports into every arc, and the top's own driver would
-then be counted twice. The edited copy is written beside the database as
-``views_func_SS.sdc`` and ``views_func_FF.sdc``.
+Each timing model is written in a session that has only its own corner's libraries loaded, because
+with both corners the fast model took the slow clock-to-output, which hides hold at the top. The
+session keeps only the functional SDC's case analysis, its port clocks (``clk_lane`` and ``pclk``)
+and its exceptions from the reset ports. ``set_driving_cell`` is left out because
+``write_timing_model`` counts the clock port's driver into every arc, and the top would then count
+its own driver twice. The generated clocks are left out as well, so every register is timed against
+the ``clk_lane`` pin through the root gates. The group inputs then get setup and hold arcs against
+``clk_lane``. The models carry no on-chip variation or uncertainty. Their arcs include the insertion
+delay, which OpenSTA counts only with ``clk_lane`` propagated at the top, and takes out again for an
+ideal clock. The clock tree path of ``clk_lane`` in the model spans every register behind the root
+gates (259 to 383 ps at SS, 141 to 230 ps at FF, without derates). A top that balances its tree to
+the block should aim at the ``clk_lane`` budget reference below instead.
 
-``write_timing_model`` sets the SDC's port delays, loads and derates aside while it works, so the
-models hold the block's own delays at each corner without on-chip variation or clock uncertainty,
-and the top applies its own. The models give setup and hold at the inputs, clock-to-output at the
-outputs, and the insertion delay of ``clk_lane`` and ``pclk`` as their clock tree paths.
+Timing at the top
+-----------------
 
-Note that the models have arcs only against clocks that enter at a port. clk_fec and clk_smp are
-generated inside the block at the root gates, so no arc is written for the ports that they time.
-These are the group inputs (``grp_data``, ``grp_valid``, ``grp_fstart``) on clk_smp and the scan pairs
-0 to 10 and 13 to 15 in functional mode. Inputs that the block does not read (``apb_paddr[1:0]`` and
-the unused ``apb_pwdata`` bits) have no arcs either. The top must time the group inputs to the budget of the
-interface document. Shift mode has no model, and its timing at the top follows its SDC.
+Port budgets count from the clock arrival at one register of the port's clock, the one nearest the
+clock's mean arrival. The top must place its launching and capturing clocks at that reference,
+which is the "budget reference" of the clock tables below, measured from the clock pin.
+
+The PHY captures ``lane_data`` on the ``clk_lane`` edge after the one that launched it, and needs it
+330 ps before that edge at the reference. At SS the data changes at the pin between 384 and 539 ps
+after the ``clk_lane`` edge at the block's pin, and at FF between 204 and 273 ps. Beyond the 330 ps
+that the budget leaves the PHY, its capture clock may therefore arrive up to 252 ps (the SS setup
+slack) before the reference, and up to 52 ps (the FF hold slack) less its own hold time after it.
+
+The digitizer launches its rows on its own clk_smp, which rises on the ``clk_lane`` edges that the
+align strobe picks (edges t + 4 k for a strobe on edge t). The timing model's group arcs are setup
+and hold against the ``clk_lane`` edge on which the block's clk_smp rises. The top must therefore
+time them with a multicycle from the digitizer's clock, which captures on the fourth ``clk_lane``
+edge after the launch and checks hold on the launch edge itself. With the digitizer's clock named
+``digitizer_smp`` (the paths can be narrowed to the block's ``grp_*`` pins):
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup -end 4 -from [get_clocks digitizer_smp] -to [get_clocks clk_lane]
+   set_multicycle_path -hold -end 3 -from [get_clocks digitizer_smp] -to [get_clocks clk_lane]
+
+``make views`` checks the models this way in a plain ``sta``. A wrapper carries each budget with the
+block's reference arrival added, the specification's uncertainties, a 5% derate and the
+multicycle above. The slacks at the top of the model agree with the block's own within 30 ps,
+which the check requires. The differences (up to 23 ps at SS) come from the derate, which a timer
+applies to the model's delay arcs but not to its setup and hold arcs.
+
+.. list-table:: Worst port slack, block against model (ps), run 10
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Block, SS
+     - Model, SS
+     - Block, FF
+     - Model, FF
+   * - ``grp_*``
+     - setup
+     - +1269.6
+     - +1276.4
+     - +1436.1
+     - +1440.8
+   * - ``grp_*``
+     - hold
+     - +95.1
+     - +88.9
+     - +36.8
+     - +37.1
+   * - ``lane_data``
+     - setup
+     - +251.8
+     - +274.1
+     - +377.4
+     - +386.9
+   * - ``lane_data``
+     - hold
+     - +116.2
+     - +125.1
+     - +51.2
+     - +54.8
+   * - ``align_strobe``
+     - setup
+     - +195.6
+     - +219.0
+     - +317.5
+     - +329.7
+   * - ``align_strobe``
+     - hold
+     - +77.4
+     - +98.3
+     - +27.9
+     - +38.7
+
+The models have no arcs for the inputs that the block does not read (``apb_paddr[1:0]`` and 19 bits
+of ``apb_pwdata``). ``rst_n`` and ``presetn`` have a setup arc (the release against the first
+synchronizer stage) and no hold arc, because they are asynchronous and the model keeps the SDC's
+exceptions for them. The scan pairs have arcs against ``clk_lane`` or ``pclk`` in functional mode,
+where the tester holds them. Shift mode has no model, and its timing at the top follows its SDC.
+
+Interface timing
+----------------
+
+``make interface-timing`` (``scripts/interface_timing.tcl``, also run by ``make signoff`` on the
+sign-off command's SPEF) reports each interface of the final database with its extraction, one
+corner a session, in functional mode with the sign-off derates and uncertainties. It writes rst
+tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
+path delay runs from the launching register's clock pin to the output port, or from the input port
+to the capturing register's data pin. The tables below are from run 10's database and the flow's
+extraction of it.
+
+.. list-table:: Ports at SS, functional mode (ps), run 10
+   :header-rows: 1
+
+   * - Interface
+     - Ports timed
+     - Clock
+     - Budget
+     - Worst setup slack
+     - Worst hold slack
+     - Path delay range
+   * - PHY
+     - 80 of 80
+     - clk_lane
+     - 330 ps output delay
+     - +251.8
+     - +116.2
+     - 123.0 to 220.8
+   * - digitizer
+     - 304 of 304
+     - clk_smp
+     - 1.65 ns input delay
+     - +1269.6
+     - +95.1
+     - 117.8 to 273.9
+   * - APB inputs
+     - 26 of 47
+     - pclk
+     - 4.5 ns input delay
+     - +4820.4
+     - +39.5
+     - 62.5 to 314.0
+   * - APB outputs
+     - 34 of 34
+     - pclk
+     - 4.5 ns output delay
+     - +4934.7
+     - +194.6
+     - 202.0 to 266.2
+   * - align strobe
+     - 1 of 1
+     - clk_lane
+     - 375 ps input delay
+     - +195.6
+     - +77.4
+     - 141.9 to 160.6
+
+.. list-table:: Ports at FF, functional mode (ps), run 10
+   :header-rows: 1
+
+   * - Interface
+     - Ports timed
+     - Clock
+     - Budget
+     - Worst setup slack
+     - Worst hold slack
+     - Path delay range
+   * - PHY
+     - 80 of 80
+     - clk_lane
+     - 330 ps output delay
+     - +376.1
+     - +52.2
+     - 58.5 to 98.6
+   * - digitizer
+     - 304 of 304
+     - clk_smp
+     - 1.65 ns input delay
+     - +1435.7
+     - +36.8
+     - 57.7 to 120.8
+   * - APB inputs
+     - 26 of 47
+     - pclk
+     - 4.5 ns input delay
+     - +5009.4
+     - +16.0
+     - 32.5 to 157.4
+   * - APB outputs
+     - 34 of 34
+     - pclk
+     - 4.5 ns output delay
+     - +5076.3
+     - +88.1
+     - 95.6 to 124.5
+   * - align strobe
+     - 1 of 1
+     - clk_lane
+     - 375 ps input delay
+     - +318.8
+     - +26.9
+     - 65.4 to 71.5
+
+The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
+pin within these times of the clock edge at the block's clock pin:
+
+.. list-table:: Outputs from the clock edge at the clock pin (ps), run 10
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - PHY
+     - clk_lane
+     - 384.1
+     - 539.1
+     - 204.0
+     - 272.9
+   * - APB outputs
+     - pclk
+     - 368.7
+     - 458.0
+     - 186.3
+     - 228.0
+
+.. list-table:: Clock arrival at the registers (ps from the clock pin), run 10
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS earliest / mean / latest
+     - SS budget reference
+     - FF earliest / mean / latest
+     - FF budget reference
+   * - clk_lane
+     - 252
+     - 302.8 / 312.1 / 320.5
+     - 312.5
+     - 161.1 / 170.5 / 176.0
+     - 170.7
+   * - clk_smp
+     - 1159
+     - 358.8 / 374.7 / 397.2
+     - 374.7
+     - 197.6 / 211.0 / 232.3
+     - 211.1
+   * - pclk
+     - 83
+     - 191.3 / 192.8 / 194.7
+     - 192.7
+     - 103.2 / 104.3 / 106.1
+     - 104.3
+
+Reset and align strobe
+----------------------
+
+``clk_lane`` must run while ``rst_n`` is asserted, because the flops reset synchronously and the
+divided domains get their reset only through their clocks. A start-up goes as follows:
+
+1. Assert ``rst_n`` and ``presetn`` with ``clk_lane`` and ``pclk`` running, ``scan_mode`` and
+   ``scan_en`` low.
+2. Release ``presetn`` and then ``rst_n``. If E is the first ``clk_lane`` edge that samples
+   ``rst_n`` high, the clk_lane domain leaves reset first, the divided domains after four of their own
+   edges, and lane word 0 of the first metaframe (an idle one) leaves on edge E + 46. The control
+   register's reset value already runs acquisition, the FEC and the metaframes with every group
+   enabled.
+3. Once the first metaframe has left, drive ``align_strobe`` high for one ``clk_lane`` cycle, on the
+   edge on which the digitizer's divider is reset. A strobe sampled while the block still releases
+   its domains is ignored, and one still high after a realign has ended starts another. If the
+   block's phase already agrees, nothing changes. Otherwise the block realigns: clk_smp rises on
+   edge t + 8 and every fourth edge after it, the divided domains stay in reset up to edge t + 40,
+   and lane word 0 of the first metaframe leaves on edge t + 45.
+4. Every enabled group must hold ``grp_valid`` low for 48 consecutive clk_smp cycles before its rows
+   are taken. This restart rule applies after reset, after an acquisition resume and after every
+   realign.
+
+A strobe that arrives during a realign is ignored. Frames in flight at a realign are lost. The
+lanes send zeros during reset, during a realign and until the first metaframe.
+
+Scan
+----
+
+Shift mode is entered with ``scan_mode`` and ``scan_en`` both at 1. ``clk_lane`` and ``pclk`` are
+not used then, and the shift simulation holds them low. ``scan_mode`` switches the clock muxes to
+``scan_clk``, holds every root and inner clock gate open, holds the reset synchronizers released and
+keeps the SRAM enables low. ``scan_clk`` runs at up to 100 MHz, with 3 ns input and output delay on
+the scan ports. There is no capture mode. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` on the
+east edge (M4) and stays within one clock branch. Every scan flop has only an inverting output, so a
+chain of odd length returns its data inverted. In run 10 the 16 chains held 6,288 flops, and the
+longest took 456 ``scan_clk`` cycles. Shift mode leaves scan data in every flop, so functional use
+starts again only through ``rst_n``.
+
+.. list-table:: Scan chains, run 10
+   :header-rows: 1
+
+   * - Chains
+     - Branch
+     - Flops each
+     - Inverts
+   * - 0 to 8
+     - clk_fec, encoder branch
+     - 456
+     - no
+   * - 9, 10
+     - clk_fec, lane branch
+     - 351
+     - yes
+   * - 11
+     - clk_lane
+     - 250
+     - no
+   * - 12
+     - pclk
+     - 81
+     - yes
+   * - 13, 15
+     - clk_smp
+     - 384
+     - no
+   * - 14
+     - clk_smp
+     - 383
+     - yes
+
+The chains are stitched by location after global placement (``flow/scripts/scan_stitch.tcl``), and
+``scripts/scan_shift_sim.sh`` shifts a pattern through all 16 on the stitched netlist
+(``SCAN PASS: 16 chains, 4224 bits checked``).
+
+Supply, IR drop and power
+-------------------------
+
+The block has one supply, VDD with VSS, at 0.7 V nominal. Each net has 14 M7 straps as its pins,
+0.544 um wide and running from y = 2.151 to 97.479 um, at a pitch of 10.8 um, with VSS first at
+x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
+
+.. list-table:: Supply and power, run 10
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Static IR drop, VDD and VSS
+     - 1.17% (8.2 mV), worst at the FIFO macros (estimate)
+     - sign-off command, fed at every M7 strap, 1.5 mW per SRAM
+   * - Power at full load, total
+     - 39.6 mW at TT (estimate)
+     - sign-off command on the bench's workload
+   * - of which the SRAMs
+     - 25.9 mW (estimate, typical-only model)
+     - as above
+   * - of which standard cells
+     - 13.7 mW (clock 2.2, registers 3.7, logic 7.8)
+     - as above
+   * - Standard cells, full load and idle
+     - SS 21.09 and 3.16 mW (14.97%), TT 26.17 and 3.50 mW (13.37%), FF 34.48 and 4.55 mW (13.18%)
+     - ``scripts/idle_power.sh`` on the bench's RTL activity
+
+The two standard-cell figures at full load come from different activity and are not to be added.
+At idle the clk_smp gate is closed, so the SRAMs are not clocked, but their idle power has not been
+measured. Of the specification's 2% IR limit the block takes 1.17%, which leaves the top 0.83%.
