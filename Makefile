@@ -255,6 +255,8 @@ signoff: $(BUILD)/9_final.gds
 	  SPEF_FF=build/signoff/full/parasitics/FF.spef scripts/idle_power.sh || status=1; \
 	$(MAKE) interface-timing SPEF_SS=build/signoff/full/parasitics/SS.spef \
 	  SPEF_FF=build/signoff/full/parasitics/FF.spef || status=1; \
+	python3 scripts/path_excerpts.py build/signoff/full $(BUILD)/reports/worst_paths.txt \
+	  "the run at $$(git rev-parse --short HEAD)" || status=1; \
 	openroad -python -no_splash scripts/check_slvt.py $(BUILD)/9_final.odb || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/4_1_stitch.odb $(BUILD)/reports/scan_chains.txt || status=1; \
 	scripts/xcheck.sh || status=1; \
