@@ -4,7 +4,8 @@ royston-ser design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported each fault with its failing case. Rows R1 to R13
 come from that review. Rows R14 to R19 come from a second reading of the plan against the
-requirements, in which nothing was run. Every row names the test or run that covers it. Bench runs
+requirements, in which nothing was run. Rows R20 to R25 come from a review of the first full
+sign-off run (run 10) and its records, and R26 from the bench work that followed it. Every row names the test or run that covers it. Bench runs
 are named as the sign-off command names them, after their plusargs, and the checks by their script or
 make target.
 
@@ -24,7 +25,7 @@ make target.
      - serious
      - Both divided clocks are pulses of clk_lane passed by root gates whose enables come from one
        phase counter, so every clk_smp edge is a clk_fec and clk_lane edge. The SDC uses -edges.
-     - R1 assertion of the lane checker in every bench run (metaframe starts and lane-word boundaries on strobe edge t + 4k + 1), with ``test=realign`` after each realign, and the SVA in clk_rst. A check of the SDC's generated clocks against the gate waveforms in a timing report is not made yet.
+     - R1 assertion of the lane checker in every bench run (metaframe starts and lane-word boundaries on strobe edge t + 4k + 1), with ``test=realign`` after each realign, and the SVA in clk_rst. ``scripts/check_clock_edges.sh`` compares the SDC's generated clocks with the gate waveforms (R23).
    * - R2
      - A divider flop in the clock path puts its clock pin near 50 ps and the gearbox flops near
        300 ps. The lane mux select crosses that skew every cycle, about 250 ps against the 80 ps
@@ -168,3 +169,62 @@ make target.
        functional mode, so a read that has started always completes. ``rst_n`` during a read ends it
        with ``apb_pslverr``, and the four-phase handshake returns to idle before the next request.
      - ``test=apb`` and ``test=resets`` (reads pending when a domain stops and when ``rst_n`` asserts)
+   * - R20
+     - Crossing skew was measured only at the row hand-off and the gearbox (50 and 52 ps), but the
+       80 ps limit holds at every crossing endpoint among clk_lane, clk_fec and clk_smp. On run 10
+       the control crossing from ``u_clk_rst/smp_restart_reg`` into the aligner came to 79.2 ps at
+       SS, and on the next netlist the tree builder put one lane register 44 ps early (89.2 ps to
+       clk_smp, estimate).
+     - serious
+     - The clock report takes every crossing endpoint from the timer, per clock pair and direction,
+       at SS and FF. The clock tree stage levels the lane registers that cross into or out of a
+       divided domain up to the lane branch's latest register.
+     - ``scripts/clock_report.tcl`` in ``make signoff``; selftest cases ``crossing_skew_limit`` and
+       ``crossing_untimed``; run 12
+   * - R21
+     - Hold repair put in about 9,200 buffers, 18% of the instances. Of the 3,670 endpoints under
+       the 20 ps margin in func on run 10's tree, 2,595 were scan inputs, 2,357 of them inside
+       clk_fec, where chain neighbours sat behind different clock gates (up to 115 ps missing).
+     - serious
+     - Chains walk one clock gate's registers at a time. The placement-stage margin is 12 ps, the
+       margin of the repair on global-route parasitics that follows it. The scan-input checks in
+       func are kept, because shift mode needs the same repair.
+     - ``scripts/hold_breakdown.tcl`` before and after; hold buffer counts in run 12
+   * - R22
+     - Idle standard-cell power passed by 0.03 points (14.97% at SS), so a rebuild could fail it.
+       The clk_fec lane branch took 1.47 of the 3.16 mW at idle, part of it the clock pins of the
+       160 lane CRC flops, which were held by an enable.
+     - serious
+     - The lane CRC registers sit behind a clock gate of their own, and the hold buffers that
+       toggled with the lane words at idle are fewer (R21).
+     - ``scripts/idle_power.sh`` in ``make signoff``, run 12
+   * - R23
+     - R1's fix rests on the SDC's ``-edges`` matching the gate waveforms, and no timing report
+       compared them, so a wrong edge list would pass every timing check.
+     - minor
+     - A check compares the generated clocks' waveforms and source latency in the timer with the
+       root gate outputs of a clk_rst simulation, before and after a realign.
+     - ``scripts/check_clock_edges.sh`` in ``make signoff``; selftest case ``clock_edges_shifted``
+   * - R24
+     - The mutant on bit 13 of a group discard counter was left as out of reach, but 8,192
+       discarded samples take about 218 us of simulated time, which a bench run can afford.
+     - minor
+     - A bench run drives 8,192 discards into every group. The other survivors got a test or an
+       argument that no input sequence tells them apart.
+     - ``test=discards``, ``test=resets``; run 11
+   * - R25
+     - The reference model's loss-free skew at C = 24 was 39 cycles against the RTL's 40, so model
+       and RTL disagreed at the boundary that the bench checks.
+     - minor
+     - The model decides FIFO room by sample index, as the specification does. The specification
+       states 40 cycles, and the bench checks 40 at every slot phase, 41 and 48.
+     - ``test=skew,skew=40``, ``make model-check``; run 11
+   * - R26
+     - An encoder soft reset whose clearing write ends 7.5 or 8.5 clk_lane cycles before a pair's
+       first output word (one clk_fec cycle in 68) gives an all-zero pair. That is a valid codeword,
+       and the slot across it keeps a good header over zeroed samples, so a console would accept
+       the frame.
+     - serious
+     - None yet. The RTL is frozen, so the case is listed as open. A console that treats an
+       all-zero pair as lost would close it without a change to the block.
+     - open; the bench's own reset timing misses that cycle
