@@ -391,7 +391,8 @@ starts again only through ``rst_n``.
      - 383
      - yes
 
-The chains are stitched by location after global placement (``flow/scripts/scan_stitch.tcl``), and
+The chains are stitched after global placement (``flow/scripts/scan_stitch.tcl``), one clock gate's
+registers at a time and by location within them, and
 ``scripts/scan_shift_sim.sh`` shifts a pattern through all 16 on the stitched netlist
 (``SCAN PASS: 16 chains, 4224 bits checked``).
 

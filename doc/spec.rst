@@ -483,8 +483,10 @@ pins to M5, and M7 straps that are the block's supply pins. The static IR drop i
 supply on each rail, fed at the M7 pins, with 1.5 mW taken for each macro.
 
 Scan replaces every flop except the reset synchronizers. There are 16 chains, each within one clock
-branch, stitched by location after global placement, and no chain ends on a synchronizer's first
-stage.
+branch, stitched after global placement, and no chain ends on a synchronizer's first stage. A chain
+walks the registers of one clock gate (or scan clock mux) by location before it moves to the next,
+because neighbours behind different gates differ in clock arrival by up to the branch's skew and
+each such pair needs hold buffers on its scan input.
 
 Power
 -----

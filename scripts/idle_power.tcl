@@ -320,6 +320,40 @@ set capped [expr {[llength $capped] / 3}]
 puts $report "# $capped of $outputs cell outputs held to one transition per branch clock cycle"
 puts $report [branch_power "one transition per cycle at most"]
 
+# Power by cell class
+# Clock tree cells are the gates, muxes and buffers found above, registers
+# keep their RTL name with _reg, and hold buffers carry the repair's prefix.
+proc class_of {cell} {
+  global tree_cell wrapper_names
+  set name [get_full_name $cell]
+  if {[string match fakeregfile* [get_property $cell ref_name]]} { return macro }
+  if {[dict exists $tree_cell $name] || $name in $wrapper_names} { return clock_tree }
+  if {[regexp {^hold\d+$} $name]} { return hold_buffer }
+  if {[string match *_reg $name]} { return register }
+  return logic
+}
+set classes {clock_tree register hold_buffer logic macro}
+set class_of_cell [dict create]
+foreach cell $cells { dict set class_of_cell [get_full_name $cell] [class_of $cell] }
+set totals [dict create]
+foreach cell $cells {
+  lassign [sta::instance_power $cell $scene] internal switching leakage total
+  set class [dict get $class_of_cell [get_full_name $cell]]
+  foreach key {internal switching leakage total} {
+    dict update totals $class,$key sum { set sum [expr {[info exists sum] ? $sum + [set $key] : [set $key]}] }
+  }
+  dict incr totals $class,cells
+}
+puts $report "## cell classes, one transition per cycle at most"
+puts $report [format "%-12s %7s %12s %12s %12s %12s" class cells internal_mw switching_mw leakage_mw total_mw]
+foreach class $classes {
+  set row [list $class [expr {[dict exists $totals $class,cells] ? [dict get $totals $class,cells] : 0}]]
+  foreach key {internal switching leakage total} {
+    lappend row [expr {[dict exists $totals $class,$key] ? 1e3 * [dict get $totals $class,$key] : 0.0}]
+  }
+  puts $report [format "%-12s %7d %12.4f %12.4f %12.4f %12.4f" {*}$row]
+}
+
 # Clock trees by gate
 puts $report "## clock trees"
 puts $report [format "%-48s %8s %6s %10s" gate buffers sinks density]
