@@ -32,7 +32,7 @@ report_check_types -max_slew -max_capacitance -violators
 # shares the footprint and pins, so no wire changes. At the slow corner the
 # driver of each net over its slew limit goes one flavour faster (RVT to LVT
 # to SLVT), and so do the clock cells ahead of registers that arrive too
-# late. At the fast corner each endpoint that misses hold has the cells
+# late and the cells on paths that miss setup. At the fast corner each endpoint that misses hold has the cells
 # ahead of it swapped one flavour slower, walking back from the endpoint
 # until the slack clears the margin.
 proc swap_flavour {master order} {
@@ -118,6 +118,34 @@ if {$corner eq "SS"} {
       incr swaps
       incr changed
       puts "eco: [get_full_name $cell] $master to $faster for the slew at $name"
+    }
+    if {!$changed} break
+  }
+
+  # Setup: every cell on a path under the margin goes one flavour faster,
+  # the launching register included, and the paths are timed again.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 10000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set on_paths {}
+    foreach path $paths {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string first / $name] >= 0} { dict set on_paths [file dirname $name] $endpoint }
+      }
+    }
+    set changed 0
+    dict for {name endpoint} $on_paths {
+      set cell [get_cells -quiet $name]
+      if {![llength $cell]} continue
+      set master [get_property $cell ref_name]
+      set faster [swap_flavour $master {_R _L _L _SL}]
+      if {$faster eq "" || [string match ICG* $master] || [string match TIE* $master]} continue
+      replace_cell $cell $faster
+      incr swaps
+      incr changed
+      puts "eco: $name $master to $faster for the setup at $endpoint"
     }
     if {!$changed} break
   }
