@@ -32,9 +32,11 @@ report_check_types -max_slew -max_capacitance -violators
 # shares the footprint and pins, so no wire changes. At the slow corner the
 # driver of each net over its slew limit goes one flavour faster (RVT to LVT
 # to SLVT), and so do the clock cells ahead of registers that arrive too
-# late and the cells on paths that miss setup. At the fast corner each endpoint that misses hold has the cells
-# ahead of it swapped one flavour slower, walking back from the endpoint
-# until the slack clears the margin.
+# late and the cells on paths that miss setup. At the fast corner each
+# endpoint that misses hold has the cells ahead of it swapped one flavour
+# slower, walking back from the endpoint until the slack clears the margin.
+# A macro input whose path has nothing left to slow has its two clock edges
+# moved apart instead.
 proc swap_flavour {master order} {
   foreach {from to} $order {
     if {[regsub "${from}\$" $master $to swapped]} { return $swapped }
@@ -175,6 +177,42 @@ if {$corner eq "SS"} {
         set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
         if {[llength $inputs] != 1} break
         set pin $inputs
+      }
+    }
+    if {!$changed} break
+  }
+
+  # Macro inputs whose path has no cell left to slow: the macro's clock
+  # buffer goes one flavour faster and the leaf buffer ahead of the
+  # launching register one flavour slower, which moves the two edges apart.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint] [get_property $path startpoint]
+    }
+    set changed 0
+    set done {}
+    foreach {endpoint startpoint} $ends {
+      set macro [get_cells -of_objects $endpoint]
+      if {![string match fakeregfile* [get_property $macro ref_name]]} continue
+      set register [get_cells -quiet -of_objects $startpoint]
+      if {![llength $register]} continue
+      set capture_clock [get_pins -of_objects $macro -filter "lib_pin_name == wclk"]
+      set launch_clock [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+      foreach {clock_pin order} [list $capture_clock {_R _L _L _SL} $launch_clock {_SL _L _L _R}] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        if {![llength $driver]} continue
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[dict exists $done $name] || ![string match BUF* $master]} continue
+        dict set done $name 1
+        set swapped [swap_flavour $master $order]
+        if {$swapped eq ""} continue
+        replace_cell $cell $swapped
+        incr swaps
+        incr changed
+        puts "eco: $name $master to $swapped for the hold at [get_full_name $endpoint]"
       }
     }
     if {!$changed} break
