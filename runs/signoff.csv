@@ -2,16 +2,16 @@ name,figure,value
 royston_ser,bench_frame_interval_smp,8
 royston_ser,bench_idle_from_ns,17174.6
 royston_ser,bench_idle_to_ns,24006.7
-royston_ser,cell_area_um2,7298.34
+royston_ser,cell_area_um2,6816.67
 royston_ser,core_area_um2,14534.4
 royston_ser,die_area_um2,15623.6
 royston_ser,excepted_endpoints,190
 royston_ser,exceptions,8
-royston_ser,hold_slack_ns,0.004041
+royston_ser,hold_slack_ns,0.003163
 royston_ser,max_delays_ns,0.833
 royston_ser,period_ns,0.83334
-royston_ser,power_mw,39.5843
-royston_ser,setup_slack_ns,0.03649
-royston_ser,synth_cells,39923
-royston_ser,timed_endpoints,26314
-royston_ser,wire_length_um,389332
+royston_ser,power_mw,39.2881
+royston_ser,setup_slack_ns,0.022678
+royston_ser,synth_cells,39357
+royston_ser,timed_endpoints,26324
+royston_ser,wire_length_um,379668
