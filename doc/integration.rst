@@ -6,9 +6,8 @@ signal pins on the block's edges (M5 on the north and south edges, M4 on the eas
 its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. The ports and their
 timing are in the interface document.
 
-Unless a figure names another source, it is from run 10 (RTL of commit 64b1c2e, flow of commit
-c33761b), the last full run. Run 10 is not signed off, and the tables will be renewed from the
-release run.
+Unless a figure names another source, it is from run 12 (RTL of commit 344c723, flow of commit
+498c941), the release candidate, which passed the whole sign-off command.
 
 Hand-off views
 --------------
@@ -78,8 +77,8 @@ the ``clk_lane`` pin through the root gates. The group inputs then get setup and
 ``clk_lane``. The models carry no on-chip variation or uncertainty. Their arcs include the insertion
 delay, which OpenSTA counts only with ``clk_lane`` propagated at the top, and takes out again for an
 ideal clock. The clock tree path of ``clk_lane`` in the model spans every register behind the root
-gates (259 to 383 ps at SS, 141 to 230 ps at FF, without derates). A top that balances its tree to
-the block should aim at the ``clk_lane`` budget reference below instead.
+gates. A top that balances its tree to the block should aim at the ``clk_lane`` budget reference
+below instead.
 
 Timing at the top
 -----------------
@@ -89,10 +88,10 @@ clock's mean arrival. The top must place its launching and capturing clocks at t
 which is the "budget reference" of the clock tables below, measured from the clock pin.
 
 The PHY captures ``lane_data`` on the ``clk_lane`` edge after the one that launched it, and needs it
-330 ps before that edge at the reference. At SS the data changes at the pin between 384 and 539 ps
-after the ``clk_lane`` edge at the block's pin, and at FF between 204 and 273 ps. Beyond the 330 ps
-that the budget leaves the PHY, its capture clock may therefore arrive up to 252 ps (the SS setup
-slack) before the reference, and up to 52 ps (the FF hold slack) less its own hold time after it.
+330 ps before that edge at the reference. At SS the data changes at the pin between 391 and 511 ps
+after the ``clk_lane`` edge at the block's pin, and at FF between 204 and 260 ps. Beyond the 330 ps
+that the budget leaves the PHY, its capture clock may therefore arrive up to 289 ps (the SS setup
+slack) before the reference, and up to 48 ps (the FF hold slack) less its own hold time after it.
 
 The digitizer launches its rows on its own clk_smp, which rises on the ``clk_lane`` edges that the
 align strobe picks (edges t + 4 k for a strobe on edge t). The timing model's group arcs are setup
@@ -112,7 +111,7 @@ multicycle above. The slacks at the top of the model agree with the block's own 
 which the check requires. The differences (up to 23 ps at SS) come from the derate, which a timer
 applies to the model's delay arcs but not to its setup and hold arcs.
 
-.. list-table:: Worst port slack, block against model (ps), run 10
+.. list-table:: Worst port slack, block against model (ps), run 12
    :header-rows: 1
 
    * - Ports
@@ -123,40 +122,40 @@ applies to the model's delay arcs but not to its setup and hold arcs.
      - Model, FF
    * - ``grp_*``
      - setup
-     - +1269.6
-     - +1276.4
-     - +1436.1
-     - +1440.8
+     - +1267.7
+     - +1274.4
+     - +1443.2
+     - +1447.2
    * - ``grp_*``
      - hold
-     - +95.1
-     - +88.9
-     - +36.8
-     - +37.1
+     - +81.0
+     - +74.3
+     - +32.0
+     - +31.7
    * - ``lane_data``
      - setup
-     - +251.8
-     - +274.1
-     - +377.4
-     - +386.9
+     - +288.8
+     - +309.8
+     - +392.1
+     - +401.4
    * - ``lane_data``
      - hold
-     - +116.2
-     - +125.1
-     - +51.2
-     - +54.8
+     - +113.1
+     - +121.4
+     - +48.4
+     - +51.9
    * - ``align_strobe``
      - setup
-     - +195.6
-     - +219.0
-     - +317.5
-     - +329.7
+     - +202.7
+     - +226.0
+     - +322.2
+     - +334.3
    * - ``align_strobe``
      - hold
-     - +77.4
-     - +98.3
-     - +27.9
-     - +38.7
+     - +72.7
+     - +94.4
+     - +24.8
+     - +35.9
 
 The models have no arcs for the inputs that the block does not read (``apb_paddr[1:0]`` and 19 bits
 of ``apb_pwdata``). ``rst_n`` and ``presetn`` have a setup arc (the release against the first
@@ -172,10 +171,10 @@ sign-off command's SPEF) reports each interface of the final database with its e
 corner a session, in functional mode with the sign-off derates and uncertainties. It writes rst
 tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
 path delay runs from the launching register's clock pin to the output port, or from the input port
-to the capturing register's data pin. The tables below are from run 10's database and the flow's
-extraction of it.
+to the capturing register's data pin. The tables below are from run 12's database and the sign-off
+command's extraction of it.
 
-.. list-table:: Ports at SS, functional mode (ps), run 10
+.. list-table:: Ports at SS, functional mode (ps), run 12
    :header-rows: 1
 
    * - Interface
@@ -189,39 +188,39 @@ extraction of it.
      - 80 of 80
      - clk_lane
      - 330 ps output delay
-     - +251.8
-     - +116.2
-     - 123.0 to 220.8
+     - +288.8
+     - +113.1
+     - 125.5 to 191.8
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
-     - +1269.6
-     - +95.1
-     - 117.8 to 273.9
+     - +1267.7
+     - +81.0
+     - 99.8 to 286.3
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
-     - +4820.4
-     - +39.5
-     - 62.5 to 314.0
+     - +4819.3
+     - +36.4
+     - 77.4 to 318.2
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
-     - +4934.7
-     - +194.6
-     - 202.0 to 266.2
+     - +4945.6
+     - +177.3
+     - 185.6 to 254.4
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
-     - +195.6
-     - +77.4
-     - 141.9 to 160.6
+     - +202.7
+     - +72.7
+     - 138.2 to 156.6
 
-.. list-table:: Ports at FF, functional mode (ps), run 10
+.. list-table:: Ports at FF, functional mode (ps), run 12
    :header-rows: 1
 
    * - Interface
@@ -235,42 +234,42 @@ extraction of it.
      - 80 of 80
      - clk_lane
      - 330 ps output delay
-     - +376.1
-     - +52.2
-     - 58.5 to 98.6
+     - +392.9
+     - +48.4
+     - 59.8 to 87.1
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
-     - +1435.7
-     - +36.8
-     - 57.7 to 120.8
+     - +1443.2
+     - +32.0
+     - 49.2 to 127.3
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
-     - +5009.4
-     - +16.0
-     - 32.5 to 157.4
+     - +5005.0
+     - +12.8
+     - 37.5 to 163.3
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
-     - +5076.3
-     - +88.1
-     - 95.6 to 124.5
+     - +5080.6
+     - +80.1
+     - 88.5 to 119.4
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
-     - +318.8
-     - +26.9
-     - 65.4 to 71.5
+     - +321.5
+     - +24.8
+     - 63.5 to 69.3
 
 The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
 pin within these times of the clock edge at the block's clock pin:
 
-.. list-table:: Outputs from the clock edge at the clock pin (ps), run 10
+.. list-table:: Outputs from the clock edge at the clock pin (ps), run 12
    :header-rows: 1
 
    * - Interface
@@ -281,18 +280,18 @@ pin within these times of the clock edge at the block's clock pin:
      - FF latest
    * - PHY
      - clk_lane
-     - 384.1
-     - 539.1
-     - 204.0
-     - 272.9
+     - 391.2
+     - 510.5
+     - 204.1
+     - 259.9
    * - APB outputs
      - pclk
-     - 368.7
-     - 458.0
-     - 186.3
-     - 228.0
+     - 349.9
+     - 446.3
+     - 177.4
+     - 223.3
 
-.. list-table:: Clock arrival at the registers (ps from the clock pin), run 10
+.. list-table:: Clock arrival at the registers (ps from the clock pin), run 12
    :header-rows: 1
 
    * - Clock
@@ -303,22 +302,22 @@ pin within these times of the clock edge at the block's clock pin:
      - FF budget reference
    * - clk_lane
      - 252
-     - 302.8 / 312.1 / 320.5
-     - 312.5
-     - 161.1 / 170.5 / 176.0
-     - 170.7
+     - 312.8 / 321.4 / 339.8
+     - 321.0
+     - 167.0 / 174.3 / 190.3
+     - 174.5
    * - clk_smp
      - 1159
-     - 358.8 / 374.7 / 397.2
-     - 374.7
-     - 197.6 / 211.0 / 232.3
-     - 211.1
+     - 346.2 / 371.2 / 411.7
+     - 370.8
+     - 189.3 / 205.8 / 241.0
+     - 205.2
    * - pclk
      - 83
-     - 191.3 / 192.8 / 194.7
-     - 192.7
-     - 103.2 / 104.3 / 106.1
-     - 104.3
+     - 189.8 / 192.1 / 193.4
+     - 191.9
+     - 102.1 / 103.9 / 104.9
+     - 103.8
 
 Reset and align strobe
 ----------------------
@@ -355,11 +354,11 @@ not used then, and the shift simulation holds them low. ``scan_mode`` switches t
 keeps the SRAM enables low. ``scan_clk`` runs at up to 100 MHz, with 3 ns input and output delay on
 the scan ports. There is no capture mode. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` on the
 east edge (M4) and stays within one clock branch. Every scan flop has only an inverting output, so a
-chain of odd length returns its data inverted. In run 10 the 16 chains held 6,288 flops, and the
+chain of odd length returns its data inverted. In run 12 the 16 chains held 6,288 flops, and the
 longest took 456 ``scan_clk`` cycles. Shift mode leaves scan data in every flop, so functional use
 starts again only through ``rst_n``.
 
-.. list-table:: Scan chains, run 10
+.. list-table:: Scan chains, run 12
    :header-rows: 1
 
    * - Chains
@@ -382,11 +381,11 @@ starts again only through ``rst_n``.
      - pclk
      - 81
      - yes
-   * - 13, 15
+   * - 13, 14
      - clk_smp
      - 384
      - no
-   * - 14
+   * - 15
      - clk_smp
      - 383
      - yes
@@ -403,26 +402,26 @@ The block has one supply, VDD with VSS, at 0.7 V nominal. Each net has 14 M7 str
 0.544 um wide and running from y = 2.151 to 97.479 um, at a pitch of 10.8 um, with VSS first at
 x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
 
-.. list-table:: Supply and power, run 10
+.. list-table:: Supply and power, run 12
    :header-rows: 1
 
    * - Item
      - Figure
      - Source
    * - Static IR drop, VDD and VSS
-     - 1.17% (8.2 mV), worst at the FIFO macros (estimate)
+     - 1.17% (8.2 mV), worst at a FIFO macro (estimate)
      - sign-off command, fed at every M7 strap, 1.5 mW per SRAM
    * - Power at full load, total
-     - 39.6 mW at TT (estimate)
+     - 39.3 mW at TT (estimate)
      - sign-off command on the bench's workload
    * - of which the SRAMs
      - 25.9 mW (estimate, typical-only model)
      - as above
    * - of which standard cells
-     - 13.7 mW (clock 2.2, registers 3.7, logic 7.8)
+     - 13.4 mW (clock 2.2, registers 3.6, logic 7.6)
      - as above
    * - Standard cells, full load and idle
-     - SS 21.09 and 3.16 mW (14.97%), TT 26.17 and 3.50 mW (13.37%), FF 34.48 and 4.55 mW (13.18%)
+     - SS 20.63 and 2.98 mW (14.45%), TT 25.58 and 3.28 mW (12.81%), FF 33.71 and 4.25 mW (12.61%)
      - ``scripts/idle_power.sh`` on the bench's RTL activity
 
 The two standard-cell figures at full load come from different activity and are not to be added.

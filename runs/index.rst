@@ -132,3 +132,14 @@ together, taps included from the floorplan on.
      - n/a
      - n/a
      - ``11-bench-mutants-and-resets.rst``
+   * - 12 clean rebuild for closure: chains by clock gate, crossing registers levelled, CRC gate,
+       setup and macro hold swaps, whole sign-off
+     - 498c941 (RTL of 344c723)
+     - GDS, whole sign-off (SIGNOFF PASS), every own check passed
+     - +22.7 (SS, sign-off)
+     - 0
+     - +3.2 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 8,757 um2 (60.3%), 44,397 instances
+     - ``12-closure-rebuild.rst``
