@@ -306,6 +306,14 @@ The whole sign-off command on run 12's database::
      - 16,362 to 0 in 7
      - 16,250 to 0 in 8
 
+``signoff run signoff/royston_ser.toml --release`` on the same database, from the checkout at
+commit 1e111e0 (the same inputs, with the recorded figures and the pending list's own row), ran
+every check in 35 minutes::
+
+    SIGNOFF PASS royston_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is commit ae633a8, which adds only documents and these records to 1e111e0.
+
 The shorter hold figure at SS comes from the port registers of the group inputs, which now carry
 fewer hold buffers. The worst setup and hold path of each mode and corner is in
 ``12-worst-paths.txt`` (``scripts/path_excerpts.py`` on the sign-off reports). Every own check of ``make signoff`` passed on the same database: ``clock report: 0
@@ -316,9 +324,8 @@ interface-timing``, ``SLVT share: 0.2% of cells``, ``SCAN PASS: 16 chains, 4224 
 Not checked
 -----------
 
-- The trial builds (``build/flow11``, ``flow11b``) were judged at placement and global route, and by
-  their clock report on placement estimates, which read 7 to 15 ps away from the extracted figures
-  in both directions. Only run 12 was signed off.
+- The trial builds were judged at placement and global route, and by their clock report on
+  placement estimates, which read 7 to 15 ps away from the extracted figures in both directions. Only run 12 was signed off.
 - The idle figures rest on RTL activity with one transition per cycle at most, and the macros on
   their typical-only model.
 - Hold at FF has 3.2 ps and the clk_lane to clk_smp crossing 1.9 ps of margin. A rebuild that moves

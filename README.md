@@ -20,8 +20,10 @@ The block is signed off. Run 12, one `make signoff` from a fresh clone of the re
 empty build folder (flow of commit 498c941, RTL of commit 344c723), gave SIGNOFF PASS from the whole
 sign-off command in `func` and `shift` at SS, TT and FF (28 checks passed, and frozen, antenna,
 rebuilt, levels, faults and record had nothing to judge), and every script of the project passed
-on the same database. The worst setup and hold paths of each mode and corner are in
-`runs/12-worst-paths.txt`.
+on the same database. `signoff run signoff/royston_ser.toml --release` on that database, from the
+checkout at commit 1e111e0, also gave SIGNOFF PASS (29 checks passed, record included). Release 1.0
+is commit ae633a8, which adds only documents and run records to 1e111e0. The worst setup and hold
+paths of each mode and corner are in `runs/12-worst-paths.txt`.
 
 ## Targets
 
