@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
+ECO ?= build/eco
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -153,15 +154,19 @@ flavours = R L SL
 lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(flavours),$(kit)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(kit)/lef/fakeregfile_64x64.lef
 cell_gds = $(foreach flavour,$(flavours),$(kit)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(BUILD)/9_final.gds: $(STAMPS)/gds
-	DATABASE=$(BUILD)/9_final.odb DEF=$(BUILD)/9_final.def $(OPENROAD) -log $(BUILD)/logs/9_def.log flow/scripts/write_def.tcl
+define gds_stream
+	DATABASE=$(1)/9_final.odb DEF=$(1)/9_final.def $(OPENROAD) -log $(1)/logs/9_def.log flow/scripts/write_def.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(lefs)
-	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=royston_ser -rd in_def=$(BUILD)/9_final.def \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(lefs)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=royston_ser -rd in_def=$(1)/9_final.def \
 	  -rd in_files="$(cell_gds)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/9_gds.log 2>&1 || (tail -20 $(BUILD)/logs/9_gds.log; rm -f $@; exit 1)
-	grep -E 'WARNING|ERROR|INFO.*(orphan|matching)' $(BUILD)/logs/9_gds.log | head -20
+	  -rd seal_file= -rd out_file=$(1)/9_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/9_gds.log 2>&1 || (tail -20 $(1)/logs/9_gds.log; rm -f $(1)/9_final.gds; exit 1)
+	grep -E 'WARNING|ERROR|INFO.*(orphan|matching)' $(1)/logs/9_gds.log | head -20
+endef
+
+$(BUILD)/9_final.gds: $(STAMPS)/gds
+	$(call gds_stream,$(BUILD))
 
 # Hand-off views
 # VIEWS_FROM is the folder of the final database, the flow's build folder
@@ -239,50 +244,144 @@ clean-flow:
 	  $(BUILD)/synth.v $(BUILD)/synth_files.txt $(BUILD)/abc.constr
 
 # Sign-off
-# Rebuilds every stage whose inputs changed, then runs the whole sign-off.
-# RECORD=1 also writes the run's figures to runs/signoff.csv.
-# The sign-off command, then the project's own checks on the same database. Each one
-# runs even if an earlier one fails, and the target fails if any of them did.
-signoff: $(BUILD)/9_final.gds
+# make signoff signs off the current release, 1.1: the 1.0 database is rebuilt
+# by the stages above from the frozen RTL and scripts, held to run 12's
+# figures, and then changed by the ECO below. make signoff-1.0 signs off the
+# 1.0 database alone. RECORD=1 also writes the run's figures to
+# runs/signoff.csv. After the sign-off command come the project's own checks
+# on the same database; each one runs even if an earlier one fails, and the
+# target fails if any of them did.
+define signoff_run
 	status=0; \
-	signoff run signoff/royston_ser.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/full || status=1; \
+	signoff run $(1) -j $(THREADS) $(if $(RECORD),--record) --out $(3) || status=1; \
 	for corner in SS FF; do \
-	  DATABASE=$(BUILD)/9_final.odb CORNER=$$corner SPEF=build/signoff/full/parasitics/$$corner.spef \
-	    $(OPENROAD) -log $(BUILD)/logs/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
+	  DATABASE=$(2)/9_final.odb CORNER=$$corner SPEF=$(3)/parasitics/$$corner.spef \
+	    $(OPENROAD) -log $(2)/logs/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; \
-	DATABASE=$(BUILD)/9_final.odb OUT=$(BUILD)/reports/clock_edges scripts/check_clock_edges.sh || status=1; \
-	DATABASE=$(BUILD)/9_final.odb SPEF_SS=build/signoff/full/parasitics/SS.spef \
-	  SPEF_FF=build/signoff/full/parasitics/FF.spef scripts/idle_power.sh || status=1; \
-	$(MAKE) interface-timing SPEF_SS=build/signoff/full/parasitics/SS.spef \
-	  SPEF_FF=build/signoff/full/parasitics/FF.spef || status=1; \
-	python3 scripts/path_excerpts.py build/signoff/full $(BUILD)/reports/worst_paths.txt \
+	SOURCE=$(4) DATABASE=$(2)/9_final.odb OUT=$(2)/reports/clock_edges scripts/check_clock_edges.sh || status=1; \
+	SOURCE=$(4) DATABASE=$(2)/9_final.odb OUT=$(2)/idle_power SPEF_SS=$(3)/parasitics/SS.spef \
+	  SPEF_FF=$(3)/parasitics/FF.spef scripts/idle_power.sh || status=1; \
+	$(MAKE) interface-timing VIEWS_FROM=$(2) INTERFACE=$(2)/interface SPEF_SS=$(3)/parasitics/SS.spef \
+	  SPEF_FF=$(3)/parasitics/FF.spef || status=1; \
+	python3 scripts/path_excerpts.py $(3) $(2)/reports/worst_paths.txt \
 	  "the run at $$(git rev-parse --short HEAD)" || status=1; \
-	openroad -python -no_splash scripts/check_slvt.py $(BUILD)/9_final.odb || status=1; \
-	scripts/scan_shift_sim.sh $(BUILD)/4_1_stitch.odb $(BUILD)/reports/scan_chains.txt || status=1; \
-	scripts/xcheck.sh || status=1; \
+	openroad -python -no_splash scripts/check_slvt.py $(2)/9_final.odb || status=1; \
+	scripts/scan_shift_sim.sh $(2)/9_final.odb $(BUILD)/reports/scan_chains.txt || status=1; \
+	SOURCE=$(4) scripts/xcheck.sh || status=1; \
+	$(if $(5),$(5) || status=1;) \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-1.0
+spare_report = DATABASE=$(ECO)/flow/9_final.odb REPORT=$(ECO)/flow/reports/spares.rst \
+	  $(OPENROAD) -log $(ECO)/flow/logs/spare_report.log eco/spare_report.tcl
+signoff: $(ECO)/flow/9_final.gds
+	$(call signoff_run,signoff/royston_ser_eco.toml,$(ECO)/flow,build/signoff/eco,$(ECO)/src,$(spare_report))
+
+signoff-1.0: $(BUILD)/9_final.gds
+	$(call signoff_run,signoff/royston_ser.toml,$(BUILD),build/signoff/full,.)
+
+# Release 1.1: functional ECO on the 1.0 database
+# The RTL, unit test, bench and model changes are one patch, applied to a
+# copy (the frozen sources stay as they are, so the stages above rebuild
+# 1.0). The patched design is resynthesised for the equivalence reference,
+# the base database is held to run 12's figures, and the ECO stages change
+# the 1.0 database: the netlist change and the spare field in free sites,
+# their nets routed with every other wire held, then the routed repair,
+# fillers and GDS stages of the flow on the ECO's own build folder.
+eco_patch := eco/r26.patch
+eco_sources := design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/unit/*.sv)
+eco_stage_inputs := eco/edit.tcl eco/r26.tcl eco/place.tcl eco/spares.tcl $(common)
+eco_route_inputs := eco/route.sh eco/route.py eco/route.tcl
+
+.PHONY: eco-source eco-base-check eco-edit eco-route eco-final
+eco-source: $(ECO)/design.json
+
+$(ECO)/design.json: $(eco_patch) $(eco_sources)
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r design.json rtl tb model tests $(ECO)/src/
+	patch -s -d $(ECO)/src -p1 < $(eco_patch)
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1] + '/design.json')); \
+	  d['files'] = [sys.argv[1] + '/' + f for f in d['files']]; \
+	  d['bench']['files'] = [sys.argv[1] + '/' + f for f in d['bench']['files']]; \
+	  d['model'] = sys.argv[1] + '/' + d['model']; \
+	  json.dump(d, open(sys.argv[2], 'w'), indent=2)" $(ECO)/src $@
+
+$(ECO)/synth/synth.v: $(ECO)/design.json flow/scripts/synth.tcl flow/scripts/rtl_files.py $(setup) $(wildcard flow/cells/*.v)
+	mkdir -p $(ECO)/synth/logs $(ECO)/synth/reports
+	python3 flow/scripts/rtl_files.py $(ECO)/design.json > $(ECO)/synth/synth_files.txt
+	FLOW_BUILD=$(ECO)/synth yosys -c flow/scripts/synth.tcl -q -l $(ECO)/synth/logs/1_synth.log
+
+# Base figures against run 12, before anything is changed
+eco-base-check: $(ECO)/base_check.txt
+$(ECO)/base_check.txt: $(BUILD)/9_final.gds eco/check_base.py
+	mkdir -p $(ECO)/base
+	signoff run signoff/royston_ser.toml --only size,placement,slack -j $(THREADS) --out build/signoff/base > $(ECO)/base/signoff.log 2>&1; \
+	  tail -5 $(ECO)/base/signoff.log
+	DATABASE=$(BUILD)/9_final.odb CORNER=SS SPEF=build/signoff/base/parasitics/SS.spef \
+	  $(OPENROAD) -log $(ECO)/base/clock_report_SS.log scripts/clock_report.tcl
+	DATABASE=$(BUILD)/9_final.odb OUT=$(ECO)/base/idle_power CORNERS=SS SPEF_SS=build/signoff/base/parasitics/SS.spef \
+	  scripts/idle_power.sh
+	python3 eco/check_base.py build/signoff/base/report.json $(ECO)/base/clock_report_SS.log \
+	  $(ECO)/base/idle_power/summary_SS.txt > $@.new
+	mv $@.new $@
+	cat $@
+
+# Netlist change and spare field
+eco-edit: $(ECO)/flow/10_edit.odb
+$(ECO)/flow/10_edit.odb: $(ECO)/base_check.txt $(ECO)/synth/synth.v $(BUILD)/9_final.odb $(eco_stage_inputs)
+	mkdir -p $(ECO)/flow/logs $(ECO)/flow/reports
+	BASE=$(BUILD)/9_final.odb FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/10_edit.log eco/edit.tcl
+
+# Routing with every other wire held, into the flow's routed-database name
+eco-route: $(ECO)/flow/8_route.odb
+$(ECO)/flow/8_route.odb: $(ECO)/flow/10_edit.odb $(eco_route_inputs)
+	eco/route.sh $(ECO)/flow/10_edit.odb $(ECO)/flow/10_edit.def $(ECO)/flow/route_nets.txt $@ $(ECO)/flow/route
+
+# Routed repair, fillers and GDS on the ECO's folder
+eco-final: $(ECO)/flow/9_final.gds
+$(ECO)/flow/8_eco_0.odb: $(ECO)/flow/8_route.odb $(eco_inputs)
+	ECO_ROUND=0 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_0.log flow/scripts/eco.tcl
+$(ECO)/flow/8_eco_1.odb: $(ECO)/flow/8_eco_0.odb $(eco_inputs)
+	ECO_ROUND=1 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_1.log flow/scripts/eco.tcl
+$(ECO)/flow/8_eco_2.odb: $(ECO)/flow/8_eco_1.odb $(eco_inputs)
+	ECO_ROUND=2 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_2.log flow/scripts/eco.tcl
+$(ECO)/flow/9_final.odb: $(ECO)/flow/8_eco_2.odb flow/scripts/final.tcl flow/scripts/corner_report.tcl
+	FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/9_final.log flow/scripts/final.tcl
+	DATABASE=$@ CORNER=FF EXTRACT=1 REPORT=$(ECO)/flow/reports/final_timing_FF.txt FLOW_BUILD=$(ECO)/flow \
+	  $(OPENROAD) -log $(ECO)/flow/logs/9_report_FF.log flow/scripts/corner_report.tcl
+$(ECO)/flow/9_final.gds: $(ECO)/flow/9_final.odb flow/scripts/write_def.tcl
+	$(call gds_stream,$(ECO)/flow)
 
 # Verification
-.PHONY: model-check cases rs-unit xcheck bench selftest ci picture
-model-check:
-	python3 model/check_model.py
+# Each target checks the current release, the patched copy of the sources;
+# the -1.0 targets check the frozen sources as they are.
+.PHONY: model-check cases rs-unit xcheck bench bench-1.0 selftest ci picture
+model-check: $(ECO)/design.json
+	python3 $(ECO)/src/model/check_model.py
 
 cases:
 	python3 model/gen_cases.py
 
-build/rs/unit/rs_encoder_tb: tests/unit/rs_encoder_tb.sv rtl/rs_encoder_pair.sv rtl/rs_encoder.sv
+unit_sources = $(ECO)/src/tests/unit/rs_encoder_tb.sv $(ECO)/src/rtl/rs_encoder_pair.sv $(ECO)/src/rtl/rs_encoder.sv
+build/rs/unit/rs_encoder_tb: $(ECO)/design.json
+	mkdir -p build/rs
 	verilator --binary --timing -j $(THREADS) --top-module rs_encoder_tb -Mdir build/rs/unit \
-	  -o rs_encoder_tb tests/unit/rs_encoder_tb.sv rtl/rs_encoder_pair.sv rtl/rs_encoder.sv > build/rs/unit.log
+	  -o rs_encoder_tb $(unit_sources) > build/rs/unit.log
 
 rs-unit: build/rs/unit/rs_encoder_tb
 	build/rs/unit/rs_encoder_tb +cases=tests/cases/rs_pairs.hex
 
-xcheck:
-	scripts/xcheck.sh
+xcheck: $(ECO)/design.json
+	SOURCE=$(ECO)/src scripts/xcheck.sh
 
 # The bench, its coverage and mutants, by the sign-off command
-bench:
-	signoff run signoff/royston_ser.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+bench: $(ECO)/design.json
+	signoff run signoff/royston_ser_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+bench-1.0:
+	signoff run signoff/royston_ser.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.0
 
 selftest: rs-unit ci-flow
 	scripts/flow_selftest.sh
@@ -290,6 +389,7 @@ selftest: rs-unit ci-flow
 # CI: the bench side and the flow side run side by side
 ci:
 	mkdir -p build/rs build/signoff
+	$(MAKE) eco-source
 	$(MAKE) model-check
 	$(MAKE) rs-unit
 	$(MAKE) xcheck

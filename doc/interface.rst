@@ -323,8 +323,9 @@ right after the ``STATUS`` read that shows the domain out of reset is served.
        until then. The first counter read after ``STATUS`` bit 9 reads 0 is served.
      - ``test=resets`` (rows through the reset), ``test=skew,skew=40``, ``test=resets_paused``
    * - encoder soft reset (bit 1)
-     - The pair in flight fails its syndromes and the rest of the metaframe carries all-zero pairs.
-       Reads of ``FRAMES_SENT`` and ``FILL_SLOTS`` end with ``apb_pslverr``.
+     - The last pair word before the reset has bits 159 and 149 inverted, so the pair in flight fails
+       both codewords' syndromes at every phase, and the rest of the metaframe carries all-zero
+       pairs. Reads of ``FRAMES_SENT`` and ``FILL_SLOTS`` end with ``apb_pslverr``.
      - Codewords resume with the first metaframe whose prefill starts after the release. The first
        counter read after ``STATUS`` bit 10 reads 0 is served.
      - ``test=resets``, ``test=resets_paused``

@@ -391,8 +391,9 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - the slot timer reloads from the slot count; the restart rule applies
    * - encoder soft reset
      - frame builder, word FIFO, encoders, encoder counters
-     - the encoder output words are zero, so the pair in flight fails its syndromes and the rest of
-       the metaframe carries all-zero pairs, whose slots hold no valid header
+     - the last pair word before the reset is marked, so the pair in flight fails its syndromes;
+       the encoder output words are zero after it, and the rest of the metaframe carries all-zero
+       pairs, whose slots hold no valid header
      - codewords resume with the first metaframe whose prefill starts after the release
    * - lane soft reset
      - lane_tx, train_seq, scramblers, CRC, PRBS
@@ -405,9 +406,41 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
 
 A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. The encoder and lane resets act
 at once. The smp reset waits for the next slot boundary, because the frame builder has already sent
-the header of the frame in flight and would otherwise send it with its last rows zero. An all-zero pair is a valid
-codeword, so a console that checks only the syndromes accepts it, but its slots carry no header with
-a good CRC.
+the header of the frame in flight and would otherwise send it with its last rows zero.
+
+An all-zero pair is a valid codeword, and the slots inside a run of all-zero pairs carry no header
+with a good CRC (the CRC of a zero header is 0x0E10). The danger is the pair in flight. If the reset
+landed exactly on a pair boundary, the pair before it would be whole and the next one all zero, and
+the slot that runs across that boundary would keep its good header over zeroed samples. So the
+encoder marks the last word that it sends before the reset: on the clk_fec cycle in which the
+encoder reset's next value is 1, the reset is 0 and the word leaving belongs to a pair, bit 9 of
+symbols 0 and 1 is inverted (bits 159 and 149 of the word). That puts a one-symbol error into each
+codeword of the pair in flight, and a codeword with one symbol changed is never a codeword (the code
+distance is 31), so both codewords fail their syndromes at every assertion phase.
+
+.. list-table:: Encoder soft reset by the cycle in which it asserts
+   :header-rows: 1
+
+   * - First reset cycle
+     - Pairs of the metaframe
+   * - the first output word of pair p, 1 to 29 (lane word 6 + 68p)
+     - pairs before p - 1 arrive whole, pair p - 1 has its last parity word marked and fails, pair
+       p and later ones are all zero
+   * - inside pair p
+     - pairs before p arrive whole, pair p is marked where it is cut and fails, later ones are zero
+   * - lane words 0 to 6 of the metaframe
+     - no pair word leaves before it, so nothing is marked, and all 30 pairs are zero; no slot
+       starts before pair 0
+   * - the diagnostic word (lane words 2046 and 2047) or the next metaframe's control words
+     - the whole metaframe has left; the next one is treated as in the first row of this table
+
+A console accepts a pair only if its pad is zero and both codewords' syndromes are zero, and a slot
+only if every pair that it touches is accepted and its header CRC is good. With that rule, the slots
+that lie wholly in pairs before the marked one are accepted and every later slot of the metaframe is
+lost. The reference model checks this for an assertion at every clk_fec cycle of a metaframe, at 24
+and 21 channels, and checks that zeros without the marker let zeroed samples through at the start
+of the 28 pairs that a slot runs into (every pair but 0 and 15). Release 1.0 did not mark the word,
+so a reset that asserted on one clk_fec cycle in 68 had that fault.
 
 Pause and resume
 ----------------
@@ -487,6 +520,113 @@ branch, stitched after global placement, and no chain ends on a synchronizer's f
 walks the registers of one clock gate (or scan clock mux) by location before it moves to the next,
 because neighbours behind different gates differ in clock arrival by up to the branch's skew and
 each such pair needs hold buffers on its scan input.
+
+Spare cells
+-----------
+
+Release 1.1 adds a field of spare cells to the released layout, so that a later logic fix can be
+made in the metal layers alone. Such a fix almost always changes the next state of a few registers.
+It puts a gate or two in front of a register's D input, or it adds a register, so every register
+should have each kind of gate and a spare flop close by. The spares therefore come in clusters of
+eleven cells, all RVT like the design's flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Use
+   * - ``tie``
+     - TIELOx1
+     - holds every input of the cluster low
+   * - ``dff``
+     - DFFHQNx1
+     - a new register (not on a scan chain)
+   * - ``inv1``, ``inv4``
+     - INVx1, INVx4
+     - inversion, and a mux select
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - delay and fan-out
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - enables and clears
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - a set or a clear merged into existing logic
+   * - ``ao22``
+     - AO22x1
+     - a 2:1 mux, with ``inv1`` on the select
+
+The kit has no 2:1 mux cell, so AO22 stands in for it. None of the cells is on the flow's dont_use list.
+Instances are named ``spare_<band>_<n>_<name>``, where the band is ``lane``, ``encoder_a``,
+``encoder_b``, ``builder``, ``aligner`` or ``apb``.
+
+There are 42 clusters, which is 462 cells or 1.04% of the 44,397 placed instances. The clusters sit
+at the centres of a regular grid in each band of the floorplan, and each takes the free and filler
+sites nearest its centre. The cells of a cluster add up to 4.4 um of row, so they spread over a few
+neighbouring rows, about 4 um across. No existing cell moves. The fillers under a spare are removed and the rest of their
+span is filled again in their own flavour. Clusters inside an encoder region join the region's
+group, since legalization would otherwise push them out of the fence.
+
+The grid is set by reach. A spare that is used adds a detour of up to twice its distance from the
+register, and a wire takes about 0.17 fF per um. At SS an INVx1 slows by about 6.4 ps per fF and an
+INVx4 by about 1.6 ps, so a 38 um detour costs some 40 ps behind an x1 cell and 10 ps behind an x4
+cell. We therefore keep every register within about 19 um, measured along the axes, of a spare of
+every type. The x1 cells then suit the clk_fec and clk_smp logic, and a fix on a tight clk_lane
+path takes the x4 cells. The farthest point of a grid cell lies half the sum of the two pitches
+from its centre, and each band takes the fewest clusters that keep this under 19 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Size (um)
+     - Registers
+     - Grid
+     - Pitch (um)
+   * - lane (lane_tx, gearboxes, clock root)
+     - 152.5 x 16.5
+     - 910
+     - 8 x 1
+     - 19.1 x 16.5
+   * - encoder_a, encoder_b (each)
+     - 69.1 x 28.8
+     - 300
+     - 3 x 2
+     - 23.0 x 14.4
+   * - builder (frame builder, word FIFO)
+     - 144.3 x 20.0
+     - 3,365
+     - 6 x 2
+     - 24.0 x 10.0
+   * - aligner (SRAM channels)
+     - 17.3 to 17.7 x 28.0 inside, 8.4 and 8.9 x 28.0 at the ends
+     - 1,168
+     - 1 x 2 inside, 1 x 1 at the ends
+     - 17.7 x 14.0 inside, 8.9 x 28.0 at the ends
+   * - apb (west strip)
+     - 8.2 x 48.8
+     - 124
+     - 1 x 2
+     - 8.2 x 24.4
+
+The other 125 registers sit in the gaps between the bands, and the reach counts them as well. The
+builder band is the one exception to the rule. Nine clusters in a single row would meet the reach, but it
+holds the most registers, so it takes two rows of six. Even so a cluster there serves 280 registers
+against 50 in an encoder. Most of them are the word FIFO's storage, and a fix there would more
+likely touch the pointers than the data bits. In the SRAM band the rule gives one cluster for each
+FIFO group, two in an inner channel and one at each end. The west strip is mostly fill beside
+encoder A, and its upper cluster sits beside the APB registers, the reset synchronizers and the
+strobe capture at its north end.
+
+One TIELOx1 in each cluster drives every input of its cluster, 20 pins or 11 to 16 fF, through the
+net ``spare_<band>_<n>_low``. The outputs are left open. The flop's clock and D are tied low as
+well, so it has no clock net, is on no scan chain and never toggles. The timer lists the 42 flop
+clock pins as unclocked, which is expected. The gates and tie cells are set dont_touch, so that
+timing repair and resizing leave them alone. The flops are not, because the tree builder stops on a
+dont_touch register. A fix that uses a spare first clears its dont_touch, which also refuses new
+connections, then moves its inputs from the tie net to the new logic.
 
 Power
 -----

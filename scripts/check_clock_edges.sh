@@ -10,7 +10,11 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$out"
 
 # Gate outputs by clk_lane edge
-sources="rtl/royston_pkg.sv rtl/clk_rst.sv rtl/clock_mux.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_bits.sv rtl/timebase.sv"
+source=${SOURCE:-.}
+sources=""
+for file in royston_pkg clk_rst clock_mux clock_gate reset_sync sync_bits timebase; do
+    sources="$sources $source/rtl/$file.sv"
+done
 iverilog -g2012 -gsupported-assertions -o "$out/clock_edges.vvp" -s clock_edges_tb \
     tests/cases/clock_edges_tb.sv $sources 2> "$out/compile.log" || { cat "$out/compile.log"; echo "CLOCK EDGES FAIL: compile"; exit 1; }
 timeout 300 vvp -n "$out/clock_edges.vvp" > "$out/edges.txt" || { echo "CLOCK EDGES FAIL: simulation"; exit 1; }

@@ -30,7 +30,7 @@ case " $corners " in
     *" $judged "*) ;;
     *) fail "CORNERS=\"$corners\" leaves out $judged, where the limit is judged" ;;
 esac
-for file in "$database" design.json flow/scripts/common.tcl flow/royston_ser/setup.tcl; do
+for file in "$database" "${SOURCE:-.}/design.json" flow/scripts/common.tcl flow/royston_ser/setup.tcl; do
     [ -r "$file" ] || fail "$file is missing"
 done
 for corner in $corners; do
@@ -67,7 +67,9 @@ module power_trace;
   end
 endmodule
 EOF
-read -r -a rtl <<< "$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + ['rtl/models/fakeregfile_64x64.sv'] + d['bench']['files']))")"
+# SOURCE names another source tree (a patched copy)
+source=${SOURCE:-.}
+read -r -a rtl <<< "$(python3 -c "import json, sys; d = json.load(open(sys.argv[1] + '/design.json')); print(' '.join(sys.argv[1] + '/' + f for f in d['files'] + ['rtl/models/fakeregfile_64x64.sv'] + d['bench']['files']))" "$source")"
 verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style --top-module power_trace \
     -Mdir "$bench/obj" -o sim -j "$THREADS" --build-jobs "$THREADS" \
     "${rtl[@]}" "$bench/power_trace.sv" > "$bench/build.log" 2>&1 || { tail -20 "$bench/build.log"; fail "the bench does not build"; }

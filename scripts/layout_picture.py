@@ -1,4 +1,4 @@
-# Draws a placed or routed DEF as a PNG, one colour per unit, macros in grey
+# Draws a placed or routed DEF as a PNG, one colour per unit, macros in grey, spare cells on top
 # Run as: klayout -zz -rd def_file=X.def -rd png=Y.png -r scripts/layout_picture.py
 import os
 import sys
@@ -53,14 +53,23 @@ units = [
     ("other", "", 0xc0c0c0),
 ]
 
+# A spare is a few sites wide, a pixel or two at this scale, so each one is
+# drawn grown by this margin (um), framed in black and above the units.
+spare_prefix = "spare_"
+spare_colour = 0xffe000
+spare_margin = 0.6
+
 picture = pya.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("picture")
 layers = [picture.layer(index + 1, 0) for index in range(len(units))]
+spare_number = len(units) + 1
+spare_layer = picture.layer(spare_number, 0)
 outline = picture.layer(100, 0)
 canvas.shapes(outline).insert(top.bbox())
 
 regions = [pya.Region() for unit in units]
+spare_region = pya.Region()
 for instance in top.each_inst():
     name = instance.property(1) or ""
     if not name:
@@ -68,6 +77,12 @@ for instance in top.each_inst():
     name = name.replace("\\", "")
     master = instance.cell.name
     if master.startswith(("TAPCELL", "FILLER", "DECAP", "VIA")):
+        continue
+    if name.startswith(spare_prefix):
+        width, height = sizes.get(master, (0.0, 0.0))
+        box = pya.Box(0, 0, round(width / source.dbu), round(height / source.dbu)).transformed(instance.trans)
+        margin = round(spare_margin / source.dbu)
+        spare_region.insert(box.enlarged(margin, margin))
         continue
     for index, (label, prefix, colour) in enumerate(units):
         if (prefix == "u_macro" and master.startswith("fakeregfile")) or \
@@ -78,8 +93,10 @@ for instance in top.each_inst():
             break
 
 drawn = sum(region.count() for region in regions)
+spares = spare_region.count()
 for layer, region in zip(layers, regions):
     canvas.shapes(layer).insert(region.merged())
+canvas.shapes(spare_layer).insert(spare_region.merged())
 if drawn == 0:
     sys.exit("layout picture: no instance was drawn")
 scratch = png + ".gds"
@@ -92,12 +109,13 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(scratch, False)
 colours = {number + 1: colour for number, (label, prefix, colour) in enumerate(units)}
+colours[spare_number] = spare_colour
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
     if node.source_layer in colours:
         node.fill_color = colours[node.source_layer]
-        node.frame_color = colours[node.source_layer]
+        node.frame_color = 0x000000 if node.source_layer == spare_number else colours[node.source_layer]
         node.dither_pattern = 0
     else:
         node.frame_color = 0x000000
@@ -107,4 +125,4 @@ view.max_hier()
 view.zoom_fit()
 view.save_image(png, 960, 640)
 os.remove(scratch)
-print("layout picture: wrote %s, %d instances" % (png, drawn))
+print("layout picture: wrote %s, %d instances, %d spares" % (png, drawn, spares))

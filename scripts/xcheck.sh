@@ -1,25 +1,26 @@
 #!/usr/bin/env bash
-# Four-state reset simulation in Icarus; with --fault, a copy of the RTL loses the scrambler reset
+# Four-state reset simulation in Icarus; with --fault, a copy of the RTL loses the scrambler reset.
+# SOURCE names another source tree (a patched copy).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/xcheck
-rtl_root=.
+rtl_root=${SOURCE:-.}
 if [ "${1:-}" = "--fault" ]; then
     out=build/xcheck_fault
     rtl_root=$out/copy
     rm -rf "$rtl_root"
     mkdir -p "$rtl_root"
-    cp -r rtl "$rtl_root/"
+    cp -r "${SOURCE:-.}/rtl" "${SOURCE:-.}/design.json" "$rtl_root/"
     sed -i 's/scrambler <= SEED;/scrambler <= scrambler;/' "$rtl_root/rtl/lane_tx.sv"
-    if cmp -s rtl/lane_tx.sv "$rtl_root/rtl/lane_tx.sv"; then
+    if cmp -s "${SOURCE:-.}/rtl/lane_tx.sv" "$rtl_root/rtl/lane_tx.sv"; then
         echo "fault not planted: the scrambler reset line was not found"
         exit 1
     fi
 fi
 mkdir -p "$out"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$rtl_root/design.json")
 sources=""
 for file in $files; do
     sources="$sources $rtl_root/$file"
