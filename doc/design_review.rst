@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
 They worked concrete cases through it and reported each fault with its failing case. Rows R1 to R13
 come from that review. Rows R14 to R19 come from a second reading of the plan against the
 requirements, in which nothing was run. Rows R20 to R25 come from a review of the first full
-sign-off run (run 10) and its records, and R26 from the bench work that followed it. Every row names the test or run that covers it. Bench runs
+sign-off run (run 10) and its records, and R26 from the bench work that followed it. Rows E1 to E5
+come from a reading of the release 1.1 plan (the R26 fix as an ECO on the 1.0 layout, with a spare
+field) against the released project and the sign-off command's help, before the work started.
+Every row names the test or run that covers it. Bench runs
 are named as the sign-off command names them, after their plusargs, and the checks by their script or
 make target.
 
@@ -220,11 +223,43 @@ make target.
        states 40 cycles, and the bench checks 40 at every slot phase, 41 and 48.
      - ``test=skew,skew=40``, ``make model-check``; run 11
    * - R26
-     - An encoder soft reset whose clearing write ends 7.5 or 8.5 clk_lane cycles before a pair's
-       first output word (one clk_fec cycle in 68) gives an all-zero pair. That is a valid codeword,
-       and the slot across it keeps a good header over zeroed samples, so a console would accept
-       the frame.
+     - An encoder soft reset whose setting write ends 7.5 or 8.5 clk_lane cycles before a pair's
+       first output word (one clk_fec cycle in 68) gives an all-zero pair after a whole one. That is
+       a valid codeword, and the slot across the boundary keeps a good header over zeroed samples,
+       so a console would accept the frame.
      - serious
-     - None yet. The RTL is frozen, so the case is listed as open. A console that treats an
-       all-zero pair as lost would close it without a change to the block.
-     - open; the bench's own reset timing misses that cycle
+     - Release 1.1: the last pair word before the reset has bits 159 and 149 inverted, one symbol in
+       each codeword, so the pair in flight fails both syndromes at every phase. Made on the 1.0
+       layout as an ECO of six gates.
+     - ``test=resets`` (eight-point sweep; fails on the 1.0 RTL at 7.5 and 8.5, passes on 1.1),
+       ``make model-check`` (every clk_fec cycle of a metaframe), gatesim on the ECO netlist; run 13
+   * - E1
+     - A new bench run for the reset sweep would be a thirteenth run, which the sign-off command
+       does not take, and a long sweep repeated by gatesim and mutants risks their time-outs.
+     - serious
+     - The sweep widens ``test=resets``, one point per metaframe (28 us more simulated time).
+     - ``test=resets`` failing on the 1.0 RTL and passing on 1.1; gatesim and mutants; run 13
+   * - E2
+     - ``frozen`` compares with a rebuilt 1.0 database that nothing shows equal to the released one.
+     - serious
+     - The base is built at 12 threads, as run 12 was, and ``eco/check_base.py`` holds 24 of its
+       figures to run 12's before the ECO starts.
+     - ``make eco-base-check``; run 13 (the rebuilt database equals run 12's byte for byte)
+   * - E3
+     - Routing only the touched nets with the stock router moves neighbours and clock trunks.
+     - serious
+     - ``eco/route.sh`` routes the ECO's nets with every other net held as special wiring, and
+       ``eco/edit.tcl`` stops if a clock net would be rerouted.
+     - ``frozen`` (clock tree kept, nets rerouted counted); run 13
+   * - E4
+     - The scan shift simulation ran on the stitched database, so an ECO that broke a chain would
+       pass every check.
+     - serious
+     - No register is added or replaced, and the shift simulation runs on the final database.
+     - ``scripts/scan_shift_sim.sh`` on the ECO's final database; run 13
+   * - E5
+     - After three failed ECO attempts a full rebuild moves every cell, so ``frozen`` against 1.0
+       can't pass.
+     - serious
+     - The fallback drops ``[frozen]`` and the ECO claim, and the records say so.
+     - run 13 (not needed: the ECO routed at its first full attempt)

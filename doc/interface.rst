@@ -328,7 +328,8 @@ right after the ``STATUS`` read that shows the domain out of reset is served.
        pairs. Reads of ``FRAMES_SENT`` and ``FILL_SLOTS`` end with ``apb_pslverr``.
      - Codewords resume with the first metaframe whose prefill starts after the release. The first
        counter read after ``STATUS`` bit 10 reads 0 is served.
-     - ``test=resets``, ``test=resets_paused``
+     - ``test=resets`` (in mid-traffic, and set and cleared at eight phases around a pair's first
+       word), ``test=resets_paused``
    * - lane soft reset (bit 2)
      - Lanes send zeros, and a read of ``METAFRAMES`` ends with ``apb_pslverr``.
      - Lanes resume with reseeded scramblers on the next metaframe if its lane word 0 leaves more

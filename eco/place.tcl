@@ -132,35 +132,14 @@ proc eco_rows_spans {level fence} {
   return [list $allowed $barred]
 }
 
-# M2 under a new cell
-# XOR2 and the flops carry M2 shapes, and M2 wires of other nets run over
-# filler sites, so such a cell goes only where its M2 shapes keep clear of
-# every wire and via on M2 by the margin below. A first trial put an XOR2 pin
-# under a wire and shorted the two nets.
-set eco_m2_margin 36
-
-proc eco_master_m2 {master} {
-  variable ::eco_rows::master_m2
-  set name [$master getName]
-  if {[info exists master_m2($name)]} { return $master_m2($name) }
-  set boxes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set master_m2($name) $boxes
-  return $boxes
-}
+# M2 over a new cell
+# M2 wires of other nets run over filler sites. A cell with M2 shapes of its
+# own (XOR2, the flops) then shorts to them, and the router reaches a pin of
+# any new cell only through M2 above it, so every new cell goes where no M2
+# wire or via of another net crosses its outline. A first trial put an XOR2
+# pin under a wire and shorted the two nets, and a second left 45 shorts at
+# spare pins under held wires.
+set eco_m2_bin 1000
 
 proc eco_m2_index {} {
   variable ::eco_rows::bottom
@@ -168,6 +147,7 @@ proc eco_m2_index {} {
   variable ::eco_rows::m2
   variable ::eco_rows::m2_ready
   array unset m2
+  set bin $::eco_m2_bin
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -186,10 +166,13 @@ proc eco_m2_index {} {
           continue
         }
         set box [$shape getBox]
+        set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         set low [expr {max(0, ([$box yMin] - $bottom) / $pitch)}]
         set high [expr {([$box yMax] - $bottom) / $pitch}]
         for {set level $low} {$level <= $high} {incr level} {
-          lappend m2($level) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            lappend m2($level,$x) $entry
+          }
         }
       }
     }
@@ -202,21 +185,15 @@ proc eco_m2_clear {master level left orient} {
   variable ::eco_rows::pitch
   variable ::eco_rows::m2
   variable ::eco_rows::m2_ready
-  set boxes [eco_master_m2 $master]
-  if {[llength $boxes] == 0} { return 1 }
   if {![info exists m2_ready]} { eco_m2_index }
-  set lower [expr {$bottom + $level * $pitch}]
-  set height [$master getHeight]
-  set margin $::eco_m2_margin
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    if {$orient eq "MX"} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
-    set x1 [expr {$left + $x1 - $margin}]
-    set x2 [expr {$left + $x2 + $margin}]
-    set y1 [expr {$lower + $y1 - $margin}]
-    set y2 [expr {$lower + $y2 + $margin}]
-    if {![info exists m2($level)]} continue
-    foreach wire $m2($level) {
+  set bin $::eco_m2_bin
+  set x1 $left
+  set x2 [expr {$left + [$master getWidth]}]
+  set y1 [expr {$bottom + $level * $pitch}]
+  set y2 [expr {$y1 + $pitch}]
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    if {![info exists m2($level,$x)]} continue
+    foreach wire $m2($level,$x) {
       lassign $wire wx1 wy1 wx2 wy2
       if {$wx1 < $x2 && $x1 < $wx2 && $wy1 < $y2 && $y1 < $wy2} { return 0 }
     }
@@ -256,11 +233,9 @@ proc eco_rows_best {level master x fence} {
         if {$right - $left < $width} continue
         set nearest [expr {$origin + round(($x - $width / 2.0 - $origin) / double($site)) * $site}]
         set nearest [expr {min(max($nearest, $left), $right - $width)}]
-        set places [list [list 0 $nearest]]
-        if {[llength [eco_master_m2 $master]] > 0} {
-          for {set place $left} {$place <= $right - $width} {incr place $site} {
-            lappend places [list [expr {abs($place - $nearest)}] $place]
-          }
+        set places {}
+        for {set place $left} {$place <= $right - $width} {incr place $site} {
+          lappend places [list [expr {abs($place - $nearest)}] $place]
         }
         foreach candidate [lsort -integer -index 0 $places] {
           set place [lindex $candidate 1]
