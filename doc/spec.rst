@@ -563,11 +563,13 @@ Instances are named ``spare_<band>_<n>_<name>``, where the band is ``lane``, ``e
 ``encoder_b``, ``builder``, ``aligner`` or ``apb``.
 
 There are 42 clusters, which is 462 cells or 1.04% of the 44,397 placed instances. The clusters sit
-at the centres of a regular grid in each band of the floorplan, and each takes the free and filler
-sites nearest its centre. The cells of a cluster add up to 4.4 um of row, so they spread over a few
-neighbouring rows, about 4 um across. No existing cell moves. The fillers under a spare are removed and the rest of their
+at the centres of a regular grid in each band of the floorplan. Each cell takes the nearest free or
+filler sites that no M2 wire or via of another net crosses: M2 wires run over filler sites, and a
+cell under one either shorts to it (XOR2 and the flops have M2 shapes) or leaves the router no way
+to its pins. No existing cell moves. The fillers under a spare are removed and the rest of their
 span is filled again in their own flavour. Clusters inside an encoder region join the region's
-group, since legalization would otherwise push them out of the fence.
+group, since legalization would otherwise push them out of the fence. The marker gates of the R26
+fix are placed by the same rule.
 
 The grid is set by reach. A spare that is used adds a detour of up to twice its distance from the
 register, and a wire takes about 0.17 fF per um. At SS an INVx1 slows by about 6.4 ps per fF and an
@@ -575,7 +577,9 @@ INVx4 by about 1.6 ps, so a 38 um detour costs some 40 ps behind an x1 cell and 
 cell. We therefore keep every register within about 19 um, measured along the axes, of a spare of
 every type. The x1 cells then suit the clk_fec and clk_smp logic, and a fix on a tight clk_lane
 path takes the x4 cells. The farthest point of a grid cell lies half the sum of the two pitches
-from its centre, and each band takes the fewest clusters that keep this under 19 um:
+from its centre, and each band takes the fewest clusters that keep this under 19 um. The M2 rule
+moves some cells away from their grid point, so the measured reach is up to 31 um (run 13, the
+spare report):
 
 .. list-table::
    :header-rows: 1

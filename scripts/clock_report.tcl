@@ -60,12 +60,22 @@ proc spread {values} { return [expr {[lindex $values end] - [lindex $values 0]}]
 # Domains
 # Each register clock pin is binned by the clock that reaches it. The FIFO macros' clock pins
 # belong to clk_smp, as the registers there do.
+# A spare flop has its clock pin tied low and sees no clock; any other
+# register without a clock stops the report.
 set domain_pins {clk_lane {} clk_fec {} clk_smp {}}
+set unclocked 0
 foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */u_macro/*clk]] {
-  set clocks [get_full_name [get_property $pin clocks]]
+  set pin_clocks [get_property $pin clocks]
+  if {[llength $pin_clocks] == 0} {
+    if {![string match spare_* [get_full_name $pin]]} { error "clock report: no clock at [get_full_name $pin]" }
+    incr unclocked
+    continue
+  }
+  set clocks [get_full_name $pin_clocks]
   if {[llength $clocks] > 1} { error "clock report: [get_full_name $pin] sees several clocks: $clocks" }
   if {[dict exists $domain_pins $clocks]} { dict lappend domain_pins $clocks $pin }
 }
+if {$unclocked > 0} { puts "NOTE  $unclocked spare flop clock pins, tied low, are left out" }
 set limits {clk_lane 350 clk_fec 420 clk_smp 420}
 foreach clock {clk_lane clk_fec clk_smp} {
   set values [arrivals [dict get $domain_pins $clock]]

@@ -10,13 +10,14 @@ odb = "build/eco/flow/9_final.odb"
 gds = "build/eco/flow/9_final.gds"
 
 # Everything outside the ECO is as release 1.0 placed, clocked and pinned it.
-# No exception is listed: the check counts the new cells as added, and the
-# fillers taken out under them as no change, and it fails an exception that
-# matches no change.
+# The check counts new cells as added and the fillers taken out under them as
+# no change, so the only exception is the spare flops, which it counts as new
+# clock-tree sinks although their clock pins are tied low.
 [frozen]
 start = "build/flow/9_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds the encoder reset marker gates and the spare field in free sites of the 1.0 layout, in place of the fillers there"
+except = ["spare_*_dff"]
+reason = "release 1.1 adds the encoder reset marker gates and a spare field in free sites of the 1.0 layout; the spare flops have their clock tied low and drive nothing"
 
 [[mode]]
 name = "func"
