@@ -292,7 +292,7 @@ signoff-1.0: $(BUILD)/9_final.gds
 eco_patch := eco/r26.patch
 eco_sources := design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/unit/*.sv)
 eco_stage_inputs := eco/edit.tcl eco/r26.tcl eco/place.tcl eco/spares.tcl $(common)
-eco_route_inputs := eco/route.sh eco/route.py eco/route.tcl
+eco_route_inputs := eco/route.tcl eco/held_wires.py $(common)
 
 .PHONY: eco-source eco-base-check eco-edit eco-route eco-final
 eco-source: $(ECO)/design.json
@@ -337,7 +337,10 @@ $(ECO)/flow/10_edit.odb: $(ECO)/base_check.txt $(ECO)/synth/synth.v $(BUILD)/9_f
 # Routing with every other wire held, into the flow's routed-database name
 eco-route: $(ECO)/flow/8_route.odb
 $(ECO)/flow/8_route.odb: $(ECO)/flow/10_edit.odb $(eco_route_inputs)
-	eco/route.sh $(ECO)/flow/10_edit.odb $(ECO)/flow/10_edit.def $(ECO)/flow/route_nets.txt $@ $(ECO)/flow/route
+	FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/10_route.log eco/route.tcl
+	openroad -python -no_splash -exit eco/held_wires.py $(ECO)/flow/10_edit.odb $@ $(ECO)/flow/route_nets.txt \
+	  | tee $(ECO)/flow/reports/held_wires.txt | grep -q '^held wires: PASS' || { cat $(ECO)/flow/reports/held_wires.txt; rm -f $@; exit 1; }
+	cat $(ECO)/flow/reports/held_wires.txt
 
 # Routed repair, fillers and GDS on the ECO's folder
 eco-final: $(ECO)/flow/9_final.gds

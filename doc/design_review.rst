@@ -248,9 +248,11 @@ make target.
    * - E3
      - Routing only the touched nets with the stock router moves neighbours and clock trunks.
      - serious
-     - ``eco/route.sh`` routes the ECO's nets with every other net held as special wiring, and
-       ``eco/edit.tcl`` stops if a clock net would be rerouted.
-     - ``frozen`` (clock tree kept, nets rerouted counted); run 13
+     - ``eco/route.tcl`` takes the route guides off every net but the ECO's, so the router lays
+       only those and checks every rule against the held wires; ``eco/held_wires.py`` holds every
+       other wire to the edited database, and ``eco/edit.tcl`` stops if a clock net would be rerouted.
+     - ``eco/held_wires.py`` (45,275 nets unchanged), ``frozen`` (clock tree kept, nets rerouted
+       counted); run 13
    * - E4
      - The scan shift simulation ran on the stitched database, so an ECO that broke a chain would
        pass every check.
@@ -262,4 +264,5 @@ make target.
        can't pass.
      - serious
      - The fallback drops ``[frozen]`` and the ECO claim, and the records say so.
-     - run 13 (not needed: the ECO routed at its first full attempt)
+     - run 13 (not needed: the fourth routing method held every wire and met every rule; the three
+       before it are recorded there)

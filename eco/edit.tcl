@@ -17,7 +17,7 @@ foreach item $::eco_placement {
 # Spare field
 source eco/spares.tcl
 
-# Nets whose pins changed lose their wires, which eco/route.sh lays again
+# Nets whose pins changed lose their wires, which eco/route.tcl lays again
 foreach name $::eco_route_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || $net eq ""} { error "eco: net $name is missing" }
@@ -28,7 +28,6 @@ foreach name $::eco_route_nets {
 
 check_placement -verbose
 write_db $build/10_edit.odb
-write_def $build/10_edit.def
 
 set file [open $build/route_nets.txt w]
 puts $file [join $::eco_route_nets "\n"]
