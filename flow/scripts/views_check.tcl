@@ -37,10 +37,19 @@ foreach command $queries {
   interp alias {} ::$command {} strict_query $command
 }
 
+# The spare flops of release 1.1 have their clock pins tied low, so they are
+# the only registers that may see no clock.
 proc check_mode {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    error "views check: unconstrained endpoints, unclocked registers, loops or broken generated clocks"
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
+    error "views check: unconstrained endpoints, loops or broken generated clocks"
   }
+  set spares 0
+  foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] > 0} continue
+    if {![string match spare_* [get_full_name $pin]]} { error "views check: no clock at [get_full_name $pin]" }
+    incr spares
+  }
+  puts "views check: $spares spare flop clock pins, tied low, see no clock"
 }
 
 # Constraints
@@ -53,7 +62,7 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins -of_objects [get_cells * -filter {ref_name =~ ICG*}] -filter {direction == input && name == SE}]
 }
 check_mode
-puts "views check: $mode constraints read at $corner, every endpoint constrained and clocked"
+puts "views check: $mode constraints read at $corner, every endpoint constrained and every register but the spares clocked"
 
 # Block figures at the ports, for the model check
 proc worst {ports side} {
