@@ -7,7 +7,9 @@ its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. T
 timing are in the interface document.
 
 Unless a figure names another source, it is from run 12 (RTL of commit 344c723, flow of commit
-498c941), the release candidate, which passed the whole sign-off command.
+498c941), release 1.0, which passed the whole sign-off command. The port tables are from run 13,
+release 1.1 (the R26 fix and the spare field as an ECO on the 1.0 layout), whose port figures differ
+from run 12's by 0.2 ps at most, and whose views were rebuilt from its database.
 
 Hand-off views
 --------------
@@ -171,10 +173,10 @@ sign-off command's SPEF) reports each interface of the final database with its e
 corner a session, in functional mode with the sign-off derates and uncertainties. It writes rst
 tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
 path delay runs from the launching register's clock pin to the output port, or from the input port
-to the capturing register's data pin. The tables below are from run 12's database and the sign-off
+to the capturing register's data pin. The tables below are from run 13's database (release 1.1) and the sign-off
 command's extraction of it.
 
-.. list-table:: Ports at SS, functional mode (ps), run 12
+.. list-table:: Ports at SS, functional mode (ps), run 13
    :header-rows: 1
 
    * - Interface
@@ -202,9 +204,9 @@ command's extraction of it.
      - 26 of 47
      - pclk
      - 4.5 ns input delay
-     - +4819.3
+     - +4819.1
      - +36.4
-     - 77.4 to 318.2
+     - 77.4 to 318.4
    * - APB outputs
      - 34 of 34
      - pclk
@@ -220,7 +222,7 @@ command's extraction of it.
      - +72.7
      - 138.2 to 156.6
 
-.. list-table:: Ports at FF, functional mode (ps), run 12
+.. list-table:: Ports at FF, functional mode (ps), run 13
    :header-rows: 1
 
    * - Interface
@@ -248,9 +250,9 @@ command's extraction of it.
      - 26 of 47
      - pclk
      - 4.5 ns input delay
-     - +5005.0
-     - +12.8
-     - 37.5 to 163.3
+     - +5004.9
+     - +12.7
+     - 37.5 to 163.4
    * - APB outputs
      - 34 of 34
      - pclk
@@ -269,7 +271,7 @@ command's extraction of it.
 The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
 pin within these times of the clock edge at the block's clock pin:
 
-.. list-table:: Outputs from the clock edge at the clock pin (ps), run 12
+.. list-table:: Outputs from the clock edge at the clock pin (ps), run 13
    :header-rows: 1
 
    * - Interface
@@ -282,7 +284,7 @@ pin within these times of the clock edge at the block's clock pin:
      - clk_lane
      - 391.2
      - 510.5
-     - 204.1
+     - 204.2
      - 259.9
    * - APB outputs
      - pclk
@@ -291,7 +293,7 @@ pin within these times of the clock edge at the block's clock pin:
      - 177.4
      - 223.3
 
-.. list-table:: Clock arrival at the registers (ps from the clock pin), run 12
+.. list-table:: Clock arrival at the registers (ps from the clock pin), run 13
    :header-rows: 1
 
    * - Clock
@@ -310,14 +312,14 @@ pin within these times of the clock edge at the block's clock pin:
      - 1159
      - 346.2 / 371.2 / 411.7
      - 370.8
-     - 189.3 / 205.8 / 241.0
+     - 189.4 / 205.8 / 241.0
      - 205.2
    * - pclk
      - 83
-     - 189.8 / 192.1 / 193.4
+     - 189.9 / 192.1 / 193.4
      - 191.9
      - 102.1 / 103.9 / 104.9
-     - 103.8
+     - 103.9
 
 Reset and align strobe
 ----------------------

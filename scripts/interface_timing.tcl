@@ -123,7 +123,10 @@ foreach {name patterns direction clock budget} $interfaces {
 proc clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_full_name [get_property $pin clocks]] eq $clock} { lappend pins $pin }
+    # The spare flops' clock pins are tied low and see no clock
+    set pin_clocks [get_property $pin clocks]
+    if {[llength $pin_clocks] == 0} continue
+    if {[get_full_name $pin_clocks] eq $clock} { lappend pins $pin }
   }
   if {![llength $pins]} { error "interface timing: no register pins on $clock" }
   return $pins
