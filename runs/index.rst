@@ -143,3 +143,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,757 um2 (60.3%), 44,397 instances
      - ``12-closure-rebuild.rst``
+   * - 13 release 1.1: R26 fix and spare field as an ECO on the 1.0 layout
+     - cc8ba98
+     - ECO, GDS, whole sign-off (SIGNOFF PASS, and with --release)
+     - +22.6 (SS, sign-off)
+     - 0
+     - +3.2 (FF, both modes)
+     - n/a (57 ECO nets, 0 router violations)
+     - 0
+     - 8,807 um2 (60.6%), 44,865 instances
+     - ``13-eco-release-1.1.rst``

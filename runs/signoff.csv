@@ -15,3 +15,19 @@ royston_ser,setup_slack_ns,0.022678
 royston_ser,synth_cells,39357
 royston_ser,timed_endpoints,26324
 royston_ser,wire_length_um,379668
+royston_ser-eco,bench_frame_interval_smp,8
+royston_ser-eco,bench_idle_from_ns,17174.6
+royston_ser-eco,bench_idle_to_ns,24006.7
+royston_ser-eco,cell_area_um2,6867.06
+royston_ser-eco,core_area_um2,14534.4
+royston_ser-eco,die_area_um2,15623.6
+royston_ser-eco,excepted_endpoints,190
+royston_ser-eco,exceptions,8
+royston_ser-eco,hold_slack_ns,0.003175
+royston_ser-eco,max_delays_ns,0.833
+royston_ser-eco,period_ns,0.83334
+royston_ser-eco,power_mw,39.2923
+royston_ser-eco,setup_slack_ns,0.022634
+royston_ser-eco,synth_cells,38905
+royston_ser-eco,timed_endpoints,26324
+royston_ser-eco,wire_length_um,381128

@@ -10,58 +10,111 @@ with `pclk` for APB and `scan_clk` for scan.
 
 ![Routed royston-ser](doc/figures/royston_ser_routed.png)
 
-The routed design of run 12 (`scripts/layout_picture.py` on its DEF): the FIFO macros in grey along
-the north edge with the aligner and group logic (blue) around them, the frame builder (cyan) and
-word FIFO (green) below, encoder A (red) and encoder B (orange) in their regions, and the five lanes
-(purple) along the south edge. Clock and reset logic is black, APB brown, and clock and hold buffers
-light grey. `doc/figures/royston_ser_placed.png` is the placed design of commit 173ebce.
+The routed design of release 1.1 (run 13, `scripts/layout_picture.py` on its DEF): the FIFO
+macros in grey along the north edge with the aligner and group logic (blue) around them, the frame
+builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B (orange) in their regions,
+and the five lanes (purple) along the south edge. Clock and reset logic is black, APB brown, and
+clock and hold buffers light grey. The 462 spare cells are yellow, drawn larger than they are so
+that they show at this scale. `doc/figures/royston_ser_placed.png` is the placed design of commit
+173ebce.
 
-The block is signed off. Run 12, one `make signoff` from a fresh clone of the repository in an
-empty build folder (flow of commit 498c941, RTL of commit 344c723), gave SIGNOFF PASS from the whole
-sign-off command in `func` and `shift` at SS, TT and FF (28 checks passed, and frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge), and every script of the project passed
-on the same database. `signoff run signoff/royston_ser.toml --release` on that database, from the
-checkout at commit 1e111e0, also gave SIGNOFF PASS (29 checks passed, record included). Release 1.0
-is commit ae633a8, which adds only documents and run records to 1e111e0. The worst setup and hold
-paths of each mode and corner are in `runs/12-worst-paths.txt`.
+Release 1.1 is the commit that adds run 13's record (`runs/index.rst` names it). It fixes review row
+R26, an encoder soft reset that could leave a slot with a good header over zeroed samples, by an ECO
+on the released 1.0 layout, and it adds a field of 462 spare cells for later metal-only fixes. Run
+13, one `make signoff` from a fresh clone in an empty build folder (`runs/13-eco-release-1.1.rst`),
+rebuilt the 1.0 database from the frozen sources, held it to run 12's figures, applied the ECO and
+gave SIGNOFF PASS from the whole sign-off command on `signoff/royston_ser_eco.toml` in `func` and
+`shift` at SS, TT and FF (29 checks passed; antenna, rebuilt, levels, faults and record had nothing
+to judge). Every script of the project passed on the same database; the interface timing stopped at
+the spare flops in that run and passed on its database after a fix. The `frozen` check holds ports,
+placement, clock tree, pins, pin order and outline to 1.0: 468 cells added, none moved, resized or
+removed, and 58 nets rerouted, none of them a clock net. `signoff run signoff/royston_ser_eco.toml
+--release` on the same database, from the same checkout (commit b4fe6f3, which adds only a view
+check and the layout picture to cc8ba98) with run 13's figures in `runs/signoff.csv`, also gave
+SIGNOFF PASS (30 checks passed, record included).
+
+Release 1.0 is commit ae633a8 (run 12, SIGNOFF PASS, and SIGNOFF PASS from `signoff run --release`).
+To rebuild it at its own commit, check out ae633a8 and run `make signoff THREADS=12`. At the current
+commit the frozen sources are unchanged, since the ECO's RTL and test changes are a patch that make
+applies to a copy, so `make signoff-1.0 THREADS=12` builds and signs off the same 1.0 database.
+
+## Release 1.1
+
+What changed from 1.0, and why:
+
+- R26: when the encoder soft reset's first cycle fell on the first word of a codeword pair, the
+  pair before it left whole and the next one all zero, a valid codeword, so the slot across the
+  boundary kept its good header over zeroed samples. The encoder now inverts bit 9 of symbols 0
+  and 1 of the last pair word before the reset, one symbol in each codeword, so the pair in flight
+  fails both syndromes at every phase. The RTL, unit test, bench and model changes are
+  `eco/r26.patch`; the specification states the reset at every phase.
+- `test=resets` sweeps the reset's setting and clearing writes over eight phases around a pair's
+  first word. It fails on the 1.0 RTL at the two R26 phases and passes on 1.1; the model checks
+  every clk_fec cycle of a metaframe.
+- The netlist change is six gates (`eco/r26.tcl`), placed in free sites beside the logic they join,
+  with no register, clock or scan change, and proved equal to the resynthesised RTL.
+- 42 clusters of eleven spare cells (inverters, buffers, NAND2, NOR2, AOI21, OAI21, AO22 as a mux,
+  and a non-scan flop, with a tie cell) lie on a grid over every band (`eco/spares.tcl`). Every
+  register has a spare of each type within 31 um.
+- The ECO's 57 nets were routed with every other wire held (`eco/route.tcl`): only they keep
+  route guides, so the router lays them alone and checks every rule against the held wires.
+  `eco/held_wires.py` finds all 45,275 other nets unchanged.
+
+| Figure | 1.0 (run 12) | 1.1 (run 13) | Why it moved |
+|---|---|---|---|
+| Setup, func SS | +22.7 ps | +22.6 ps | the new wires' coupling on the smp_restart crossing path (0.04 ps) |
+| Hold, func SS / FF | +11.8 / +3.2 ps | +11.8 / +3.2 ps | unchanged; the worst is still at the SRAM write-data pins |
+| Hold, shift SS / FF | +23.6 / +3.2 ps | +23.3 / +3.2 ps | coupling of the new wires |
+| Insertion at SS, clk_lane / clk_fec / clk_smp | 339.8 / 406.2 / 411.7 ps | 339.8 / 406.3 / 411.7 ps | extraction of the new wires beside the encoder branch |
+| Skew at crossings, worst (clk_lane to clk_smp), SS | 78.1 ps | 78.2 ps | as above |
+| Skew at crossings, clk_lane to clk_fec, SS | 62.0 ps, 39 paths | 65.7 ps, 49 paths | ten new paths from the encoder reset's next value into out_data[159] and [149], whose clock arrives later |
+| Idle share at SS | 14.45% | 14.61% | the spares' leakage, 0.04 mW in both states |
+| Placed instances | 44,397 | 44,865 | six marker gates and 462 spares |
+| Cell area | 6,816.7 um2 | 6,867.1 um2 | as above |
+| Power on the workload (TT) | 39.29 mW | 39.29 mW |  |
+| Static IR drop | 1.17% | 1.17% |  |
+| Synthesized cells (the equivalence reference) | 39,357 | 38,905 | the 1.1 RTL resynthesised; the layout keeps 1.0's netlist with the change |
+| Mutants, all / control | 28 / 30, 20 / 20 | 29 / 30, 20 / 20 | a new draw from the changed text |
 
 ## Targets
 
-Figures are from run 12 (`runs/12-closure-rebuild.rst`): one `make signoff` from a fresh clone in an
-empty build folder, on commit 498c941. Timing is from the sign-off command on extracted parasitics
-with 5% derates and the specification's uncertainties.
+Figures are from run 13 (`runs/13-eco-release-1.1.rst`), the release 1.1 database: one `make
+signoff` from a fresh clone in an empty build folder, on commit cc8ba98. Timing is from the
+sign-off command on extracted parasitics with 5% derates and the specification's uncertainties.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | sign-off bench | met |
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | sign-off bench, gatesim | met |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 100% | sign-off mutants | met |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) | sign-off mutants | met |
 | Coverage, lines and branches | 90% | 100% / 99.6% | sign-off coverage | met |
-| Setup, SS / TT / FF | no violation | func +22.7 / +263.2 / +321.5 ps; shift +6149 / +6311 / +6402 ps | sign-off slack | met |
-| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.6 / +19.0 / +3.2 ps | sign-off slack | met, +3.2 ps at FF |
-| Slew, capacitance | Liberty limits | worst slew 300.5 ps of 320 (SS), capacitance 13.5 fF of 23.0 | sign-off electrical | met |
-| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.8, clk_fec 406.2, clk_smp 411.7 ps | `scripts/clock_report.tcl` | met |
+| Setup, SS / TT / FF | no violation | func +22.6 / +263.2 / +321.5 ps; shift +6149 / +6311 / +6402 ps | sign-off slack | met |
+| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.3 / +19.0 / +3.2 ps | sign-off slack | met, +3.2 ps at FF |
+| Slew, capacitance | Liberty limits | 13 of 13 items pass (run 12: worst slew 300.5 ps of 320 at SS) | sign-off electrical | met |
+| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.8, clk_fec 406.3, clk_smp 411.7 ps | `scripts/clock_report.tcl` | met |
 | Insertion delay at FF | as above | 190.3, 246.1, 241.5 ps | `scripts/clock_report.tcl` | met |
-| Skew within each domain, SS / FF | 80 ps | clk_lane 26.9 / 23.3, clk_fec 69.1 / 66.6, clk_smp 65.5 / 52.2 ps | `scripts/clock_report.tcl` | met |
-| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.1 / 61.4, clk_lane to clk_fec 62.0 / 44.3, clk_fec to clk_lane 55.6 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 1.9 ps at SS |
+| Skew within each domain, SS / FF | 80 ps | clk_lane 26.9 / 23.3, clk_fec 68.8 / 66.5, clk_smp 65.5 / 52.2 ps | `scripts/clock_report.tcl` | met |
+| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.2 / 61.5, clk_lane to clk_fec 65.7 / 52.7, clk_fec to clk_lane 55.6 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 1.8 ps at SS |
 | Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | `scripts/check_clock_edges.sh` | met |
-| Idle standard-cell power | at most 15% of full load | 14.45% at SS (2.98 of 20.63 mW), 12.81% at TT, 12.61% at FF | `scripts/idle_power.sh` | met, by 0.55 points |
-| SLVT share | at most 28% of cells | 0.2% (78 of 44,397 cells) | `scripts/check_slvt.py` | met |
+| Idle standard-cell power | at most 15% of full load | 14.61% at SS (3.02 of 20.68 mW), 12.97% at TT, 12.78% at FF | `scripts/idle_power.sh` | met, by 0.39 points |
+| SLVT share | at most 28% of cells | 0.2% (78 of 44,865 cells) | `scripts/check_slvt.py` | met |
 | Static IR drop | at most 2% per rail | 1.17% (8.2 mV), with 1.5 mW per SRAM (estimate) | sign-off ir | met |
 | Power on the workload (TT) | none | 39.3 mW, of which 25.9 mW the macros (estimate, typical-only model) | sign-off power | reported |
 | DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | sign-off | met |
-| Netlist against RTL, equivalence | proved equal | pass (936 of 20,145 compare points on 20,000 random cycles) | sign-off rtl, equiv | met |
+| Frozen against 1.0 | placement, clock tree, pins, pin order, outline kept | 468 cells added, 0 moved, resized or removed, 58 nets rerouted, no clock net | sign-off frozen | met |
+| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.04%), farthest register 31 um from a spare of its type | `eco/spare_report.tcl` | met |
+| Netlist against RTL, equivalence | proved equal | pass, against the 1.1 RTL and its resynthesis | sign-off rtl, equiv | met |
 | Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | sign-off | met |
-| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` on the stitched database | `scripts/scan_shift_sim.sh` | met |
+| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` on the final database | `scripts/scan_shift_sim.sh` | met |
 | Four-state reset check | no unknown control output | `X-CHECK PASS` | `scripts/xcheck.sh` | met |
-| Size | about 48,000 placed instances | 44,397 placed (39,357 synthesized) at C = 24 | sign-off placement, size | 7.5% under |
-| Starting utilization | 53% | 52.9% at the floorplan (60.3% after routing) | `scripts/check_floorplan.py` | met |
+| Size | about 48,000 placed instances | 44,865 placed, 462 of them spares (38,905 synthesized from the 1.1 RTL) at C = 24 | sign-off placement, size | 6.5% under |
+| Starting utilization | 53% | 52.9% at the floorplan (60.6% after the ECO) | `scripts/check_floorplan.py` | met |
 | Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | sign-off goals | met |
 | Encoder region density | about 50% | 55% | floorplan log | open |
 
-CHANNELS_PER_GROUP is 24, the top of its range. Hold repair now adds 3,373 buffers (9,246 in run 10),
-so the routed block holds 44,397 placed instances, 7.5% under the planned 48,000. Nothing was added or
-removed to reach a size.
+CHANNELS_PER_GROUP is 24, the top of its range. Hold repair adds 3,373 buffers (9,246 in run 10), so
+release 1.0 holds 44,397 placed instances, and 1.1 adds six gates and 462 spares, 6.5% under the
+planned 48,000. Nothing was added or removed to reach a size.
 
 ## RTL freeze and outline
 
@@ -93,9 +146,13 @@ Open, or met with little margin:
   registers that cross into the divided domains were moved up to the lane branch's latest, which
   took clk_lane insertion up, and the hold swaps at the SRAM inputs slowed ten clk_smp leaves.
   clk_fec insertion is 406.2 ps (408.9).
-- An encoder soft reset whose clearing write ends 7.5 or 8.5 clk_lane cycles before a pair's first
-  output word gives an all-zero pair, a valid codeword under a slot with a good header (review row
-  R26). The RTL is unchanged. A console that treats an all-zero pair as lost closes the case.
+- The ECO's routing reached a clean result with its fourth method. The plan allowed three failed,
+  well-founded attempts before a full rebuild, and the special-wiring method failed three times
+  (`runs/13-eco-release-1.1.rst` gives each cause); the route-guide method that followed holds every
+  other wire and meets every rule, so the release keeps the ECO and the `frozen` claim.
+- The spares reach every register within 31 um, not the 19 um that their grid aims at, because
+  a spare goes only where no M2 wire of another net crosses it. The 42 spare flops have their clock
+  pins tied low, so the timer lists them as unclocked, and the clock report leaves them out.
 - A stalled first release. If every active group loses its samples 5 to 7 while another enabled
   group stays silent, nothing is released until the next restart. The specification states the
   start rule as it is, and the bench tests it, but a start by time rather than by held samples would
@@ -122,6 +179,7 @@ Open, or met with little margin:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: common stage scripts in `flow/scripts/`, block files in `flow/royston_ser/` |
 | `scripts/` | the project's own checks and reports, and their fault tests |
+| `eco/` | release 1.1: the RTL and test patch, the netlist change, spares, ECO routing and their checks |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | table of runs, their records, and `runs/signoff.csv` |
 
@@ -133,8 +191,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs ma
 from Debian if they are missing.
 
 The test command is `make ci`, which `.ci/run` runs. To rebuild the design and sign it off from a
-clean checkout, run `make signoff THREADS=12` (about 2.5 hours on 15 cores); to build the hand-off
-views from its database, run `make views`.
+clean checkout, run `make signoff THREADS=12` (about 3 hours on 15 cores: the 1.0 database, its
+check against run 12, the ECO and the sign-off); to build the hand-off views from the 1.1 database,
+run `make views VIEWS_FROM=build/eco/flow`. The tools also need GNU patch, which `.ci/run` installs.
 
 | Target | What it does |
 |---|---|
@@ -145,7 +204,10 @@ views from its database, run `make views`.
 | `make early` | `signoff run --early` on the placed database |
 | `make selftest` | plants a fault for each own check and requires it to fail |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back-end stages, each saving its database; `eco` is the routed repair (threshold swaps only) |
-| `make signoff` | rebuilds every stage whose inputs changed, runs the whole sign-off command and the project's own checks (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff` | rebuilds every stage whose inputs changed, 1.0 and the ECO, runs the whole sign-off command on `signoff/royston_ser_eco.toml` and the project's own checks (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff-1.0` | the same for the 1.0 database alone, on `signoff/royston_ser.toml` |
+| `make eco-source` | applies `eco/r26.patch` to a copy of the sources in `build/eco/src`; the bench, model, unit and four-state targets check that copy (`make bench-1.0` runs the bench on the frozen sources) |
+| `make eco-base-check`, `eco-edit`, `eco-route`, `eco-final` | the ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires, and the routed repair, fillers and GDS |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
 | `make interface-timing` | budget, slack and port delays per interface at SS and FF |
 | `make picture` | redraws `doc/figures/royston_ser_placed.png` from the placed database |
@@ -159,9 +221,12 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | `scripts/check_clock_edges.sh` | the generated clocks' edges in the timer against the root gate outputs of a clk_rst simulation |
 | `scripts/idle_power.sh` | idle and full-load standard-cell power by branch and cell class, judged at SS against 15% |
 | `scripts/check_slvt.py` | SLVT share of the cells |
-| `scripts/scan_shift_sim.sh` | shifts a pattern through every scan chain of the stitched database |
+| `scripts/scan_shift_sim.sh` | shifts a pattern through every scan chain of the final database |
+| `eco/spare_report.tcl` | spares by type and band, and the farthest register from a spare of each type |
+| `eco/held_wires.py` | every wire outside the ECO unchanged by its routing (in the routing stage) |
+| `eco/check_base.py` | the rebuilt 1.0 database against run 12's figures (before the ECO) |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
 | `scripts/check_floorplan.py` | outline, utilization, macros, keep-outs, pin sides, layers and chains (in CI) |
 
 Build output goes to `build/`. Only SIGNOFF PASS from a whole `signoff run
-signoff/royston_ser.toml` counts as signed off.
+signoff/royston_ser_eco.toml` counts as release 1.1 signed off.
