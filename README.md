@@ -18,20 +18,20 @@ clock and hold buffers light grey. The 462 spare cells are yellow, drawn larger 
 that they show at this scale. `doc/figures/royston_ser_placed.png` is the placed design of commit
 173ebce.
 
-Release 1.1 is the commit that adds run 13's record (`runs/index.rst` names it). It fixes review row
-R26, an encoder soft reset that could leave a slot with a good header over zeroed samples, by an ECO
-on the released 1.0 layout, and it adds a field of 462 spare cells for later metal-only fixes. Run
-13, one `make signoff` from a fresh clone in an empty build folder (`runs/13-eco-release-1.1.rst`),
-rebuilt the 1.0 database from the frozen sources, held it to run 12's figures, applied the ECO and
-gave SIGNOFF PASS from the whole sign-off command on `signoff/royston_ser_eco.toml` in `func` and
-`shift` at SS, TT and FF (29 checks passed; antenna, rebuilt, levels, faults and record had nothing
-to judge). Every script of the project passed on the same database; the interface timing stopped at
-the spare flops in that run and passed on its database after a fix. The `frozen` check holds ports,
-placement, clock tree, pins, pin order and outline to 1.0: 468 cells added, none moved, resized or
-removed, and 58 nets rerouted, none of them a clock net. `signoff run signoff/royston_ser_eco.toml
---release` on the same database, from the same checkout (commit b4fe6f3, which adds only a view
-check and the layout picture to cc8ba98) with run 13's figures in `runs/signoff.csv`, also gave
-SIGNOFF PASS (30 checks passed, record included).
+Release 1.1 is commit 5c30f36. It fixes review row R26, an encoder soft reset that could leave a
+slot with a good header over zeroed samples, by an ECO on the released 1.0 layout, and it adds a
+field of 462 spare cells for later metal-only fixes. Run 13, one `make signoff` from a fresh clone
+in an empty build folder (`runs/13-eco-release-1.1.rst`), rebuilt the 1.0 database from the frozen
+sources, held it to run 12's figures, applied the ECO and gave SIGNOFF PASS from the whole sign-off
+command on `signoff/royston_ser_eco.toml` in `func` and `shift` at SS, TT and FF (29 checks passed;
+antenna, rebuilt, levels, faults and record had nothing to judge). Every script of the project
+passed on the same database; the interface timing stopped at the spare flops in that run and passed
+on its database after a fix. The `frozen` check holds ports, placement, clock tree, pins, pin order
+and outline to 1.0: 468 cells added, none moved, resized or removed, and 58 nets rerouted, none of
+them a clock net. `signoff run signoff/royston_ser_eco.toml --release` on the same database, from
+the same checkout (commit b4fe6f3, which adds only a view check and the layout picture to cc8ba98)
+with run 13's figures in `runs/signoff.csv`, also gave SIGNOFF PASS (30 checks passed, record
+included).
 
 Release 1.0 is commit ae633a8 (run 12, SIGNOFF PASS, and SIGNOFF PASS from `signoff run --release`).
 To rebuild it at its own commit, check out ae633a8 and run `make signoff THREADS=12`. At the current
