@@ -139,13 +139,15 @@ Open, or met with little margin:
 - Hold at FF is +3.2 ps in both modes, at SRAM write-data pins. The path is a flop and one RVT
   inverter, and the macro's clock arrives 45 ps after the flop's. The routed repair moved the two
   clock edges apart by threshold swaps; more margin needs hold buffers before routing.
-- Setup at SS is +22.7 ps, on the crossing path from `u_clk_rst/smp_restart_reg` into the aligner,
+- Setup at SS is +22.6 ps (+22.7 in 1.0), on the crossing path from `u_clk_rst/smp_restart_reg` into the aligner,
   whose fan-out tree is slow. This path lost 51 ps from global to detailed routing in a trial build.
 - Clock margins at SS: clk_lane insertion 339.8 ps against 350 (320.5 in run 10), clk_smp 411.7
-  against 420 (397.2), and the clk_lane to clk_smp crossing 78.1 ps against 80 (79.2). The lane
+  against 420 (397.2), and the clk_lane to clk_smp crossing 78.2 ps against 80 (78.1 in 1.0). The lane
   registers that cross into the divided domains were moved up to the lane branch's latest, which
   took clk_lane insertion up, and the hold swaps at the SRAM inputs slowed ten clk_smp leaves.
-  clk_fec insertion is 406.2 ps (408.9).
+  clk_fec insertion is 406.3 ps (406.2 in 1.0).
+- Idle power is 14.61% of full load at SS, 0.39 points under the limit; the spares' leakage took
+  0.16 points of the 0.55 that 1.0 had.
 - The ECO's routing reached a clean result with its fourth method. The plan allowed three failed,
   well-founded attempts before a full rebuild, and the special-wiring method failed three times
   (`runs/13-eco-release-1.1.rst` gives each cause); the route-guide method that followed holds every
@@ -157,12 +159,12 @@ Open, or met with little margin:
   group stays silent, nothing is released until the next restart. The specification states the
   start rule as it is, and the bench tests it, but a start by time rather than by held samples would
   remove the stall.
-- Two of the thirty mutants survive, the FIFO write strobe in shift mode and the encoder pair's
-  input valid without reset. `runs/11-bench-mutants-and-resets.rst` gives the argument that no input
-  sequence within the two modes tells either apart from the design.
+- One of the thirty mutants of the 1.1 draw survives, the FIFO write strobe in shift mode, which
+  `runs/11-bench-mutants-and-resets.rst` argues no input sequence within the two modes tells apart
+  from the design (1.0's draw left that one and the encoder pair's input valid without reset).
 - The encoder regions run at 55% instead of 50% in the fixed outline.
 - The locked limits set `cells = 96000`, twice the requirements' 48,000 placed instances. The size
-  check therefore allows 144,000 synthesized cells. It counts 36,882 in run 12, and the item stands in
+  check therefore allows 144,000 synthesized cells. It counts 36,496 in run 13, and the item stands in
   `signoff/pending` as the project's own row.
 - Figures that touch the SRAMs (their power, the IR drop, and timing at their pins) rest on the
   macro's typical-only model and are estimates.
