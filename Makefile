@@ -275,7 +275,7 @@ endef
 .PHONY: signoff signoff-1.0
 spare_report = DATABASE=$(ECO)/flow/9_final.odb REPORT=$(ECO)/flow/reports/spares.rst \
 	  $(OPENROAD) -log $(ECO)/flow/logs/spare_report.log eco/spare_report.tcl
-signoff: $(ECO)/flow/9_final.gds
+signoff: $(ECO)/flow/9_final.gds $(ECO)/flow/reports/held_wires.txt
 	$(call signoff_run,signoff/royston_ser_eco.toml,$(ECO)/flow,build/signoff/eco,$(ECO)/src,$(spare_report))
 
 signoff-1.0: $(BUILD)/9_final.gds
@@ -292,9 +292,9 @@ signoff-1.0: $(BUILD)/9_final.gds
 eco_patch := eco/r26.patch
 eco_sources := design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/unit/*.sv)
 eco_stage_inputs := eco/edit.tcl eco/r26.tcl eco/place.tcl eco/spares.tcl $(common)
-eco_route_inputs := eco/route.tcl eco/held_wires.py $(common)
+eco_route_inputs := eco/route.tcl $(common)
 
-.PHONY: eco-source eco-base-check eco-edit eco-route eco-final
+.PHONY: eco-source eco-base-check eco-edit eco-route eco-held-wires eco-final
 eco-source: $(ECO)/design.json
 
 $(ECO)/design.json: $(eco_patch) $(eco_sources)
@@ -338,13 +338,24 @@ $(ECO)/flow/10_edit.odb: $(ECO)/base_check.txt $(ECO)/synth/synth.v $(BUILD)/9_f
 eco-route: $(ECO)/flow/8_route.odb
 $(ECO)/flow/8_route.odb: $(ECO)/flow/10_edit.odb $(eco_route_inputs)
 	FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/10_route.log eco/route.tcl
-	openroad -python -no_splash -exit eco/held_wires.py $(ECO)/flow/10_edit.odb $@ $(ECO)/flow/route_nets.txt \
-	  | tee $(ECO)/flow/reports/held_wires.txt | grep -q '^held wires: PASS' || { cat $(ECO)/flow/reports/held_wires.txt; rm -f $@; exit 1; }
-	cat $(ECO)/flow/reports/held_wires.txt
+
+# Every wire outside the ECO against the edited database: segments, vias and
+# patches, from both databases' DEFs. A changed check reruns only itself; the
+# ECO rounds wait for it on a new build, and the sign-off target needs it.
+eco-held-wires: $(ECO)/flow/reports/held_wires.txt
+$(ECO)/flow/reports/held_wires.txt: $(ECO)/flow/8_route.odb eco/held_wires.py eco/patched_nets.txt flow/scripts/write_def.tcl
+	DATABASE=$(ECO)/flow/10_edit.odb DEF=$(ECO)/flow/10_edit.def $(OPENROAD) -log $(ECO)/flow/logs/10_edit_def.log \
+	  flow/scripts/write_def.tcl
+	DATABASE=$(ECO)/flow/8_route.odb DEF=$(ECO)/flow/8_route.def $(OPENROAD) -log $(ECO)/flow/logs/10_route_def.log \
+	  flow/scripts/write_def.tcl
+	python3 eco/held_wires.py $(ECO)/flow/10_edit.def $(ECO)/flow/8_route.def $(ECO)/flow/route_nets.txt \
+	  eco/patched_nets.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # Routed repair, fillers and GDS on the ECO's folder
 eco-final: $(ECO)/flow/9_final.gds
-$(ECO)/flow/8_eco_0.odb: $(ECO)/flow/8_route.odb $(eco_inputs)
+$(ECO)/flow/8_eco_0.odb: $(ECO)/flow/8_route.odb $(eco_inputs) | $(ECO)/flow/reports/held_wires.txt
 	ECO_ROUND=0 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_0.log flow/scripts/eco.tcl
 $(ECO)/flow/8_eco_1.odb: $(ECO)/flow/8_eco_0.odb $(eco_inputs)
 	ECO_ROUND=1 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_1.log flow/scripts/eco.tcl

@@ -179,6 +179,36 @@ else
     failures=$((failures + 1))
 fi
 
+# The ECO's held-wires check on a hand-written DEF pair: the good pair passes,
+# and each planted fault in the routed DEF fails it
+cases=tests/cases/held_wires
+held_wires() { python3 eco/held_wires.py "$cases/edited.def" "$1" "$cases/nets.txt" "${2:-$cases/patched.txt}"; }
+if held_wires "$cases/routed.def" > "$out/held_wires_good.log" 2>&1 \
+        && grep -q '^held wires: PASS' "$out/held_wires_good.log"; then
+    echo "PASS held_wires_good: the good pair passes"
+    passes=$((passes + 1))
+else
+    echo "FAIL held_wires_good: the good pair did not pass (see $out/held_wires_good.log)"
+    failures=$((failures + 1))
+fi
+plant() { sed "$1" "$cases/routed.def" > "$out/held_$2.def"; echo "$out/held_$2.def"; }
+expect_failure held_wires_moved "held_net changed" \
+    held_wires "$(plant 's/ROUTED M3 ( 3000 1100 ) ( \* 2900 )/ROUTED M3 ( 3000 1100 ) ( * 3100 )/' moved)"
+expect_failure held_wires_unlisted_patch "held_net changed" \
+    held_wires "$(plant 's/NEW M2 ( 1000 1100 ) VIA12 ;/NEW M2 ( 1000 1100 ) VIA12\n      NEW M2 ( 1000 1100 ) RECT ( -9 -9 9 9 ) ;/' patch)"
+expect_failure held_wires_listed_unpatched "gained no patch" \
+    held_wires "$(plant '/RECT ( -9 -29 9 -17 )/d; s/NEW M2 ( 7000 1100 ) RECT ( -9 -9 9 9 )$/& ;/' unpatched)"
+expect_failure held_wires_listed_rerouted "listed_net changed" \
+    held_wires "$(plant 's/ROUTED M2 ( 5000 1100 ) ( 7000 \* )/ROUTED M2 ( 5000 1200 ) ( 7000 * )/' listed_moved)"
+expect_failure held_wires_eco_unrouted "eco_net is not routed" \
+    held_wires "$(plant '/ROUTED M2 ( 8000 1100 ) ( 9000 \* )/d; /NEW M2 ( 8000 1100 ) VIA12 ;/d; s/- eco_net ( u5 Y ) ( u6 A ) + USE SIGNAL$/& ;/' unrouted)"
+expect_failure held_wires_strap "VDD changed" \
+    held_wires "$(plant 's/( 0 2160 ) ( 10000 2160 )/( 0 2160 ) ( 9000 2160 )/' strap)"
+expect_failure held_wires_truncated "has no end" \
+    held_wires "$(plant '/^END NETS/,$d' truncated)"
+expect_failure held_wires_no_list "No such file" \
+    held_wires "$cases/routed.def" "$out/missing_list.txt"
+
 wait
 for verdict in "$out"/*.verdict; do
     cat "$verdict"
