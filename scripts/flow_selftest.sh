@@ -124,6 +124,36 @@ expect_failure idle_power_limit "% at SS (limit 1%)" \
 background_failure clock_tree_missing "FAIL  clk_fec insertion" \
     env DATABASE="$build/5_dpl.odb" CORNER=SS $openroad scripts/clock_report.tcl
 
+# A register that is not a spare loses its clock: one encoder register's
+# clock pin is cut in a copy of the placed database. The clock report and the
+# interface timing (with a parasitics file of one empty net, since a placed
+# database has none) must both stop on it.
+folder="$out/unclocked"
+mkdir -p "$folder"
+cat > "$folder/cut.tcl" <<'TCL'
+read_db build/flow/5_dpl.odb
+set cut ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_rs_encoder_pair*carry* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    set cut [$inst getName]
+    break
+  }
+}
+if {$cut eq ""} { error "selftest: no encoder register found" }
+write_db $::env(OUT)
+TCL
+if OUT="$folder/cut.odb" $openroad "$folder/cut.tcl" > "$folder/cut.log" 2>&1; then
+    background_failure clock_report_unclocked "clock report: no clock at" \
+        env DATABASE="$folder/cut.odb" CORNER=SS $openroad scripts/clock_report.tcl
+    background_failure interface_unclocked "interface timing: no clock at" \
+        env DATABASE="$folder/cut.odb" CORNER=SS SPEF=tests/cases/no_parasitics.spef \
+        REPORT="$folder/interface.rst" $openroad scripts/interface_timing.tcl
+else
+    echo "FAIL clock_report_unclocked: the clock pin could not be cut (see $folder/cut.log)"
+    failures=$((failures + 1))
+fi
+
 # The crossing skew: the placed database against a skew limit of 1 ps
 background_failure crossing_skew_limit "FAIL  clk_smp to clk_fec crossing skew" \
     env DATABASE="$build/5_dpl.odb" CORNER=SS SKEW_LIMIT=1 $openroad scripts/clock_report.tcl

@@ -123,9 +123,13 @@ foreach {name patterns direction clock budget} $interfaces {
 proc clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    # The spare flops' clock pins are tied low and see no clock
+    # The spare flops' clock pins are tied low and see no clock; any other
+    # register without a clock stops the report
     set pin_clocks [get_property $pin clocks]
-    if {[llength $pin_clocks] == 0} continue
+    if {[llength $pin_clocks] == 0} {
+      if {![string match spare_* [get_full_name $pin]]} { error "interface timing: no clock at [get_full_name $pin]" }
+      continue
+    }
     if {[get_full_name $pin_clocks] eq $clock} { lappend pins $pin }
   }
   if {![llength $pins]} { error "interface timing: no register pins on $clock" }
