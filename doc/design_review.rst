@@ -250,9 +250,11 @@ make target.
      - serious
      - ``eco/route.tcl`` takes the route guides off every net but the ECO's, so the router lays
        only those and checks every rule against the held wires; ``eco/held_wires.py`` holds every
-       other wire to the edited database, and ``eco/edit.tcl`` stops if a clock net would be rerouted.
-     - ``eco/held_wires.py`` (45,275 nets unchanged), ``frozen`` (clock tree kept, nets rerouted
-       counted); run 13
+       other wire to the edited database, router patches on listed nets aside, and ``eco/edit.tcl`` stops if a clock net would be rerouted.
+     - ``eco/held_wires.py``, ``frozen`` (clock tree kept, nets rerouted counted); run 13. The
+       check as run there compared path shapes and missed one router patch on a net outside the
+       ECO (the 58th rerouted net); it now compares every wiring statement, passes on run 13's
+       databases with that net listed in ``eco/patched_nets.txt`` and fails without it
    * - E4
      - The scan shift simulation ran on the stitched database, so an ECO that broke a chain would
        pass every check.

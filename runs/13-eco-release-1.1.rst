@@ -153,11 +153,34 @@ The plan allowed three failed attempts before a full rebuild. Counted that way, 
 method failed three times (attempts 1 to 3, the copy defect aside), and the guide method was a
 fourth, different method rather than the rebuild. Each failure had its cause found first.
 
-``eco/held_wires.py`` compares every net's wire shapes between the edited and the routed database.
-It was seen to fail with one ECO net left out of its list (``held wires: FAIL, 1 nets differ:
-spare_aligner_7_low``). In run 13::
+``eco/held_wires.py`` as run in run 13 (commit cc8ba98) compared every net's wire path shapes
+between the edited and the routed database. It was seen to fail with one ECO net left out of its
+list (``held wires: FAIL, 1 nets differ: spare_aligner_7_low``). In run 13::
 
     held wires: PASS, 45275 nets unchanged, 57 ECO nets routed
+
+That form had a blind spot: a wire's path shapes leave out the router's patch rectangles, so the
+check could not see the 58th net that ``frozen`` counts as rerouted. The check now compares every
+wiring statement of the two databases' DEFs (segments, vias and patches, in any order, special nets
+too), and a net outside the ECO may gain patches, and nothing else, only if
+``eco/patched_nets.txt`` names it (commit fd6f6fb; nine selftest cases on a hand-written DEF pair).
+On run 13's own databases, with an empty list::
+
+    held wires: FAIL, 1 problems
+      NETS: net u_frame_builder\/write_data_AND2x2_ASAP7_75t_R_Y_19_B_AO21x1_ASAP7_75t_R_Y_A1
+      changed: 0 statements lost, 1 added (first: M3 ( 68877 61116 ) RECT ( -9 -29 9 -17 ))
+
+and with that net listed (``make eco-held-wires`` in run 13's build folder)::
+
+    held wires: PASS, 45276 nets unchanged, 2 special nets unchanged, 1 listed nets gained only
+    patches, 57 ECO nets routed
+
+The count of unchanged nets is one higher than before because the supply nets' regular
+connections now count among the nets, and the patched net no longer does. The patched net is a
+frame-builder net about 2 um from the spare group ``spare_builder_8``, whose tie-off net the ECO
+routed. The router added one M3 rectangle of 18 x 12 nm under an existing VIA34 and kept every
+segment and via of 1.0; the sign-off drc check passes with it. Why the router patched a net that
+had no route guide was not traced. The layout is unchanged by the correction.
 
 The frozen check
 ----------------
@@ -178,7 +201,8 @@ exception. Figures from run 13:
    * - cells_removed, cells_moved, cells_resized
      - 0, 0, 0 (the routed repair swapped nothing)
    * - nets_rerouted
-     - 58 (the 57 ECO nets, and one net that the count adds; no clock net among them)
+     - 58: the 57 ECO nets and one frame-builder net that gained a router patch (see above); no
+       clock net among them
 
 Sign-off
 --------
@@ -264,6 +288,15 @@ Not run or open
   first build stopped at the view check on the 42 unclocked spare flops; the check now lets only
   spares go unclocked (commit b4fe6f3). The interface figures did not move: the ECO touches no port
   path, and the interface timing tables of run 13 equal run 12's in the integration notes.
-- The views check's and the clock report's new branch for an unclocked register that is not a
-  spare was not seen to fail on a bad input.
+- An unclocked register that is not a spare, after the release: one encoder register's clock pin
+  was cut (``u_rs_encoder_pair/carry[0]_reg``). The clock report stops with ``clock report: no
+  clock at u_rs_encoder_pair/carry[0]_reg/CLK`` on the placed database, now a selftest case. The
+  interface timing as released passed on that database, since it skipped every unclocked register;
+  it now stops with ``interface timing: no clock at`` (commit 5d71341, selftest case). The views
+  check (``flow/scripts/views_check.tcl``, func at SS) was run by hand on copies of run 13's views:
+  with the same pin cut in the netlist it stops at ``unconstrained endpoints`` (the register's D
+  and SI); with one spare flop renamed in the netlist and the SPEF (``spare_lane_0_dff`` to
+  ``lone_lane_0_dff``, so that its tied clock pin is no longer a spare's) it stops with ``views
+  check: no clock at lone_lane_0_dff/CLK``. Both runs were made once and are not in the selftest,
+  which has no views to work on.
 - Hold at FF stays +3.2 ps at the SRAM write-data pins; the ECO gave them no delay cells.

@@ -27,8 +27,8 @@ command on `signoff/royston_ser_eco.toml` in `func` and `shift` at SS, TT and FF
 antenna, rebuilt, levels, faults and record had nothing to judge). Every script of the project
 passed on the same database; the interface timing stopped at the spare flops in that run and passed
 on its database after a fix. The `frozen` check holds ports, placement, clock tree, pins, pin order
-and outline to 1.0: 468 cells added, none moved, resized or removed, and 58 nets rerouted, none of
-them a clock net. `signoff run signoff/royston_ser_eco.toml --release` on the same database, from
+and outline to 1.0: 468 cells added, none moved, resized or removed, and 58 nets rerouted (the
+ECO's 57 and one net that gained a router patch), none of them a clock net. `signoff run signoff/royston_ser_eco.toml --release` on the same database, from
 the same checkout (commit b4fe6f3, which adds only a view check and the layout picture to cc8ba98)
 with run 13's figures in `runs/signoff.csv`, also gave SIGNOFF PASS (30 checks passed, record
 included).
@@ -57,8 +57,14 @@ What changed from 1.0, and why:
   and a non-scan flop, with a tie cell) lie on a grid over every band (`eco/spares.tcl`). Every
   register has a spare of each type within 31 um.
 - The ECO's 57 nets were routed with every other wire held (`eco/route.tcl`): only they keep
-  route guides, so the router lays them alone and checks every rule against the held wires.
-  `eco/held_wires.py` finds all 45,275 other nets unchanged.
+  route guides, so the router lays them alone and checks every rule against the held wires. The
+  router still added one patch rectangle, 18 x 12 nm on M3, to one frame-builder net beside a spare
+  group, which keeps every segment and via it had; that is the 58th net that `frozen` counts.
+  `eco/held_wires.py` as run in run 13 compared path shapes, which leave out patches, and reported
+  all 45,275 other nets unchanged. The check now compares every wiring statement of the two DEFs and
+  lets a net gain patches only if `eco/patched_nets.txt` names it (commit fd6f6fb): on run 13's
+  databases it fails with that list empty and passes with the one net listed (45,276 nets and both
+  supply nets unchanged).
 
 | Figure | 1.0 (run 12) | 1.1 (run 13) | Why it moved |
 |---|---|---|---|
@@ -152,6 +158,9 @@ Open, or met with little margin:
   well-founded attempts before a full rebuild, and the special-wiring method failed three times
   (`runs/13-eco-release-1.1.rst` gives each cause); the route-guide method that followed holds every
   other wire and meets every rule, so the release keeps the ECO and the `frozen` claim.
+- One net outside the ECO, in the frame builder, gained a router patch in the ECO's routing; why
+  the router patched a net without a route guide was not traced. It is listed in
+  `eco/patched_nets.txt`, and the sign-off drc check passes with it.
 - The spares reach every register within 31 um, not the 19 um that their grid aims at, because
   a spare goes only where no M2 wire of another net crosses it. The 42 spare flops have their clock
   pins tied low, so the timer lists them as unclocked, and the clock report leaves them out.
@@ -209,7 +218,7 @@ run `make views VIEWS_FROM=build/eco/flow`. The tools also need GNU patch, which
 | `make signoff` | rebuilds every stage whose inputs changed, 1.0 and the ECO, runs the whole sign-off command on `signoff/royston_ser_eco.toml` and the project's own checks (`RECORD=1` also writes `runs/signoff.csv`) |
 | `make signoff-1.0` | the same for the 1.0 database alone, on `signoff/royston_ser.toml` |
 | `make eco-source` | applies `eco/r26.patch` to a copy of the sources in `build/eco/src`; the bench, model, unit and four-state targets check that copy (`make bench-1.0` runs the bench on the frozen sources) |
-| `make eco-base-check`, `eco-edit`, `eco-route`, `eco-final` | the ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires, and the routed repair, fillers and GDS |
+| `make eco-base-check`, `eco-edit`, `eco-route`, `eco-held-wires`, `eco-final` | the ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires and its check, and the routed repair, fillers and GDS |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
 | `make interface-timing` | budget, slack and port delays per interface at SS and FF |
 | `make picture` | redraws `doc/figures/royston_ser_placed.png` from the placed database |
@@ -225,7 +234,7 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | `scripts/check_slvt.py` | SLVT share of the cells |
 | `scripts/scan_shift_sim.sh` | shifts a pattern through every scan chain of the final database |
 | `eco/spare_report.tcl` | spares by type and band, and the farthest register from a spare of each type |
-| `eco/held_wires.py` | every wire outside the ECO unchanged by its routing (in the routing stage) |
+| `eco/held_wires.py` | every wiring statement (segments, vias, patches) of every net outside the ECO unchanged by its routing, but patches on the nets that `eco/patched_nets.txt` names (after the routing stage) |
 | `eco/check_base.py` | the rebuilt 1.0 database against run 12's figures (before the ECO) |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
 | `scripts/check_floorplan.py` | outline, utilization, macros, keep-outs, pin sides, layers and chains (in CI) |
