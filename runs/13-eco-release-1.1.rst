@@ -299,4 +299,10 @@ Not run or open
   ``lone_lane_0_dff``, so that its tied clock pin is no longer a spare's) it stops with ``views
   check: no clock at lone_lane_0_dff/CLK``. Both runs were made once and are not in the selftest,
   which has no views to work on.
+- After the held-wires correction, ``make signoff THREADS=12`` at commit fd6f6fb in run 13's build
+  folder reran only the held-wires check, the sign-off command and the project's scripts (39.6 min):
+  ``SIGNOFF PASS royston_ser-eco: 30 passed`` (record included, since ``runs/signoff.csv`` holds run
+  13's rows), every script passed, and the clock report gave run 13's figures. The interface timing
+  at commit 5d71341, which stops on an unclocked register that is not a spare, gave the same tables
+  on that database.
 - Hold at FF stays +3.2 ps at the SRAM write-data pins; the ECO gave them no delay cells.
