@@ -281,6 +281,15 @@ signoff: $(ECO)/flow/9_final.gds $(ECO)/flow/reports/held_wires.txt
 signoff-1.0: $(BUILD)/9_final.gds
 	$(call signoff_run,signoff/royston_ser.toml,$(BUILD),build/signoff/full,.)
 
+# ECO stamps
+# As for the stages above, each ECO stage depends on a stamp of its inputs'
+# content, rewritten only when that content changes.
+define eco_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
 # Release 1.1: functional ECO on the 1.0 database
 # The RTL, unit test, bench and model changes are one patch, applied to a
 # copy (the frozen sources stay as they are, so the stages above rebuild
@@ -293,29 +302,41 @@ eco_patch := eco/r26.patch
 eco_sources := design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/unit/*.sv)
 eco_stage_inputs := eco/edit.tcl eco/r26.tcl eco/place.tcl eco/spares.tcl $(common)
 eco_route_inputs := eco/route.tcl $(common)
+ECO_STAMPS := $(ECO)/stamps
 
-.PHONY: eco-source eco-base-check eco-edit eco-route eco-held-wires eco-final
-eco-source: $(ECO)/design.json
-
-$(ECO)/design.json: $(eco_patch) $(eco_sources)
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r design.json rtl tb model tests $(ECO)/src/
-	patch -s -d $(ECO)/src -p1 < $(eco_patch)
+# Sources of a release: the frozen sources with the given patches, in order
+define release_source
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r design.json rtl tb model tests $(1)/src/
+	for patch in $(2); do patch -s -d $(1)/src -p1 < $$patch || exit 1; done
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1] + '/design.json')); \
 	  d['files'] = [sys.argv[1] + '/' + f for f in d['files']]; \
 	  d['bench']['files'] = [sys.argv[1] + '/' + f for f in d['bench']['files']]; \
 	  d['model'] = sys.argv[1] + '/' + d['model']; \
-	  json.dump(d, open(sys.argv[2], 'w'), indent=2)" $(ECO)/src $@
+	  json.dump(d, open(sys.argv[2], 'w'), indent=2)" $(1)/src $(1)/design.json
+endef
 
-$(ECO)/synth/synth.v: $(ECO)/design.json flow/scripts/synth.tcl flow/scripts/rtl_files.py $(setup) $(wildcard flow/cells/*.v)
+.PHONY: eco-source eco-base-check eco-edit eco-route eco-held-wires eco-final
+eco-source: $(ECO)/design.json
+
+$(ECO_STAMPS)/source: FORCE
+	$(call eco_stamp,$(eco_patch) $(eco_sources))
+$(ECO)/design.json: $(ECO_STAMPS)/source
+	$(call release_source,$(ECO),$(eco_patch))
+
+$(ECO_STAMPS)/synth: FORCE
+	$(call eco_stamp,$(eco_patch) $(eco_sources) flow/scripts/synth.tcl flow/scripts/rtl_files.py $(setup) $(wildcard flow/cells/*.v))
+$(ECO)/synth/synth.v: $(ECO_STAMPS)/synth | $(ECO)/design.json
 	mkdir -p $(ECO)/synth/logs $(ECO)/synth/reports
 	python3 flow/scripts/rtl_files.py $(ECO)/design.json > $(ECO)/synth/synth_files.txt
 	FLOW_BUILD=$(ECO)/synth yosys -c flow/scripts/synth.tcl -q -l $(ECO)/synth/logs/1_synth.log
 
 # Base figures against run 12, before anything is changed
 eco-base-check: $(ECO)/base_check.txt
-$(ECO)/base_check.txt: $(BUILD)/9_final.gds eco/check_base.py
+$(ECO_STAMPS)/base_check: $(BUILD)/9_final.gds FORCE
+	$(call eco_stamp,$(BUILD)/9_final.odb eco/check_base.py)
+$(ECO)/base_check.txt: $(ECO_STAMPS)/base_check
 	mkdir -p $(ECO)/base
 	signoff run signoff/royston_ser.toml --only size,placement,slack -j $(THREADS) --out build/signoff/base > $(ECO)/base/signoff.log 2>&1; \
 	  tail -5 $(ECO)/base/signoff.log
@@ -330,42 +351,58 @@ $(ECO)/base_check.txt: $(BUILD)/9_final.gds eco/check_base.py
 
 # Netlist change and spare field
 eco-edit: $(ECO)/flow/10_edit.odb
-$(ECO)/flow/10_edit.odb: $(ECO)/base_check.txt $(ECO)/synth/synth.v $(BUILD)/9_final.odb $(eco_stage_inputs)
+$(ECO_STAMPS)/edit: $(ECO)/base_check.txt $(ECO)/synth/synth.v FORCE
+	$(call eco_stamp,$(ECO)/base_check.txt $(ECO)/synth/synth.v $(BUILD)/9_final.odb $(eco_stage_inputs))
+$(ECO)/flow/10_edit.odb: $(ECO_STAMPS)/edit
 	mkdir -p $(ECO)/flow/logs $(ECO)/flow/reports
 	BASE=$(BUILD)/9_final.odb FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/10_edit.log eco/edit.tcl
 
 # Routing with every other wire held, into the flow's routed-database name
 eco-route: $(ECO)/flow/8_route.odb
-$(ECO)/flow/8_route.odb: $(ECO)/flow/10_edit.odb $(eco_route_inputs)
+$(ECO_STAMPS)/route: $(ECO)/flow/10_edit.odb FORCE
+	$(call eco_stamp,$(ECO)/flow/10_edit.odb $(eco_route_inputs))
+$(ECO)/flow/8_route.odb: $(ECO_STAMPS)/route
 	FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/10_route.log eco/route.tcl
 
 # Every wire outside the ECO against the edited database: segments, vias and
 # patches, from both databases' DEFs. A changed check reruns only itself; the
 # ECO rounds wait for it on a new build, and the sign-off target needs it.
-eco-held-wires: $(ECO)/flow/reports/held_wires.txt
-$(ECO)/flow/reports/held_wires.txt: $(ECO)/flow/8_route.odb eco/held_wires.py eco/patched_nets.txt flow/scripts/write_def.tcl
-	DATABASE=$(ECO)/flow/10_edit.odb DEF=$(ECO)/flow/10_edit.def $(OPENROAD) -log $(ECO)/flow/logs/10_edit_def.log \
+define held_wires
+	DATABASE=$(1)/10_edit.odb DEF=$(1)/10_edit.def $(OPENROAD) -log $(1)/logs/10_edit_def.log \
 	  flow/scripts/write_def.tcl
-	DATABASE=$(ECO)/flow/8_route.odb DEF=$(ECO)/flow/8_route.def $(OPENROAD) -log $(ECO)/flow/logs/10_route_def.log \
+	DATABASE=$(1)/8_route.odb DEF=$(1)/8_route.def $(OPENROAD) -log $(1)/logs/10_route_def.log \
 	  flow/scripts/write_def.tcl
-	python3 eco/held_wires.py $(ECO)/flow/10_edit.def $(ECO)/flow/8_route.def $(ECO)/flow/route_nets.txt \
-	  eco/patched_nets.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	python3 eco/held_wires.py $(1)/10_edit.def $(1)/8_route.def $(1)/route_nets.txt \
+	  $(2) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+endef
+
+eco-held-wires: $(ECO)/flow/reports/held_wires.txt
+$(ECO_STAMPS)/held_wires: $(ECO)/flow/8_route.odb FORCE
+	$(call eco_stamp,$(ECO)/flow/8_route.odb eco/held_wires.py eco/patched_nets.txt flow/scripts/write_def.tcl)
+$(ECO)/flow/reports/held_wires.txt: $(ECO_STAMPS)/held_wires
+	$(call held_wires,$(ECO)/flow,eco/patched_nets.txt)
 
 # Routed repair, fillers and GDS on the ECO's folder
 eco-final: $(ECO)/flow/9_final.gds
-$(ECO)/flow/8_eco_0.odb: $(ECO)/flow/8_route.odb $(eco_inputs) | $(ECO)/flow/reports/held_wires.txt
-	ECO_ROUND=0 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_0.log flow/scripts/eco.tcl
-$(ECO)/flow/8_eco_1.odb: $(ECO)/flow/8_eco_0.odb $(eco_inputs)
-	ECO_ROUND=1 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_1.log flow/scripts/eco.tcl
-$(ECO)/flow/8_eco_2.odb: $(ECO)/flow/8_eco_1.odb $(eco_inputs)
-	ECO_ROUND=2 FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_2.log flow/scripts/eco.tcl
-$(ECO)/flow/9_final.odb: $(ECO)/flow/8_eco_2.odb flow/scripts/final.tcl flow/scripts/corner_report.tcl
+$(ECO_STAMPS)/eco_0: $(ECO)/flow/8_route.odb FORCE | $(ECO)/flow/reports/held_wires.txt
+	$(call eco_stamp,$(ECO)/flow/8_route.odb $(eco_inputs))
+$(ECO_STAMPS)/eco_1: $(ECO)/flow/8_eco_0.odb FORCE
+	$(call eco_stamp,$(ECO)/flow/8_eco_0.odb $(eco_inputs))
+$(ECO_STAMPS)/eco_2: $(ECO)/flow/8_eco_1.odb FORCE
+	$(call eco_stamp,$(ECO)/flow/8_eco_1.odb $(eco_inputs))
+$(ECO)/flow/8_eco_%.odb: $(ECO_STAMPS)/eco_%
+	ECO_ROUND=$* FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/8_eco_$*.log flow/scripts/eco.tcl
+$(ECO_STAMPS)/final: $(ECO)/flow/8_eco_2.odb FORCE
+	$(call eco_stamp,$(ECO)/flow/8_eco_2.odb flow/scripts/final.tcl flow/scripts/corner_report.tcl)
+$(ECO)/flow/9_final.odb: $(ECO_STAMPS)/final
 	FLOW_BUILD=$(ECO)/flow $(OPENROAD) -log $(ECO)/flow/logs/9_final.log flow/scripts/final.tcl
 	DATABASE=$@ CORNER=FF EXTRACT=1 REPORT=$(ECO)/flow/reports/final_timing_FF.txt FLOW_BUILD=$(ECO)/flow \
 	  $(OPENROAD) -log $(ECO)/flow/logs/9_report_FF.log flow/scripts/corner_report.tcl
-$(ECO)/flow/9_final.gds: $(ECO)/flow/9_final.odb flow/scripts/write_def.tcl
+$(ECO_STAMPS)/gds: $(ECO)/flow/9_final.odb FORCE
+	$(call eco_stamp,$(ECO)/flow/9_final.odb flow/scripts/write_def.tcl)
+$(ECO)/flow/9_final.gds: $(ECO_STAMPS)/gds
 	$(call gds_stream,$(ECO)/flow)
 
 # Verification
