@@ -1,10 +1,12 @@
 # royston_ser implementation flow
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 ECO ?= build/eco
+ECO12 ?= build/eco12
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -244,10 +246,11 @@ clean-flow:
 	  $(BUILD)/synth.v $(BUILD)/synth_files.txt $(BUILD)/abc.constr
 
 # Sign-off
-# make signoff signs off the current release, 1.1: the 1.0 database is rebuilt
-# by the stages above from the frozen RTL and scripts, held to run 12's
-# figures, and then changed by the ECO below. make signoff-1.0 signs off the
-# 1.0 database alone. RECORD=1 also writes the run's figures to
+# make signoff signs off the current release, 1.2: the 1.0 database is rebuilt
+# by the stages above from the frozen RTL and scripts and held to run 12's
+# figures, changed by the 1.1 ECO, held to the released 1.1 layout, and
+# changed by the 1.2 ECO below. make signoff-1.1 and signoff-1.0 sign off the
+# earlier databases alone. RECORD=1 also writes the run's figures to
 # runs/signoff.csv. After the sign-off command come the project's own checks
 # on the same database; each one runs even if an earlier one fails, and the
 # target fails if any of them did.
@@ -272,11 +275,14 @@ define signoff_run
 	exit $$status
 endef
 
-.PHONY: signoff signoff-1.0
-spare_report = DATABASE=$(ECO)/flow/9_final.odb REPORT=$(ECO)/flow/reports/spares.rst \
-	  $(OPENROAD) -log $(ECO)/flow/logs/spare_report.log eco/spare_report.tcl
-signoff: $(ECO)/flow/9_final.gds $(ECO)/flow/reports/held_wires.txt
-	$(call signoff_run,signoff/royston_ser_eco.toml,$(ECO)/flow,build/signoff/eco,$(ECO)/src,$(spare_report))
+.PHONY: signoff signoff-1.1 signoff-1.0
+spare_report = DATABASE=$(1)/flow/9_final.odb REPORT=$(1)/flow/reports/spares.rst \
+	  $(OPENROAD) -log $(1)/flow/logs/spare_report.log eco/spare_report.tcl
+signoff: $(ECO12)/flow/9_final.gds $(ECO12)/flow/reports/held_wires.txt $(ECO12)/flow/reports/fingerprints.txt
+	$(call signoff_run,signoff/royston_ser_eco12.toml,$(ECO12)/flow,build/signoff/eco12,$(ECO12)/src,$(call spare_report,$(ECO12)))
+
+signoff-1.1: $(ECO)/flow/9_final.gds $(ECO)/flow/reports/held_wires.txt
+	$(call signoff_run,signoff/royston_ser_eco.toml,$(ECO)/flow,build/signoff/eco,$(ECO)/src,$(call spare_report,$(ECO)))
 
 signoff-1.0: $(BUILD)/9_final.gds
 	$(call signoff_run,signoff/royston_ser.toml,$(BUILD),build/signoff/full,.)
@@ -405,18 +411,106 @@ $(ECO_STAMPS)/gds: $(ECO)/flow/9_final.odb FORCE
 $(ECO)/flow/9_final.gds: $(ECO_STAMPS)/gds
 	$(call gds_stream,$(ECO)/flow)
 
+# Release 1.2: metal-only ECO on the 1.1 database
+# The second patch applies after the first, to a copy of its own. The 1.1
+# database is held to the fingerprints of the released one before anything
+# is changed, the change connects spare gates already in the layout, and
+# the routed repair of 1.1 runs only to report: it must find nothing to
+# swap, because a swapped cell is a base-layer change.
+ECO12_STAMPS := $(ECO12)/stamps
+eco12_patches := eco/r26.patch eco/f1.patch
+eco12_stage_inputs := eco/edit_f1.tcl eco/f1.tcl $(common)
+
+.PHONY: eco12-source eco12-base-check eco12-edit eco12-route eco12-held-wires eco12-final eco12-fingerprints
+eco12-source: $(ECO12)/design.json
+
+$(ECO12_STAMPS)/source: FORCE
+	$(call eco_stamp,$(eco12_patches) $(eco_sources))
+$(ECO12)/design.json: $(ECO12_STAMPS)/source
+	$(call release_source,$(ECO12),$(eco12_patches))
+
+$(ECO12_STAMPS)/synth: FORCE
+	$(call eco_stamp,$(eco12_patches) $(eco_sources) flow/scripts/synth.tcl flow/scripts/rtl_files.py $(setup) $(wildcard flow/cells/*.v))
+$(ECO12)/synth/synth.v: $(ECO12_STAMPS)/synth | $(ECO12)/design.json
+	mkdir -p $(ECO12)/synth/logs $(ECO12)/synth/reports
+	python3 flow/scripts/rtl_files.py $(ECO12)/design.json > $(ECO12)/synth/synth_files.txt
+	FLOW_BUILD=$(ECO12)/synth yosys -c flow/scripts/synth.tcl -q -l $(ECO12)/synth/logs/1_synth.log
+
+# The rebuilt 1.1 database against the released one, layer by layer
+eco12-base-check: $(ECO12)/base_check.txt
+$(ECO12_STAMPS)/base_check: $(ECO)/flow/9_final.gds FORCE
+	$(call eco_stamp,$(ECO)/flow/9_final.def $(ECO)/flow/9_final.gds eco/fingerprint.py runs/14-fingerprints-1.1.txt)
+$(ECO12)/base_check.txt: $(ECO12_STAMPS)/base_check
+	mkdir -p $(ECO12)
+	$(PYTHON_EXE) eco/fingerprint.py $(ECO)/flow/9_final.def $(ECO)/flow/9_final.gds \
+	  --against runs/14-fingerprints-1.1.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Netlist change by metal
+eco12-edit: $(ECO12)/flow/10_edit.odb
+$(ECO12_STAMPS)/edit: $(ECO12)/base_check.txt $(ECO12)/synth/synth.v FORCE
+	$(call eco_stamp,$(ECO12)/base_check.txt $(ECO12)/synth/synth.v $(ECO)/flow/9_final.odb $(eco12_stage_inputs))
+$(ECO12)/flow/10_edit.odb: $(ECO12_STAMPS)/edit
+	mkdir -p $(ECO12)/flow/logs $(ECO12)/flow/reports
+	BASE=$(ECO)/flow/9_final.odb FLOW_BUILD=$(ECO12)/flow $(OPENROAD) -log $(ECO12)/flow/logs/10_edit.log eco/edit_f1.tcl
+
+eco12-route: $(ECO12)/flow/8_route.odb
+$(ECO12_STAMPS)/route: $(ECO12)/flow/10_edit.odb FORCE
+	$(call eco_stamp,$(ECO12)/flow/10_edit.odb $(eco_route_inputs))
+$(ECO12)/flow/8_route.odb: $(ECO12_STAMPS)/route
+	FLOW_BUILD=$(ECO12)/flow $(OPENROAD) -log $(ECO12)/flow/logs/10_route.log eco/route.tcl
+
+eco12-held-wires: $(ECO12)/flow/reports/held_wires.txt
+$(ECO12_STAMPS)/held_wires: $(ECO12)/flow/8_route.odb FORCE
+	$(call eco_stamp,$(ECO12)/flow/8_route.odb eco/held_wires.py eco/patched_nets_f1.txt flow/scripts/write_def.tcl)
+$(ECO12)/flow/reports/held_wires.txt: $(ECO12_STAMPS)/held_wires
+	$(call held_wires,$(ECO12)/flow,eco/patched_nets_f1.txt)
+
+# Routed repair as a report: each round must swap nothing
+eco12-final: $(ECO12)/flow/9_final.gds
+$(ECO12_STAMPS)/eco_0: $(ECO12)/flow/8_route.odb FORCE | $(ECO12)/flow/reports/held_wires.txt
+	$(call eco_stamp,$(ECO12)/flow/8_route.odb $(eco_inputs))
+$(ECO12_STAMPS)/eco_1: $(ECO12)/flow/8_eco_0.odb FORCE
+	$(call eco_stamp,$(ECO12)/flow/8_eco_0.odb $(eco_inputs))
+$(ECO12_STAMPS)/eco_2: $(ECO12)/flow/8_eco_1.odb FORCE
+	$(call eco_stamp,$(ECO12)/flow/8_eco_1.odb $(eco_inputs))
+$(ECO12)/flow/8_eco_%.odb: $(ECO12_STAMPS)/eco_%
+	ECO_ROUND=$* FLOW_BUILD=$(ECO12)/flow $(OPENROAD) -log $(ECO12)/flow/logs/8_eco_$*.log flow/scripts/eco.tcl
+	grep -q '^eco: 0 threshold swaps' $(ECO12)/flow/logs/8_eco_$*.log || \
+	  { grep '^eco: .* threshold swaps' $(ECO12)/flow/logs/8_eco_$*.log; echo "eco12: round $* swapped cells"; rm -f $@; exit 1; }
+$(ECO12_STAMPS)/final: $(ECO12)/flow/8_eco_2.odb FORCE
+	$(call eco_stamp,$(ECO12)/flow/8_eco_2.odb flow/scripts/final.tcl flow/scripts/corner_report.tcl)
+$(ECO12)/flow/9_final.odb: $(ECO12_STAMPS)/final
+	FLOW_BUILD=$(ECO12)/flow $(OPENROAD) -log $(ECO12)/flow/logs/9_final.log flow/scripts/final.tcl
+	DATABASE=$@ CORNER=FF EXTRACT=1 REPORT=$(ECO12)/flow/reports/final_timing_FF.txt FLOW_BUILD=$(ECO12)/flow \
+	  $(OPENROAD) -log $(ECO12)/flow/logs/9_report_FF.log flow/scripts/corner_report.tcl
+$(ECO12_STAMPS)/gds: $(ECO12)/flow/9_final.odb FORCE
+	$(call eco_stamp,$(ECO12)/flow/9_final.odb flow/scripts/write_def.tcl)
+$(ECO12)/flow/9_final.gds: $(ECO12_STAMPS)/gds
+	$(call gds_stream,$(ECO12)/flow)
+
+# Fingerprints of 1.2 and the masks that differ from 1.1
+eco12-fingerprints: $(ECO12)/flow/reports/fingerprints.txt
+$(ECO12)/flow/reports/fingerprints.txt: $(ECO12)/flow/9_final.gds eco/fingerprint.py
+	$(PYTHON_EXE) eco/fingerprint.py $(ECO12)/flow/9_final.def $(ECO12)/flow/9_final.gds > $@.new
+	$(PYTHON_EXE) eco/fingerprint.py $(ECO12)/flow/9_final.def $(ECO12)/flow/9_final.gds \
+	  --masks runs/14-fingerprints-1.1.txt > $(ECO12)/flow/reports/masks.txt
+	mv $@.new $@
+	cat $(ECO12)/flow/reports/masks.txt
+
 # Verification
-# Each target checks the current release, the patched copy of the sources;
-# the -1.0 targets check the frozen sources as they are.
+# Each target checks the current release, the copy of the sources with both
+# patches; the -1.0 targets check the frozen sources as they are.
 .PHONY: model-check cases rs-unit xcheck bench bench-1.0 selftest ci picture
-model-check: $(ECO)/design.json
-	python3 $(ECO)/src/model/check_model.py
+model-check: $(ECO12)/design.json
+	python3 $(ECO12)/src/model/check_model.py
 
 cases:
 	python3 model/gen_cases.py
 
-unit_sources = $(ECO)/src/tests/unit/rs_encoder_tb.sv $(ECO)/src/rtl/rs_encoder_pair.sv $(ECO)/src/rtl/rs_encoder.sv
-build/rs/unit/rs_encoder_tb: $(ECO)/design.json
+unit_sources = $(ECO12)/src/tests/unit/rs_encoder_tb.sv $(ECO12)/src/rtl/rs_encoder_pair.sv $(ECO12)/src/rtl/rs_encoder.sv
+build/rs/unit/rs_encoder_tb: $(ECO12)/design.json
 	mkdir -p build/rs
 	verilator --binary --timing -j $(THREADS) --top-module rs_encoder_tb -Mdir build/rs/unit \
 	  -o rs_encoder_tb $(unit_sources) > build/rs/unit.log
@@ -424,12 +518,12 @@ build/rs/unit/rs_encoder_tb: $(ECO)/design.json
 rs-unit: build/rs/unit/rs_encoder_tb
 	build/rs/unit/rs_encoder_tb +cases=tests/cases/rs_pairs.hex
 
-xcheck: $(ECO)/design.json
-	SOURCE=$(ECO)/src scripts/xcheck.sh
+xcheck: $(ECO12)/design.json
+	SOURCE=$(ECO12)/src scripts/xcheck.sh
 
 # The bench, its coverage and mutants, by the sign-off command
-bench: $(ECO)/design.json
-	signoff run signoff/royston_ser_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+bench: $(ECO12)/design.json
+	signoff run signoff/royston_ser_eco12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 bench-1.0:
 	signoff run signoff/royston_ser.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.0
@@ -440,7 +534,7 @@ selftest: rs-unit ci-flow
 # CI: the bench side and the flow side run side by side
 ci:
 	mkdir -p build/rs build/signoff
-	$(MAKE) eco-source
+	$(MAKE) eco12-source
 	$(MAKE) model-check
 	$(MAKE) rs-unit
 	$(MAKE) xcheck

@@ -8,7 +8,9 @@ requirements, in which nothing was run. Rows R20 to R25 come from a review of th
 sign-off run (run 10) and its records, and R26 from the bench work that followed it. Rows E1 to E5
 come from a reading of the release 1.1 plan (the R26 fix as an ECO on the 1.0 layout, with a spare
 field) against the released project and the sign-off command's help, before the work started.
-Every row names the test or run that covers it. Bench runs
+Row F1 comes from a reading of release 1.1 against the link's code as a console uses it, and rows
+G1 to G3 from a reading of the release 1.2 plan (the F1 fix as a metal-only ECO on the 1.1 layout)
+against the released project, its RTL and bench, and the sign-off command's help. Every row names the test or run that covers it. Bench runs
 are named as the sign-off command names them, after their plusargs, and the checks by their script or
 make target.
 
@@ -268,3 +270,46 @@ make target.
      - The fallback drops ``[frozen]`` and the ECO claim, and the records say so.
      - run 13 (not needed: the fourth routing method held every wire and met every rule; the three
        before it are recorded there)
+   * - F1
+     - The 1.1 marker is one symbol error in each codeword, and the acceptance rule of the
+       specification was that of a console that never corrects. A console that decodes RS(544,514)
+       corrects up to 15 symbol errors, so a reset whose first cycle falls on word 0 of pair p (p = 1
+       to 29, not 15) gives a corrected pair p - 1 and an all-zero pair p, and the slot across them
+       is accepted with zeroed samples.
+     - serious
+     - Release 1.2: the acceptance rule is that of a decoding console, and the encoder soft reset is
+       taken only on clk_fec cycles 1023 and 2047, so that no pair is ever cut. The marker gates
+       are cut off by metal.
+     - The model's decoding console over every clk_fec cycle of a metaframe (check ``enc reset``:
+       1.1 fails at 112 cycles, 1.2 at none); ``test=resets`` failing on the 1.1 RTL and passing on
+       1.2, and in gatesim; run 14
+   * - G1
+     - A reset taken only at a boundary that no slot crosses can wait about 1,024 clk_fec cycles,
+       some 171 pclk cycles. A bench write that holds the bit for about 100 clk_fec cycles is lost
+       if no boundary falls inside it, while ``STATUS`` and the "from the third pclk cycle" rule
+       would say the domain was reset.
+     - serious
+     - ``STATUS`` bit 10 follows the reset taken, not the request. Software holds ``SOFT_RESET`` bit
+       1 until bit 10 reads 1, a bit cleared before then has no effect, and counter reads are served
+       until the reset is taken. No register is added.
+     - ``test=resets`` and ``test=resets_paused`` with writes that follow that rule, and a request
+       cleared before the boundary; the ``SOFT_RESET`` and ``STATUS`` rows of the interface notes
+   * - G2
+     - The plan counted two failing phases per pair for 1.1. A first cycle on word 1 or 2 of pair p
+       leaves at most 7 or 14 nonzero symbols in each codeword, which the decoder pulls to zero, so
+       1.1 fails at four phases per pair (112 of 2,048 cycles), more with zero samples. A fix argued
+       from the decoder's reach that moves the cut a word or two still fails.
+     - serious
+     - "No pair is ever cut" is the rule. The bench sweeps words 67, 0, 1 and 2, and the model
+       sweeps with disabled and missing groups too.
+     - The model's ``enc reset`` checks at 24 and 21 channels, all, disabled and missing groups;
+       ``test=resets``
+   * - G3
+     - Holding the rebuilt 1.1 database to run 13's figures can't show that it is the released one,
+       since a spare or filler one site away changes no figure, and 1.1 was never built in one
+       clean pass at its release commit.
+     - serious
+     - The rebuilt 1.1 database is held to fingerprints of run 13's own DEF and GDS (the placed
+       components and every GDS layer), committed in ``runs/14-fingerprints-1.1.txt``, and the
+       build stops on any difference. 1.2's fingerprints are committed beside them.
+     - ``make eco12-base-check`` (``eco/fingerprint.py``); run 14

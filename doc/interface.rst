@@ -205,13 +205,16 @@ Register map
      - APB
      - 0
      - 0: smp domain; 1: encoder domain; 2: lane domain. A domain is in reset while its bit is 1.
+       The encoder reset is taken only at a half-metaframe boundary (see below), so bit 1 must be
+       held at 1 until ``STATUS`` bit 10 reads 1.
    * - 0x00C
      - ``STATUS``
      - RO
      - APB (synchronized)
      - see below
      - 0: acquisition running; 1: FEC running; 3:2: lane mode in effect; 4: aligned; 8: core in
-       reset; 9: smp in reset; 10: encoder in reset; 11: lane in reset; 12: realign in progress
+       reset; 9: smp in reset; 10: encoder in reset (the reset taken, not the request); 11: lane in
+       reset; 12: realign in progress
    * - 0x010
      - ``FRAMES_RELEASED``
      - RO
@@ -257,6 +260,25 @@ pclk cycle after the write: a read whose setup phase falls in the first or secon
 write still returns the old value, and one set up later returns the new one. The lane mode field
 (bits 3:2) takes a new value only after two pclk samples agree, so a read during a mode change
 returns the old or the new mode and never a mix of their bits.
+
+The encoder bit of ``SOFT_RESET`` is a request. The reset is taken on the next clk_fec cycle 1023
+or 2047 of the metaframe at which the synchronized bit is 1, up to 1,024 clk_fec cycles (1.71 us,
+about 171 pclk cycles) after the write, and bit 10 shows it from the third pclk cycle after that.
+Software sets bit 1, polls ``STATUS`` until bit 10 reads 1, and only then clears bit 1.
+
+- A setting write whose last pclk edge comes at least 7.5 clk_lane cycles before lane word 1026 or
+  lane word 2 is taken at that boundary, and a clearing write as early prevents it. While the FEC is
+  paused the setting write must come at least 8.5 cycles before, because the encoder-branch gate's
+  enable is computed one clk_lane cycle ahead. Closer writes may act a boundary later, since the bit
+  crosses into clk_lane through a synchronizer.
+- A bit cleared before the boundary has no effect. No reset is taken, bit 10 stays 0 and the
+  encoder counters (``FRAMES_SENT``, ``FILL_SLOTS``) are served as usual. A bit cleared after the
+  boundary but before bit 10 shows the reset still takes a short one, which ends the codewords of
+  that metaframe.
+- Clearing the bit ends the reset at once, and bit 10 reads 0 from the third pclk cycle after the
+  clearing write. Codewords resume with the next metaframe if the clearing write ends at least 25.5
+  clk_lane cycles before its lane word 0 (the first clk_fec cycle out of reset is then lane word
+  2039 or earlier), and otherwise with the one after. Metaframes in between are idle.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -323,13 +345,16 @@ right after the ``STATUS`` read that shows the domain out of reset is served.
        until then. The first counter read after ``STATUS`` bit 9 reads 0 is served.
      - ``test=resets`` (rows through the reset), ``test=skew,skew=40``, ``test=resets_paused``
    * - encoder soft reset (bit 1)
-     - The last pair word before the reset has bits 159 and 149 inverted, so the pair in flight fails
-       both codewords' syndromes at every phase, and the rest of the metaframe carries all-zero
-       pairs. Reads of ``FRAMES_SENT`` and ``FILL_SLOTS`` end with ``apb_pslverr``.
+     - Taken on the first ``mf_cycle`` 1023 or 2047 at which the request is sampled, so no pair is
+       cut. Taken at 1023, pairs 0 to 14 leave whole and pairs 15 to 29 are all zero; taken at 2047,
+       the next metaframe is idle. Later metaframes are idle while the bit is held. Until the reset
+       is taken the counters are served; while ``STATUS`` bit 10 reads 1, reads of ``FRAMES_SENT``
+       and ``FILL_SLOTS`` end with ``apb_pslverr``.
      - Codewords resume with the first metaframe whose prefill starts after the release. The first
        counter read after ``STATUS`` bit 10 reads 0 is served.
-     - ``test=resets`` (in mid-traffic, and set and cleared at eight phases around a pair's first
-       word), ``test=resets_paused``
+     - ``test=resets`` (a request that waits most of a metaframe, requests set and cleared before
+       each boundary, and 13 points at which 1.1 would have cut words 67, 0, 1 and 2 of a pair),
+       ``test=resets_paused``
    * - lane soft reset (bit 2)
      - Lanes send zeros, and a read of ``METAFRAMES`` ends with ``apb_pslverr``.
      - Lanes resume with reseeded scramblers on the next metaframe if its lane word 0 leaves more

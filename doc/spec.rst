@@ -391,10 +391,11 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - the slot timer reloads from the slot count; the restart rule applies
    * - encoder soft reset
      - frame builder, word FIFO, encoders, encoder counters
-     - the last pair word before the reset is marked, so the pair in flight fails its syndromes;
-       the encoder output words are zero after it, and the rest of the metaframe carries all-zero
-       pairs, whose slots hold no valid header
-     - codewords resume with the first metaframe whose prefill starts after the release
+     - taken only at a half-metaframe boundary, so no pair is cut; the encoder output words are
+       zero from there, and the rest of the metaframe carries all-zero pairs, whose slots hold no
+       valid header
+     - ends when the bit is cleared; codewords resume with the first metaframe whose prefill
+       starts after the release
    * - lane soft reset
      - lane_tx, train_seq, scramblers, CRC, PRBS
      - lanes send zeros
@@ -404,43 +405,61 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - lanes send zeros
      - as for ``rst_n``
 
-A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. The encoder and lane resets act
-at once. The smp reset waits for the next slot boundary, because the frame builder has already sent
-the header of the frame in flight and would otherwise send it with its last rows zero.
+A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. The lane reset acts at once.
+The smp reset waits for the next slot boundary, because the frame builder has already sent the
+header of the frame in flight and would otherwise send it with its last rows zero. The encoder reset
+waits for the next half-metaframe boundary, as below.
 
-An all-zero pair is a valid codeword, and the slots inside a run of all-zero pairs carry no header
-with a good CRC (the CRC of a zero header is 0x0E10). The danger is the pair in flight. If the reset
-landed exactly on a pair boundary, the pair before it would be whole and the next one all zero, and
-the slot that runs across that boundary would keep its good header over zeroed samples. So the
-encoder marks the last word that it sends before the reset: on the clk_fec cycle in which the
-encoder reset's next value is 1, the reset is 0 and the word leaving belongs to a pair, bit 9 of
-symbols 0 and 1 is inverted (bits 159 and 149 of the word). That puts a one-symbol error into each
-codeword of the pair in flight, and a codeword with one symbol changed is never a codeword (the code
-distance is 31), so both codewords fail their syndromes at every assertion phase.
+Encoder soft reset
+~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Encoder soft reset by the cycle in which it asserts
+The console decodes each codeword with a bounded-distance decoder, which corrects up to 15 symbol
+errors. It accepts a pair when both codewords decode and the pad is zero, and a slot when every pair
+that it touches is accepted and its header CRC is good. The samples of an accepted slot are taken
+from the decoded words.
+
+An all-zero pair is a codeword, and the slots inside a run of all-zero pairs carry no header with a
+good CRC (the CRC of a zero header is 0x0E10). So a reset that zeroes the encoder output from some
+word on is harmless only if it never cuts a pair. If it cut pair p at its first word, pair p - 1
+would be whole and pair p all zero, and the slot that runs across them would keep its good header
+over zeroed samples. A cut a word or two later is no better: the few words of pair p that were sent
+hold at most 14 nonzero symbols in each codeword, and the decoder pulls them to zero. Release 1.1
+marked the last word before the reset with one symbol error in each codeword, which a console that
+only checks syndromes rejects but a decoding console corrects. It let zeroed samples through when
+the reset's first cycle fell on words 67, 0, 1 or 2 of a pair, 112 of the 2,048 cycles of a
+metaframe.
+
+The encoder reset is therefore taken only on the last clk_fec cycle of each half metaframe
+(``mf_cycle[9:0]`` all ones, cycles 1023 and 2047). The first zero output word is then lane word
+1026, the first word of pair 15, or lane word 2 of the next metaframe, ahead of pair 0. No slot
+crosses either boundary (slot 64 starts at pair 15), so the pairs before the reset arrive whole and
+every later pair of the metaframe is all zero. Metaframes that start while the reset is held are
+idle. A request waits up to 1,024 clk_fec cycles
+(1.71 us). ``STATUS`` bit 10 shows the reset that has been taken, not the request, so software
+holds ``SOFT_RESET`` bit 1 at 1 until bit 10 reads 1. A bit cleared before the boundary has no
+effect, and the encoder counters are served until the reset is taken. The reset ends as soon as the bit is
+cleared, since the encoders then stay idle until a metaframe's prefill starts.
+
+.. list-table:: Encoder soft reset by the cycle at which it is taken
    :header-rows: 1
 
-   * - First reset cycle
+   * - Taken at
      - Pairs of the metaframe
-   * - the first output word of pair p, 1 to 29 (lane word 6 + 68p)
-     - pairs before p - 1 arrive whole, pair p - 1 has its last parity word marked and fails, pair
-       p and later ones are all zero
-   * - inside pair p
-     - pairs before p arrive whole, pair p is marked where it is cut and fails, later ones are zero
-   * - lane words 0 to 6 of the metaframe
-     - no pair word leaves before it, so nothing is marked, and all 30 pairs are zero; no slot
-       starts before pair 0
-   * - the diagnostic word (lane words 2046 and 2047) or the next metaframe's control words
-     - the whole metaframe has left; the next one is treated as in the first row of this table
+   * - ``mf_cycle`` 1023
+     - pairs 0 to 14 arrive whole, pairs 15 to 29 are all zero
+   * - ``mf_cycle`` 2047
+     - the metaframe before it is whole, and the next one is idle, because the reset clears the
+       state that makes the lanes send a metaframe of codewords
+   * - any other cycle
+     - never taken
 
-A console accepts a pair only if its pad is zero and both codewords' syndromes are zero, and a slot
-only if every pair that it touches is accepted and its header CRC is good. With that rule, the slots
-that lie wholly in pairs before the marked one are accepted and every later slot of the metaframe is
-lost. The reference model checks this for an assertion at every clk_fec cycle of a metaframe, at 24
-and 21 channels, and checks that zeros without the marker let zeroed samples through at the start
-of the 28 pairs that a slot runs into (every pair but 0 and 15). Release 1.0 did not mark the word,
-so a reset that asserted on one clk_fec cycle in 68 had that fault.
+A lane soft reset and a realign also cut traffic, at any cycle. The lanes then send zero words on
+the wire, unscrambled, until they restart at a metaframe boundary. The console keeps descrambling
+with its own scrambler state, so it sees key stream where the words are zero, and a pair cut that
+way does not decode. The reference model checks, for a reset at every clk_fec cycle of a metaframe,
+at 24 and 21 channels and with disabled and missing groups, that the decoding console accepts no
+slot whose samples differ from those sent: for the encoder reset as taken here and for the lane
+reset and a realign. It also checks that the 1.1 marker fails at exactly the 112 cycles above.
 
 Pause and resume
 ----------------

@@ -14,15 +14,34 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# A spare is in use once its output drives a net or an input leaves its
+# group's tie-off net. A tie cell stays free, since its net can take more pins.
+proc spare_used {inst group} {
+  set tie [[ord::get_db_block] findInst "spare_${group}_tie"]
+  if {$tie eq "NULL" || $inst eq $tie} { return 0 }
+  set low [[$tie findITerm L] getNet]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal] || $net ne $low} { return 1 }
+  }
+  return 0
+}
+
 # Spares, and every other placed standard cell that is not fill or a tap
 set spare_total 0
+set used {}
 set placed 0
 foreach inst [$block getInsts] {
   set name [inst_name $inst]
-  if {[regexp {^spare_(.+)_[0-9]+_([a-z0-9]+)$} $name -> band type]} {
+  if {[regexp {^spare_((.+)_[0-9]+)_([a-z0-9]+)$} $name -> group band type]} {
+    incr spare_total
+    if {[spare_used $inst $group]} {
+      lappend used $name
+      continue
+    }
     lappend spares($type) [centre $inst]
     incr count($band,$type)
-    incr spare_total
     continue
   }
   set master [$inst getMaster]
@@ -89,8 +108,11 @@ set report [open $::env(REPORT) w]
 puts $report "Spare cells\n===========\n"
 puts $report [format "%d spare cells against %d placed instances (%.2f%%), in %s." $spare_total $placed \
   [expr {$placed ? 100.0 * $spare_total / $placed : 0}] [join $bands ", "]]
-puts $report "Distances run from each of the [llength $registers] registers to the nearest spare of the type,"
-puts $report "centre to centre and along the axes.\n"
+if {[llength $used]} {
+  puts $report "\n[llength $used] in use: [join [lsort $used] {, }]."
+}
+puts $report "\nThe table counts the free spares. Distances run from each of the [llength $registers] registers"
+puts $report "to the nearest free spare of the type, centre to centre and along the axes.\n"
 puts $report $rule
 puts $report [table_line $columns $widths]
 puts $report $rule

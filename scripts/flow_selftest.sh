@@ -239,6 +239,33 @@ expect_failure held_wires_truncated "has no end" \
 expect_failure held_wires_no_list "No such file" \
     held_wires "$cases/routed.def" "$out/missing_list.txt"
 
+# Layout fingerprints on a two-cell GDS: the good layout matches its own
+# fingerprints, and a wire, a moved cell or a moved component fails them
+cases=tests/cases/fingerprint
+PYTHON_EXE=${PYTHON_EXE:-python3}
+fingerprint() { $PYTHON_EXE eco/fingerprint.py "$@"; }
+for variant in good extra moved; do
+    $PYTHON_EXE "$cases/make_gds.py" "$out/fingerprint_$variant.gds" $variant
+done
+if fingerprint "$cases/placed.def" "$out/fingerprint_good.gds" > "$out/fingerprint_reference.txt" 2> "$out/fingerprint_reference.log" \
+        && fingerprint "$cases/placed.def" "$out/fingerprint_good.gds" --against "$out/fingerprint_reference.txt" \
+        > "$out/fingerprint_good.log" 2>&1 && grep -q '^FINGERPRINT PASS' "$out/fingerprint_good.log"; then
+    echo "PASS fingerprint_good: the layout matches its own fingerprints"
+    passes=$((passes + 1))
+else
+    echo "FAIL fingerprint_good: see $out/fingerprint_good.log"
+    failures=$((failures + 1))
+fi
+sed 's/( 3240 1080 )/( 3294 1080 )/' "$cases/placed.def" > "$out/fingerprint_moved.def"
+expect_failure fingerprint_wire "DIFF  layer 20/0" \
+    fingerprint "$cases/placed.def" "$out/fingerprint_extra.gds" --against "$out/fingerprint_reference.txt"
+expect_failure fingerprint_cell "DIFF  layer 7/0" \
+    fingerprint "$cases/placed.def" "$out/fingerprint_moved.gds" --against "$out/fingerprint_reference.txt"
+expect_failure fingerprint_component "DIFF  components" \
+    fingerprint "$out/fingerprint_moved.def" "$out/fingerprint_good.gds" --against "$out/fingerprint_reference.txt"
+expect_failure fingerprint_no_reference "No such file" \
+    fingerprint "$cases/placed.def" "$out/fingerprint_good.gds" --against "$out/missing_fingerprints.txt"
+
 wait
 for verdict in "$out"/*.verdict; do
     cat "$verdict"
