@@ -1,5 +1,6 @@
 # Draws a placed or routed DEF as a PNG, one colour per unit, macros in grey, spare cells on top
-# Run as: klayout -zz -rd def_file=X.def -rd png=Y.png -r scripts/layout_picture.py
+# Run as: klayout -zz -rd def_file=X.def -rd png=Y.png [-rd used=LIST] -r scripts/layout_picture.py
+# LIST names the spares that an ECO has put in use, one a line; they are drawn in their own colour.
 import os
 import sys
 import pya
@@ -58,6 +59,10 @@ units = [
 spare_prefix = "spare_"
 spare_colour = 0xffe000
 spare_margin = 0.6
+used_colour = 0xff00ff
+used_names = set()
+if "used" in globals() and used:
+    used_names = {line.strip().replace("\\", "") for line in open(used) if line.strip()}
 
 picture = pya.Layout()
 picture.dbu = source.dbu
@@ -65,11 +70,14 @@ canvas = picture.create_cell("picture")
 layers = [picture.layer(index + 1, 0) for index in range(len(units))]
 spare_number = len(units) + 1
 spare_layer = picture.layer(spare_number, 0)
+used_number = spare_number + 1
+used_layer = picture.layer(used_number, 0)
 outline = picture.layer(100, 0)
 canvas.shapes(outline).insert(top.bbox())
 
 regions = [pya.Region() for unit in units]
 spare_region = pya.Region()
+used_region = pya.Region()
 for instance in top.each_inst():
     name = instance.property(1) or ""
     if not name:
@@ -82,7 +90,7 @@ for instance in top.each_inst():
         width, height = sizes.get(master, (0.0, 0.0))
         box = pya.Box(0, 0, round(width / source.dbu), round(height / source.dbu)).transformed(instance.trans)
         margin = round(spare_margin / source.dbu)
-        spare_region.insert(box.enlarged(margin, margin))
+        (used_region if name in used_names else spare_region).insert(box.enlarged(margin, margin))
         continue
     for index, (label, prefix, colour) in enumerate(units):
         if (prefix == "u_macro" and master.startswith("fakeregfile")) or \
@@ -93,10 +101,13 @@ for instance in top.each_inst():
             break
 
 drawn = sum(region.count() for region in regions)
-spares = spare_region.count()
+spares = spare_region.count() + used_region.count()
+if used_region.count() != len(used_names):
+    sys.exit("layout picture: %d of the %d spares in use were found" % (used_region.count(), len(used_names)))
 for layer, region in zip(layers, regions):
     canvas.shapes(layer).insert(region.merged())
 canvas.shapes(spare_layer).insert(spare_region.merged())
+canvas.shapes(used_layer).insert(used_region.merged())
 if drawn == 0:
     sys.exit("layout picture: no instance was drawn")
 scratch = png + ".gds"
@@ -110,12 +121,13 @@ view.set_config("grid-visible", "false")
 view.load_layout(scratch, False)
 colours = {number + 1: colour for number, (label, prefix, colour) in enumerate(units)}
 colours[spare_number] = spare_colour
+colours[used_number] = used_colour
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
     if node.source_layer in colours:
         node.fill_color = colours[node.source_layer]
-        node.frame_color = 0x000000 if node.source_layer == spare_number else colours[node.source_layer]
+        node.frame_color = 0x000000 if node.source_layer >= spare_number else colours[node.source_layer]
         node.dither_pattern = 0
     else:
         node.frame_color = 0x000000
