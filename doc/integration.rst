@@ -7,9 +7,9 @@ its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. T
 timing are in the interface document.
 
 Unless a figure names another source, it is from run 12 (RTL of commit 344c723, flow of commit
-498c941), release 1.0, which passed the whole sign-off command. The port tables are from run 13,
-release 1.1 (the R26 fix and the spare field as an ECO on the 1.0 layout), whose port figures differ
-from run 12's by 0.2 ps at most, and whose views were rebuilt from its database.
+498c941), release 1.0, which passed the whole sign-off command. The port tables are from run 14,
+release 1.2 (the F1 fix as a metal-only ECO on the 1.1 layout), whose port figures differ from run
+13's (release 1.1) by 0.1 ps at most, and whose views were rebuilt from its database.
 
 Hand-off views
 --------------
@@ -173,10 +173,10 @@ sign-off command's SPEF) reports each interface of the final database with its e
 corner a session, in functional mode with the sign-off derates and uncertainties. It writes rst
 tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
 path delay runs from the launching register's clock pin to the output port, or from the input port
-to the capturing register's data pin. The tables below are from run 13's database (release 1.1) and the sign-off
-command's extraction of it.
+to the capturing register's data pin. The tables below are from run 14's database (release 1.2) and
+the sign-off command's extraction of it.
 
-.. list-table:: Ports at SS, functional mode (ps), run 13
+.. list-table:: Ports at SS, functional mode (ps), run 14
    :header-rows: 1
 
    * - Interface
@@ -218,11 +218,11 @@ command's extraction of it.
      - 1 of 1
      - clk_lane
      - 375 ps input delay
-     - +202.7
+     - +202.8
      - +72.7
      - 138.2 to 156.6
 
-.. list-table:: Ports at FF, functional mode (ps), run 13
+.. list-table:: Ports at FF, functional mode (ps), run 14
    :header-rows: 1
 
    * - Interface
@@ -237,7 +237,7 @@ command's extraction of it.
      - clk_lane
      - 330 ps output delay
      - +392.9
-     - +48.4
+     - +48.3
      - 59.8 to 87.1
    * - digitizer
      - 304 of 304
@@ -271,7 +271,7 @@ command's extraction of it.
 The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
 pin within these times of the clock edge at the block's clock pin:
 
-.. list-table:: Outputs from the clock edge at the clock pin (ps), run 13
+.. list-table:: Outputs from the clock edge at the clock pin (ps), run 14
    :header-rows: 1
 
    * - Interface
@@ -289,11 +289,11 @@ pin within these times of the clock edge at the block's clock pin:
    * - APB outputs
      - pclk
      - 349.9
-     - 446.3
+     - 446.4
      - 177.4
      - 223.3
 
-.. list-table:: Clock arrival at the registers (ps from the clock pin), run 13
+.. list-table:: Clock arrival at the registers (ps from the clock pin), run 14
    :header-rows: 1
 
    * - Clock
@@ -304,15 +304,15 @@ pin within these times of the clock edge at the block's clock pin:
      - FF budget reference
    * - clk_lane
      - 252
-     - 312.8 / 321.4 / 339.8
+     - 312.8 / 321.4 / 339.9
      - 321.0
-     - 167.0 / 174.3 / 190.3
+     - 167.0 / 174.3 / 190.4
      - 174.5
    * - clk_smp
      - 1159
      - 346.2 / 371.2 / 411.7
      - 370.8
-     - 189.4 / 205.8 / 241.0
+     - 189.3 / 205.8 / 241.0
      - 205.2
    * - pclk
      - 83

@@ -255,7 +255,8 @@ boundaries stay fixed.
 
 The gearbox sends each lane word over two clk_lane cycles, bits 31:16 first. It takes its select
 from a copy of the phase counter in its own register group. It sends zeros while its lane words are
-invalid, which is during a reset of the lane domain and during a realign.
+invalid, which is during ``rst_n`` and a realign. During a lane soft reset the lane words stay valid,
+but the lane output registers are held at zero, so the lanes carry zeros as well.
 
 Word FIFO schedule
 ~~~~~~~~~~~~~~~~~~
@@ -434,11 +435,11 @@ The encoder reset is therefore taken only on the last clk_fec cycle of each half
 1026, the first word of pair 15, or lane word 2 of the next metaframe, ahead of pair 0. No slot
 crosses either boundary (slot 64 starts at pair 15), so the pairs before the reset arrive whole and
 every later pair of the metaframe is all zero. Metaframes that start while the reset is held are
-idle. A request waits up to 1,024 clk_fec cycles
-(1.71 us). ``STATUS`` bit 10 shows the reset that has been taken, not the request, so software
-holds ``SOFT_RESET`` bit 1 at 1 until bit 10 reads 1. A bit cleared before the boundary has no
-effect, and the encoder counters are served until the reset is taken. The reset ends as soon as the bit is
-cleared, since the encoders then stay idle until a metaframe's prefill starts.
+idle. A request waits up to 1,024 clk_fec cycles (1.71 us). ``STATUS`` bit 10 shows the reset that
+has been taken, not the request, so software holds ``SOFT_RESET`` bit 1 at 1 until bit 10 reads 1. A
+bit cleared before the boundary has no effect, and the encoder counters are served until the reset
+is taken. The reset ends as soon as the bit is cleared, since the encoders then stay idle until a
+metaframe's prefill starts.
 
 .. list-table:: Encoder soft reset by the cycle at which it is taken
    :header-rows: 1
