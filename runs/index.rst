@@ -153,3 +153,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,807 um2 (60.6%), 44,865 instances
      - ``13-eco-release-1.1.rst``
+   * - 14 release 1.2: F1 fix as a metal-only ECO on the 1.1 layout, on spare gates
+     - 5336f86
+     - ECO, GDS, whole sign-off (SIGNOFF PASS); the --release run was cut off with the machine
+     - +22.0 (SS, sign-off)
+     - 0
+     - +3.2 (FF, both modes)
+     - n/a (37 ECO nets, 0 router violations)
+     - 0
+     - 8,807 um2 (60.6%), 44,865 instances
+     - ``14-eco-release-1.2.rst``

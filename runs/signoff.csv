@@ -31,3 +31,19 @@ royston_ser-eco,setup_slack_ns,0.022634
 royston_ser-eco,synth_cells,38905
 royston_ser-eco,timed_endpoints,26324
 royston_ser-eco,wire_length_um,381128
+royston_ser-eco12,bench_frame_interval_smp,8
+royston_ser-eco12,bench_idle_from_ns,17174.6
+royston_ser-eco12,bench_idle_to_ns,24006.7
+royston_ser-eco12,cell_area_um2,6867.06
+royston_ser-eco12,core_area_um2,14534.4
+royston_ser-eco12,die_area_um2,15623.6
+royston_ser-eco12,excepted_endpoints,190
+royston_ser-eco12,exceptions,8
+royston_ser-eco12,hold_slack_ns,0.003175
+royston_ser-eco12,max_delays_ns,0.833
+royston_ser-eco12,period_ns,0.83334
+royston_ser-eco12,power_mw,39.2927
+royston_ser-eco12,setup_slack_ns,0.021989
+royston_ser-eco12,synth_cells,39331
+royston_ser-eco12,timed_endpoints,26324
+royston_ser-eco12,wire_length_um,381114
