@@ -282,7 +282,7 @@ make target.
        are cut off by metal.
      - The model's decoding console over every clk_fec cycle of a metaframe (check ``enc reset``:
        1.1 fails at 112 cycles, 1.2 at none); ``test=resets`` failing on the 1.1 RTL and passing on
-       1.2, and in gatesim; run 14
+       1.2, and in gatesim; runs 14 and 15
    * - G1
      - A reset taken only at a boundary that no slot crosses can wait about 1,024 clk_fec cycles,
        some 171 pclk cycles. A bench write that holds the bit for about 100 clk_fec cycles is lost
@@ -312,4 +312,5 @@ make target.
      - The rebuilt 1.1 database is held to fingerprints of run 13's own DEF and GDS (the placed
        components and every GDS layer), committed in ``runs/14-fingerprints-1.1.txt``, and the
        build stops on any difference. 1.2's fingerprints are committed beside them.
-     - ``make eco12-base-check`` (``eco/fingerprint.py``); run 14
+     - ``make eco12-base-check`` (``eco/fingerprint.py``); run 14 on run 13's own database, and run
+       15, a clean build on a new machine, against the committed fingerprints

@@ -9,7 +9,8 @@ timing are in the interface document.
 Unless a figure names another source, it is from run 12 (RTL of commit 344c723, flow of commit
 498c941), release 1.0, which passed the whole sign-off command. The port tables are from run 14,
 release 1.2 (the F1 fix as a metal-only ECO on the 1.1 layout), whose port figures differ from run
-13's (release 1.1) by 0.1 ps at most, and whose views were rebuilt from its database.
+13's (release 1.1) by 0.1 ps at most. Run 15, the release run of 1.2, gave the same port tables, and
+its views were rebuilt from its database.
 
 Hand-off views
 --------------
@@ -113,7 +114,7 @@ multicycle above. The slacks at the top of the model agree with the block's own 
 which the check requires. The differences (up to 23 ps at SS) come from the derate, which a timer
 applies to the model's delay arcs but not to its setup and hold arcs.
 
-.. list-table:: Worst port slack, block against model (ps), run 12
+.. list-table:: Worst port slack, block against model (ps), run 15 (release 1.2)
    :header-rows: 1
 
    * - Ports
@@ -131,7 +132,7 @@ applies to the model's delay arcs but not to its setup and hold arcs.
    * - ``grp_*``
      - hold
      - +81.0
-     - +74.3
+     - +74.2
      - +32.0
      - +31.7
    * - ``lane_data``
@@ -148,9 +149,9 @@ applies to the model's delay arcs but not to its setup and hold arcs.
      - +51.9
    * - ``align_strobe``
      - setup
-     - +202.7
+     - +202.8
      - +226.0
-     - +322.2
+     - +322.3
      - +334.3
    * - ``align_strobe``
      - hold

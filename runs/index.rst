@@ -163,3 +163,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,807 um2 (60.6%), 44,865 instances
      - ``14-eco-release-1.2.rst``
+   * - 15 release 1.2: one make signoff from a clean clone on a new machine, --release, views
+     - 6607bed
+     - 1.0, 1.1 and 1.2 rebuilt, GDS, whole sign-off (SIGNOFF PASS, and with --release)
+     - +22.0 (SS, sign-off)
+     - 0
+     - +3.2 (FF, both modes)
+     - n/a (37 ECO nets, 0 router violations)
+     - 0
+     - 8,807 um2 (60.6%), 44,865 instances
+     - ``15-release-1.2.rst``

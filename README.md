@@ -10,33 +10,81 @@ with `pclk` for APB and `scan_clk` for scan.
 
 ![Routed royston-ser](doc/figures/royston_ser_routed.png)
 
-The routed design of release 1.1 (run 13, `scripts/layout_picture.py` on its DEF): the FIFO
+The routed design of release 1.2 (run 14, `scripts/layout_picture.py` on its DEF): the FIFO
 macros in grey along the north edge with the aligner and group logic (blue) around them, the frame
 builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B (orange) in their regions,
 and the five lanes (purple) along the south edge. Clock and reset logic is black, APB brown, and
-clock and hold buffers light grey. The 462 spare cells are yellow, drawn larger than they are so
-that they show at this scale. `doc/figures/royston_ser_placed.png` is the placed design of commit
-173ebce.
+clock and hold buffers light grey. The spare cells are yellow and the ten that release 1.2 put in
+use magenta, drawn larger than they are so that they show at this scale.
+`doc/figures/royston_ser_placed.png` is the placed design of commit 173ebce.
 
-Release 1.1 is commit 5c30f36. It fixes review row R26, an encoder soft reset that could leave a
-slot with a good header over zeroed samples, by an ECO on the released 1.0 layout, and it adds a
-field of 462 spare cells for later metal-only fixes. Run 13, one `make signoff` from a fresh clone
-in an empty build folder (`runs/13-eco-release-1.1.rst`), rebuilt the 1.0 database from the frozen
-sources, held it to run 12's figures, applied the ECO and gave SIGNOFF PASS from the whole sign-off
-command on `signoff/royston_ser_eco.toml` in `func` and `shift` at SS, TT and FF (29 checks passed;
-antenna, rebuilt, levels, faults and record had nothing to judge). Every script of the project
-passed on the same database; the interface timing stopped at the spare flops in that run and passed
-on its database after a fix. The `frozen` check holds ports, placement, clock tree, pins, pin order
-and outline to 1.0: 468 cells added, none moved, resized or removed, and 58 nets rerouted (the
-ECO's 57 and one net that gained a router patch), none of them a clock net. `signoff run signoff/royston_ser_eco.toml --release` on the same database, from
-the same checkout (commit b4fe6f3, which adds only a view check and the layout picture to cc8ba98)
-with run 13's figures in `runs/signoff.csv`, also gave SIGNOFF PASS (30 checks passed, record
-included).
+Release 1.2 is commit 6607bed. It fixes review row F1: a console that decodes the link's RS(544,514)
+code corrects the one-symbol marker of 1.1 and accepts a slot with zeroed samples when an encoder
+soft reset cuts a pair at its first words. In 1.2 the encoder soft reset is taken only at the two
+boundaries of a metaframe that no slot crosses, so no pair is ever cut. The change is a metal-only
+ECO on the released 1.1 layout: ten spare gates already in place make the decode, the six marker
+gates of 1.1 are cut off by metal, and no cell is added, removed, moved or resized. Run 14
+(`runs/14-eco-release-1.2.rst`) made it in one fresh clone, built in steps with two commits pulled
+between them: it rebuilt 1.0 and 1.1 byte for byte equal to the released databases, held 1.1 to the
+fingerprints of run 13's layout, applied the change and gave SIGNOFF PASS. Run 15
+(`runs/15-release-1.2.rst`) is the release run: one `make signoff THREADS=12` in a clean clone of
+6607bed on a new machine built 1.0, 1.1 and 1.2 and gave SIGNOFF PASS, with the 1.2 layout equal to
+run 14's in all 40 fingerprints, and `signoff run --release` on its database gave SIGNOFF PASS
+(30 checks passed, record included).
 
-Release 1.0 is commit ae633a8 (run 12, SIGNOFF PASS, and SIGNOFF PASS from `signoff run --release`).
-To rebuild it at its own commit, check out ae633a8 and run `make signoff THREADS=12`. At the current
-commit the frozen sources are unchanged, since the ECO's RTL and test changes are a patch that make
-applies to a copy, so `make signoff-1.0 THREADS=12` builds and signs off the same 1.0 database.
+Release 1.1 is commit 5c30f36 (run 13, SIGNOFF PASS, and SIGNOFF PASS from `signoff run
+--release`); release 1.0 is commit ae633a8 (run 12, both passes). The frozen sources are unchanged
+since 1.0, and the RTL and test changes of 1.1 and 1.2 are patches that make applies to copies, so
+at the current commit `make signoff-1.0 THREADS=12` rebuilds and signs off the 1.0 database and
+`make signoff-1.1 THREADS=12` the 1.1 database (run 14 shows both equal to the released ones). To
+rebuild either at its own commit, check it out and run `make signoff THREADS=12`.
+
+## Release 1.2
+
+What changed from 1.1, and why:
+
+- F1: the acceptance rule of the specification is now that of a decoding console, which corrects
+  up to 15 symbol errors in each codeword. Against it the 1.1 marker fails at 112 of the 2,048
+  clk_fec cycles of a metaframe (words 67, 0, 1 and 2 of the 28 pairs that a slot runs into), and
+  more with zero samples from disabled or missing groups. The encoder soft reset is now taken only
+  on clk_fec cycles 1023 and 2047 (`mf_cycle[9:0]` all ones), so the first zero word is lane word
+  1026, the start of pair 15, or lane word 2, ahead of pair 0. The marker is gone.
+- The register contract: `STATUS` bit 10 shows the reset taken, not the request, so software holds
+  `SOFT_RESET` bit 1 until bit 10 reads 1 (up to 1.71 us). A bit cleared before the boundary has no
+  effect, and the encoder counters are served until the reset is taken. No register is added.
+- The model has a Berlekamp-Massey decoder and the decoding console, and sweeps the encoder reset,
+  its release, the lane soft reset and a realign over every cycle of a metaframe at 24 and 21
+  channels with all, disabled and missing groups. `test=resets` follows the new contract and sweeps
+  13 points on words 67, 0, 1 and 2 of a pair; it fails on the 1.1 RTL (193 errors) and passes on
+  1.2. The RTL, bench and model changes are `eco/f1.patch`, applied after `eco/r26.patch`.
+- The netlist change (`eco/f1.tcl`) connects ten spare gates (NOR2, NAND2, AND2 and OR2 made from
+  NOR2, AOI21, OAI21 and AO22 spares) into a decode of the ten `mf_cycle` QN pins, and puts the
+  result in place of the `soft_enc` flop's QN at its three functional loads. The six marker gates
+  have their inputs tied to spare tie-off nets and their outputs open.
+- Masks changed: M1 to M7 and V1 to V6, thirteen masks. The base layers, V0 and the fill are
+  unchanged (`frozen` with `base_layers`, and `eco/fingerprint.py` against 1.1). Removing the
+  marker's wires, one of which ran on M7, is what reaches M5 to M7.
+- The change's 37 nets were routed with every other wire held, by the route-guide method of 1.1;
+  no other net gained a wire or a patch. The one patch that 1.1's routing added outside its change
+  is traced in `runs/14-eco-release-1.2.rst`: the router patched a neighbour's via against a wire
+  of its own first iteration that later moved, and it never takes a patch back.
+- The ECO stages rerun when their inputs' content changes, as the 1.0 stages do, and the routed
+  repair of the 1.1 chain runs on 1.2 as a report that fails on any swap.
+
+| Figure | 1.1 (run 13) | 1.2 (runs 14 and 15) | Why it moved |
+|---|---|---|---|
+| Setup, func SS / TT / FF | +22.6 / +263.2 / +321.5 ps | +22.0 / +262.7 / +321.5 ps | the smp_restart inverter in the clock and reset block drives 0.09 fF more, the coupling of the change's wires beside it |
+| Hold, func SS / FF; shift SS / FF | +11.8 / +3.2; +23.3 / +3.2 ps | +11.8 / +3.2; +23.4 / +3.2 ps | the worst is still at the SRAM write-data pins |
+| Insertion at SS, clk_lane / clk_fec / clk_smp | 339.8 / 406.3 / 411.7 ps | 339.9 / 406.3 / 411.7 ps | coupling of the new wires near clk_lane leaves in the clock and reset block |
+| Insertion at FF | 190.3 / 246.1 / 241.5 ps | 190.4 / 246.1 / 241.5 ps | as above |
+| Skew at crossings, clk_lane to clk_smp, SS / FF | 78.2 / 61.5 ps | 78.1 / 61.4 ps | |
+| Skew at crossings, clk_lane to clk_fec, SS / FF | 65.7 / 52.7 ps, 31 endpoints | 62.6 / 44.4 ps, 29 endpoints | the marker's paths into out_data[159] and [149] are gone; the worst is now mf_cycle[9] into the encoder reset register |
+| Idle share at SS / TT / FF | 14.61 / 12.97 / 12.78% | 14.62 / 12.98 / 12.79% | the ten decode gates follow mf_cycle in both states, 1.5 uW at SS |
+| Placed instances, cell area | 44,865, 6,867.1 um2 | 44,865, 6,867.1 um2 | no cell added or removed |
+| Power on the workload (TT), IR drop | 39.29 mW, 1.17% | 39.29 mW, 1.17% | |
+| Wire length | 381,128 um | 381,114 um | the marker's long nets removed, the decode's short ones added |
+| Synthesized cells (the equivalence reference) | 38,905 | 39,331 | the 1.2 RTL resynthesised |
+| Mutants, all / control | 29 / 30, 20 / 20 | 29 / 30, 20 / 20 | a new draw from the changed text; its second survivor was killed by a better test |
 
 ## Release 1.1
 
@@ -84,9 +132,10 @@ What changed from 1.0, and why:
 
 ## Targets
 
-Figures are from run 13 (`runs/13-eco-release-1.1.rst`), the release 1.1 database: one `make
-signoff` from a fresh clone in an empty build folder, on commit cc8ba98. Timing is from the
-sign-off command on extracted parasitics with 5% derates and the specification's uncertainties.
+Figures are from run 15 (`runs/15-release-1.2.rst`), the release 1.2 database: one `make signoff
+THREADS=12` from a fresh clone in an empty build folder, on commit 6607bed. Run 14 gave the same
+figures from a layout equal in every fingerprint. Timing is from the sign-off command on extracted
+parasitics with 5% derates and the specification's uncertainties.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -94,33 +143,33 @@ sign-off command on extracted parasitics with 5% derates and the specification's
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | sign-off bench, gatesim | met |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) | sign-off mutants | met |
 | Coverage, lines and branches | 90% | 100% / 99.6% | sign-off coverage | met |
-| Setup, SS / TT / FF | no violation | func +22.6 / +263.2 / +321.5 ps; shift +6149 / +6311 / +6402 ps | sign-off slack | met |
-| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.3 / +19.0 / +3.2 ps | sign-off slack | met, +3.2 ps at FF |
+| Setup, SS / TT / FF | no violation | func +22.0 / +262.7 / +321.5 ps; shift +6149 / +6311 / +6402 ps | sign-off slack | met |
+| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.4 / +19.0 / +3.2 ps | sign-off slack | met, +3.2 ps at FF |
 | Slew, capacitance | Liberty limits | 13 of 13 items pass (run 12: worst slew 300.5 ps of 320 at SS) | sign-off electrical | met |
-| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.8, clk_fec 406.3, clk_smp 411.7 ps | `scripts/clock_report.tcl` | met |
-| Insertion delay at FF | as above | 190.3, 246.1, 241.5 ps | `scripts/clock_report.tcl` | met |
-| Skew within each domain, SS / FF | 80 ps | clk_lane 26.9 / 23.3, clk_fec 68.8 / 66.5, clk_smp 65.5 / 52.2 ps | `scripts/clock_report.tcl` | met |
-| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.2 / 61.5, clk_lane to clk_fec 65.7 / 52.7, clk_fec to clk_lane 55.6 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 1.8 ps at SS |
+| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.9, clk_fec 406.3, clk_smp 411.7 ps | `scripts/clock_report.tcl` | met |
+| Insertion delay at FF | as above | 190.4, 246.1, 241.5 ps | `scripts/clock_report.tcl` | met |
+| Skew within each domain, SS / FF | 80 ps | clk_lane 27.1 / 23.4, clk_fec 68.9 / 66.5, clk_smp 65.5 / 52.2 ps | `scripts/clock_report.tcl` | met |
+| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.1 / 61.4, clk_lane to clk_fec 62.6 / 44.4, clk_fec to clk_lane 55.5 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 1.9 ps at SS |
 | Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | `scripts/check_clock_edges.sh` | met |
-| Idle standard-cell power | at most 15% of full load | 14.61% at SS (3.02 of 20.68 mW), 12.97% at TT, 12.78% at FF | `scripts/idle_power.sh` | met, by 0.39 points |
+| Idle standard-cell power | at most 15% of full load | 14.62% at SS (3.02 of 20.68 mW), 12.98% at TT, 12.79% at FF | `scripts/idle_power.sh` | met, by 0.38 points |
 | SLVT share | at most 28% of cells | 0.2% (78 of 44,865 cells) | `scripts/check_slvt.py` | met |
 | Static IR drop | at most 2% per rail | 1.17% (8.2 mV), with 1.5 mW per SRAM (estimate) | sign-off ir | met |
 | Power on the workload (TT) | none | 39.3 mW, of which 25.9 mW the macros (estimate, typical-only model) | sign-off power | reported |
 | DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | sign-off | met |
-| Frozen against 1.0 | placement, clock tree, pins, pin order, outline kept | 468 cells added, 0 moved, resized or removed, 58 nets rerouted, no clock net | sign-off frozen | met |
-| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.04%), farthest register 31 um from a spare of its type | `eco/spare_report.tcl` | met |
-| Netlist against RTL, equivalence | proved equal | pass, against the 1.1 RTL and its resynthesis | sign-off rtl, equiv | met |
+| Frozen against 1.1 | ports, base layers, clock tree, pins, pin order, outline, and V7 to Pad kept | 0 cells added, removed, moved or resized; 43 nets rerouted (37 that the change routed, 6 marker nets removed), no clock net | sign-off frozen | met |
+| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.04%), 10 in use by 1.2; farthest register 30.6 um from a free spare of its type | `eco/spare_report.tcl` | met |
+| Netlist against RTL, equivalence | proved equal | pass, against the 1.2 RTL and its resynthesis | sign-off rtl, equiv | met |
 | Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | sign-off | met |
 | Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` on the final database | `scripts/scan_shift_sim.sh` | met |
 | Four-state reset check | no unknown control output | `X-CHECK PASS` | `scripts/xcheck.sh` | met |
-| Size | about 48,000 placed instances | 44,865 placed, 462 of them spares (38,905 synthesized from the 1.1 RTL) at C = 24 | sign-off placement, size | 6.5% under |
+| Size | about 48,000 placed instances | 44,865 placed, 462 of them spares (39,331 synthesized from the 1.2 RTL) at C = 24 | sign-off placement, size | 6.5% under |
 | Starting utilization | 53% | 52.9% at the floorplan (60.6% after the ECO) | `scripts/check_floorplan.py` | met |
 | Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | sign-off goals | met |
 | Encoder region density | about 50% | 55% | floorplan log | open |
 
 CHANNELS_PER_GROUP is 24, the top of its range. Hold repair adds 3,373 buffers (9,246 in run 10), so
-release 1.0 holds 44,397 placed instances, and 1.1 adds six gates and 462 spares, 6.5% under the
-planned 48,000. Nothing was added or removed to reach a size.
+release 1.0 holds 44,397 placed instances, 1.1 adds six gates and 462 spares, and 1.2 adds none,
+6.5% under the planned 48,000. Nothing was added or removed to reach a size.
 
 ## RTL freeze and outline
 
@@ -138,43 +187,57 @@ constraints for both modes, the flow to GDS with its routed repair stage and its
 hand-off views (`make views`, with setup and hold arcs for the group inputs), the integration notes
 with the interface timing as met, and CI. Setup, hold, slew and every clock target are met at SS and
 FF in both modes, and the netlist is proved against the RTL (`rtl`) and its scan ports' budgets are
-accepted (`sdc`), the two misses of run 10.
+accepted (`sdc`), the two misses of run 10. Release 1.2 (review row F1, a metal-only ECO on the 1.1
+layout) is signed off: run 15 gave SIGNOFF PASS from one `make signoff` in a clean clone and from
+`signoff run --release`, with `frozen` holding the base layers of 1.1.
 
 Open, or met with little margin:
 
 - Hold at FF is +3.2 ps in both modes, at SRAM write-data pins. The path is a flop and one RVT
   inverter, and the macro's clock arrives 45 ps after the flop's. The routed repair moved the two
   clock edges apart by threshold swaps; more margin needs hold buffers before routing.
-- Setup at SS is +22.6 ps (+22.7 in 1.0), on the crossing path from `u_clk_rst/smp_restart_reg` into the aligner,
-  whose fan-out tree is slow. This path lost 51 ps from global to detailed routing in a trial build.
-- Clock margins at SS: clk_lane insertion 339.8 ps against 350 (320.5 in run 10), clk_smp 411.7
-  against 420 (397.2), and the clk_lane to clk_smp crossing 78.2 ps against 80 (78.1 in 1.0). The lane
-  registers that cross into the divided domains were moved up to the lane branch's latest, which
-  took clk_lane insertion up, and the hold swaps at the SRAM inputs slowed ten clk_smp leaves.
-  clk_fec insertion is 406.3 ps (406.2 in 1.0).
-- Idle power is 14.61% of full load at SS, 0.39 points under the limit; the spares' leakage took
+- Setup at SS is +22.0 ps (+22.6 in 1.1, +22.7 in 1.0), on the crossing path from
+  `u_clk_rst/smp_restart_reg` into the aligner, whose fan-out tree is slow. This path lost 51 ps
+  from global to detailed routing in a trial build.
+- Clock margins at SS: clk_lane insertion 339.9 ps against 350 (320.5 in run 10), clk_smp 411.7
+  against 420 (397.2), and the clk_lane to clk_smp crossing 78.1 ps against 80 (78.2 in 1.1, 78.1 in
+  1.0). The lane registers that cross into the divided domains were moved up to the lane branch's
+  latest, which took clk_lane insertion up, and the hold swaps at the SRAM inputs slowed ten clk_smp
+  leaves. clk_fec insertion is 406.3 ps (406.2 in 1.0).
+- Idle power is 14.62% of full load at SS, 0.38 points under the limit; the spares' leakage took
   0.16 points of the 0.55 that 1.0 had.
 - The ECO's routing reached a clean result with its fourth method. The plan allowed three failed,
   well-founded attempts before a full rebuild, and the special-wiring method failed three times
   (`runs/13-eco-release-1.1.rst` gives each cause); the route-guide method that followed holds every
   other wire and meets every rule, so the release keeps the ECO and the `frozen` claim.
-- One net outside the ECO, in the frame builder, gained a router patch in the ECO's routing; why
-  the router patched a net without a route guide was not traced. It is listed in
-  `eco/patched_nets.txt`, and the sign-off drc check passes with it.
-- The spares reach every register within 31 um, not the 19 um that their grid aims at, because
-  a spare goes only where no M2 wire of another net crosses it. The 42 spare flops have their clock
-  pins tied low, so the timer lists them as unclocked, and the clock report leaves them out.
+- One net outside the 1.1 ECO, in the frame builder, gained a router patch in 1.1's routing. It is
+  listed in `eco/patched_nets.txt`, and run 14 traced it to a wire of the router's first iteration
+  that later moved. The 1.2 routing patched no net outside its change.
+- The free spares reach every register within 31 um, not the 19 um that their grid aims at, because
+  a spare goes only where no M2 wire of another net crosses it. Release 1.2 uses ten of them. The 42
+  spare flops have their clock pins tied low, so the timer lists them as unclocked, and the clock
+  report leaves them out.
+- Release 1.2 changes every routing mask from M1 to M7 and V1 to V6. The new decode itself needs up
+  to M6; the marker wires that the cut-off removes reach M7. Tying one input of the marker's enable
+  gate low would have left the marker constant with only M1 to M4 changed, but the marker gates
+  are cut off as the plan asks.
+- An encoder soft reset request waits up to 1,024 clk_fec cycles (1.71 us), and software must hold
+  the bit until `STATUS` bit 10 reads 1. The model places the next metaframe's prefill three cycles
+  later than the RTL (lane word 2042 against 2039), so it checks both candidate metaframes for every
+  release.
 - A stalled first release. If every active group loses its samples 5 to 7 while another enabled
   group stays silent, nothing is released until the next restart. The specification states the
   start rule as it is, and the bench tests it, but a start by time rather than by held samples would
   remove the stall.
-- One of the thirty mutants of the 1.1 draw survives, the FIFO write strobe in shift mode, which
+- One of the thirty mutants of the 1.2 draw survives, the FIFO write strobe in shift mode, which
   `runs/11-bench-mutants-and-resets.rst` argues no input sequence within the two modes tells apart
-  from the design (1.0's draw left that one and the encoder pair's input valid without reset).
+  from the design. The first 1.2 draw also left the `STATUS` synchronizer taken one stage early;
+  the bench now reads `STATUS` in the second and third pclk cycle after a `SOFT_RESET` write, which
+  kills it.
 - The encoder regions run at 55% instead of 50% in the fixed outline.
 - The locked limits set `cells = 96000`, twice the requirements' 48,000 placed instances. The size
-  check therefore allows 144,000 synthesized cells. It counts 36,496 in run 13, and the item stands in
-  `signoff/pending` as the project's own row.
+  check therefore allows 144,000 synthesized cells. It counts 36,886 in run 15, and the item stands
+  in `signoff/pending` as the project's own row.
 - Figures that touch the SRAMs (their power, the IR drop, and timing at their pins) rest on the
   macro's typical-only model and are estimates.
 
@@ -190,7 +253,7 @@ Open, or met with little margin:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: common stage scripts in `flow/scripts/`, block files in `flow/royston_ser/` |
 | `scripts/` | the project's own checks and reports, and their fault tests |
-| `eco/` | release 1.1: the RTL and test patch, the netlist change, spares, ECO routing and their checks |
+| `eco/` | releases 1.1 and 1.2: the RTL and test patches, the netlist changes, spares, ECO routing, fingerprints and their checks |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | table of runs, their records, and `runs/signoff.csv` |
 
@@ -202,9 +265,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs ma
 from Debian if they are missing.
 
 The test command is `make ci`, which `.ci/run` runs. To rebuild the design and sign it off from a
-clean checkout, run `make signoff THREADS=12` (about 3 hours on 15 cores: the 1.0 database, its
-check against run 12, the ECO and the sign-off); to build the hand-off views from the 1.1 database,
-run `make views VIEWS_FROM=build/eco/flow`. The tools also need GNU patch, which `.ci/run` installs.
+clean checkout, run `make signoff THREADS=12` (3 hours 24 minutes on 15 cores in run 15: the 1.0
+database, its check against run 12, the 1.1 ECO, its check against run 13's layout, the 1.2 ECO
+and the sign-off); to build the hand-off views from the 1.2 database, run `make views
+VIEWS_FROM=build/eco12/flow`. The tools also need GNU patch, which `.ci/run` installs.
 
 | Target | What it does |
 |---|---|
@@ -215,10 +279,11 @@ run `make views VIEWS_FROM=build/eco/flow`. The tools also need GNU patch, which
 | `make early` | `signoff run --early` on the placed database |
 | `make selftest` | plants a fault for each own check and requires it to fail |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back-end stages, each saving its database; `eco` is the routed repair (threshold swaps only) |
-| `make signoff` | rebuilds every stage whose inputs changed, 1.0 and the ECO, runs the whole sign-off command on `signoff/royston_ser_eco.toml` and the project's own checks (`RECORD=1` also writes `runs/signoff.csv`) |
-| `make signoff-1.0` | the same for the 1.0 database alone, on `signoff/royston_ser.toml` |
-| `make eco-source` | applies `eco/r26.patch` to a copy of the sources in `build/eco/src`; the bench, model, unit and four-state targets check that copy (`make bench-1.0` runs the bench on the frozen sources) |
-| `make eco-base-check`, `eco-edit`, `eco-route`, `eco-held-wires`, `eco-final` | the ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires and its check, and the routed repair, fillers and GDS |
+| `make signoff` | rebuilds every stage whose inputs changed, 1.0, the 1.1 ECO and the 1.2 ECO, runs the whole sign-off command on `signoff/royston_ser_eco12.toml` and the project's own checks (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff-1.1`, `signoff-1.0` | the same for the 1.1 database on `signoff/royston_ser_eco.toml`, or the 1.0 database on `signoff/royston_ser.toml` |
+| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit and four-state targets check the 1.2 copy (`make bench-1.0` runs the bench on the frozen sources) |
+| `make eco-base-check`, `eco-edit`, `eco-route`, `eco-held-wires`, `eco-final` | the 1.1 ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires and its check, and the routed repair, fillers and GDS |
+| `make eco12-base-check`, `eco12-edit`, `eco12-route`, `eco12-held-wires`, `eco12-final`, `eco12-fingerprints` | the 1.2 ECO stages: the 1.1 layout against run 13's fingerprints, the change by metal, the routing with held wires and its check, the routed repair as a report, fillers and GDS, and the fingerprints of 1.2 with the masks that differ from 1.1 |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
 | `make interface-timing` | budget, slack and port delays per interface at SS and FF |
 | `make picture` | redraws `doc/figures/royston_ser_placed.png` from the placed database |
@@ -233,11 +298,12 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | `scripts/idle_power.sh` | idle and full-load standard-cell power by branch and cell class, judged at SS against 15% |
 | `scripts/check_slvt.py` | SLVT share of the cells |
 | `scripts/scan_shift_sim.sh` | shifts a pattern through every scan chain of the final database |
-| `eco/spare_report.tcl` | spares by type and band, and the farthest register from a spare of each type |
-| `eco/held_wires.py` | every wiring statement (segments, vias, patches) of every net outside the ECO unchanged by its routing, but patches on the nets that `eco/patched_nets.txt` names (after the routing stage) |
-| `eco/check_base.py` | the rebuilt 1.0 database against run 12's figures (before the ECO) |
+| `eco/spare_report.tcl` | spares in use, and the free ones by type and band with the farthest register from a free spare of each type |
+| `eco/held_wires.py` | every wiring statement (segments, vias, patches) of every net outside the ECO unchanged by its routing, but patches on the nets that `eco/patched_nets.txt` or `eco/patched_nets_f1.txt` names (after each routing stage) |
+| `eco/check_base.py` | the rebuilt 1.0 database against run 12's figures (before the 1.1 ECO) |
+| `eco/fingerprint.py` | the placed components and every GDS layer of a layout against committed fingerprints: the rebuilt 1.1 layout against run 13's (before the 1.2 ECO), and the masks that 1.2 changed |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
 | `scripts/check_floorplan.py` | outline, utilization, macros, keep-outs, pin sides, layers and chains (in CI) |
 
 Build output goes to `build/`. Only SIGNOFF PASS from a whole `signoff run
-signoff/royston_ser_eco.toml` counts as release 1.1 signed off.
+signoff/royston_ser_eco12.toml` counts as release 1.2 signed off.
