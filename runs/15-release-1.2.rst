@@ -20,8 +20,8 @@ that run 14 wrote from run 13's own DEF and GDS (``runs/14-fingerprints-1.1.txt`
      - Result
    * - 1.0 database to GDS
      - 76 min
-     - ``BASE CHECK PASS: 24 figures equal to run 12's`` (slacks of both modes at three corners,
-       cells, area, idle power), checked before the 1.1 ECO
+     - ``BASE CHECK PASS: 24 figures equal to run 12's`` (cells, registers, area, slacks of both
+       modes at three corners, clock insertion and skew, idle power), checked before the 1.1 ECO
    * - 1.1 ECO to GDS
      - 41 min
      - ``held wires: PASS, 45276 nets unchanged, 2 special nets unchanged, 1 listed nets gained
