@@ -112,7 +112,8 @@ Not run or open
 - The worst-path excerpts of run 15 equal ``runs/14-worst-paths.txt`` but for the commit in the
   header, so they are not committed again.
 - A clean-clone ``.ci/run`` of 6607bed with an empty HOME passed in 22.2 minutes on this machine,
-  at low priority beside the build; the selftest passed 31 of 31.
+  at low priority beside the build, and one of ce3708e (this record's first commit) in 21.9
+  minutes with the machine to itself; the selftest passed 31 of 31 in both.
 - The open items of release 1.2 stand as the README lists them: hold at FF is +3.2 ps at the SRAM
   write-data pins, the clk_lane to clk_smp crossing skew is 1.9 ps inside its limit, idle power
   0.38 points, and clk_lane insertion 10.1 ps.
