@@ -10,10 +10,12 @@ ECO12 ?= build/eco12
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
-export FLOW_HOME THREADS FLOW_BUILD
+# FLOW_SETTINGS names settings files read over setup.tcl (release 2.0)
+FLOW_SETTINGS ?=
+export FLOW_HOME THREADS FLOW_BUILD FLOW_SETTINGS
 
 setup := flow/royston_ser/setup.tcl
-common := flow/scripts/common.tcl $(setup)
+common := flow/scripts/common.tcl $(setup) $(FLOW_SETTINGS)
 sdc := constraints/royston_ser_func.sdc
 rtl = $(shell python3 flow/scripts/rtl_files.py $(DESIGN_JSON))
 
@@ -45,7 +47,7 @@ define stamp
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(rtl) $(wildcard flow/cells/*.v) flow/scripts/synth.tcl flow/scripts/rtl_files.py $(setup))
+	$(call stamp,$(rtl) $(wildcard flow/cells/*.v) flow/scripts/synth.tcl flow/scripts/rtl_files.py $(setup) $(FLOW_SETTINGS))
 $(STAMPS)/link: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v $(sdc) flow/scripts/link.tcl $(common))
 $(STAMPS)/floorplan: $(BUILD)/1_synth.odb FORCE
@@ -57,7 +59,7 @@ $(STAMPS)/gpl: $(BUILD)/3_scan.odb FORCE
 $(STAMPS)/stitch: $(BUILD)/4_gpl.odb FORCE
 	$(call stamp,$(BUILD)/4_gpl.odb $(sdc) flow/scripts/scan_stitch.tcl $(common))
 $(STAMPS)/dpl: $(BUILD)/4_1_stitch.odb FORCE
-	$(call stamp,$(BUILD)/4_1_stitch.odb $(sdc) flow/scripts/detail_place.tcl flow/royston_ser/clock.tcl $(common))
+	$(call stamp,$(BUILD)/4_1_stitch.odb $(sdc) flow/scripts/detail_place.tcl flow/scripts/spare_field.tcl eco/spares.tcl flow/royston_ser/clock.tcl $(common))
 $(STAMPS)/timing: $(BUILD)/5_dpl.odb FORCE
 	$(call stamp,$(BUILD)/5_dpl.odb $(sdc) flow/scripts/timing.tcl $(common))
 $(STAMPS)/cts: $(BUILD)/5_dpl.odb FORCE
@@ -238,19 +240,20 @@ check-modes: $(BUILD)/4_1_stitch.odb
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/5_dpl.odb
 	openroad -python -no_splash scripts/check_floorplan.py $(setup) flow/royston_ser/floorplan.tcl $^
 
+EARLY_TOML ?= signoff/royston_ser.toml
 early: $(BUILD)/4_gpl.odb
-	signoff run signoff/royston_ser.toml --early $< --out build/signoff/early
+	signoff run $(EARLY_TOML) --early $< --out build/signoff/early
 
 clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/klayout.lyt \
 	  $(BUILD)/synth.v $(BUILD)/synth_files.txt $(BUILD)/abc.constr
 
 # Sign-off
-# make signoff signs off the current release, 1.2: the 1.0 database is rebuilt
-# by the stages above from the frozen RTL and scripts and held to run 12's
-# figures, changed by the 1.1 ECO, held to the released 1.1 layout, and
-# changed by the 1.2 ECO below. make signoff-1.1 and signoff-1.0 sign off the
-# earlier databases alone. RECORD=1 also writes the run's figures to
+# make signoff-1.2 signs off release 1.2: the 1.0 database is rebuilt by the
+# stages above from the frozen RTL and scripts and held to run 12's figures,
+# changed by the 1.1 ECO, held to the released 1.1 layout, and changed by the
+# 1.2 ECO below. make signoff-1.1 and signoff-1.0 sign off the earlier
+# databases alone, and make signoff signs off release 2.0. RECORD=1 also writes the run's figures to
 # runs/signoff.csv. After the sign-off command come the project's own checks
 # on the same database; each one runs even if an earlier one fails, and the
 # target fails if any of them did.
@@ -263,7 +266,7 @@ define signoff_run
 	done; \
 	SOURCE=$(4) DATABASE=$(2)/9_final.odb OUT=$(2)/reports/clock_edges scripts/check_clock_edges.sh || status=1; \
 	SOURCE=$(4) DATABASE=$(2)/9_final.odb OUT=$(2)/idle_power SPEF_SS=$(3)/parasitics/SS.spef \
-	  SPEF_FF=$(3)/parasitics/FF.spef scripts/idle_power.sh || status=1; \
+	  SPEF_FF=$(3)/parasitics/FF.spef $(IDLE_POWER) || status=1; \
 	$(MAKE) interface-timing VIEWS_FROM=$(2) INTERFACE=$(2)/interface SPEF_SS=$(3)/parasitics/SS.spef \
 	  SPEF_FF=$(3)/parasitics/FF.spef || status=1; \
 	python3 scripts/path_excerpts.py $(3) $(2)/reports/worst_paths.txt \
@@ -275,10 +278,31 @@ define signoff_run
 	exit $$status
 endef
 
-.PHONY: signoff signoff-1.1 signoff-1.0
+.PHONY: signoff signoff-2.0 signoff-2.0-checks signoff-1.2 signoff-1.1 signoff-1.0
+IDLE_POWER ?= scripts/idle_power.sh
 spare_report = DATABASE=$(1)/flow/9_final.odb REPORT=$(1)/flow/reports/spares.rst \
 	  $(OPENROAD) -log $(1)/flow/logs/spare_report.log eco/spare_report.tcl
-signoff: $(ECO12)/flow/9_final.gds $(ECO12)/flow/reports/held_wires.txt $(ECO12)/flow/reports/fingerprints.txt
+
+# make signoff signs off release 2.0. Its checks run inside the 2.0 make, so
+# that BUILD is the 2.0 flow folder, and add the footprint against 1.2's
+# pins, the power targets and the spare field to the common ones.
+signoff: signoff-2.0
+signoff-2.0: $(R20)/design.json
+	$(r20_make) gds
+	$(r20_make) signoff-2.0-checks IDLE_POWER=scripts/power/idle_power.sh R20=$(R20)
+
+r20_checks = \
+	mkdir -p $(BUILD)/abstract; \
+	{ DATABASE=$(BUILD)/9_final.odb VIEWS=$(BUILD)/abstract $(OPENROAD) -log $(BUILD)/logs/abstract.log \
+	    flow/scripts/views_abstract.tcl && \
+	  python3 scripts/check_footprint.py $(BUILD)/abstract/royston_ser.lef tests/cases/footprint_1.2.txt; } || status=1; \
+	python3 scripts/power/power_report.py $(BUILD)/idle_power/summary_SS.txt build/signoff/r20/report.json || status=1; \
+	DATABASE=$(BUILD)/9_final.odb REPORT=$(BUILD)/reports/spares.rst \
+	  $(OPENROAD) -log $(BUILD)/logs/spare_report.log eco/spare_report.tcl
+signoff-2.0-checks:
+	$(call signoff_run,signoff/royston_ser_20.toml,$(BUILD),build/signoff/r20,$(R20)/src,$(r20_checks))
+
+signoff-1.2: $(ECO12)/flow/9_final.gds $(ECO12)/flow/reports/held_wires.txt $(ECO12)/flow/reports/fingerprints.txt
 	$(call signoff_run,signoff/royston_ser_eco12.toml,$(ECO12)/flow,build/signoff/eco12,$(ECO12)/src,$(call spare_report,$(ECO12)))
 
 signoff-1.1: $(ECO)/flow/9_final.gds $(ECO)/flow/reports/held_wires.txt
@@ -499,18 +523,47 @@ $(ECO12)/flow/reports/fingerprints.txt: $(ECO12)/flow/9_final.gds eco/fingerprin
 	mv $@.new $@
 	cat $(ECO12)/flow/reports/masks.txt
 
+# Release 2.0: power recovery
+# The 1.2 function implemented again in the 1.2 footprint: the frozen
+# sources with both 1.x patches and the power patch, built from synthesis by
+# the stages above in a folder of their own, with the 2.0 settings read over
+# setup.tcl. R20, R20_PATCHES and R20_SETTINGS name another build, such as
+# the baseline (the 1.2 sources with no setting, make r20-cts R20=build/base20
+# R20_PATCHES="eco/r26.patch eco/f1.patch" R20_SETTINGS=), to judge a lever against.
+R20 ?= build/r20
+R20_PATCHES ?= eco/r26.patch eco/f1.patch power/clock_gating.patch
+R20_SETTINGS ?= flow/royston_ser/setup_2.0.tcl
+R20_STAMPS := $(R20)/stamps
+r20_make = $(MAKE) BUILD=$(R20)/flow DESIGN_JSON=$(R20)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
+
+$(R20_STAMPS)/source: FORCE
+	$(call eco_stamp,$(R20_PATCHES) $(eco_sources))
+$(R20)/design.json: $(R20_STAMPS)/source
+	$(call release_source,$(R20),$(R20_PATCHES))
+
+# Any stage target of the flow on the 2.0 build, such as r20-place or r20-cts
+r20-%: $(R20)/design.json FORCE
+	$(r20_make) $*
+
+# Power at a stage, with the 2.0 measuring scripts and the breakdown
+R20_STAGE ?= 5_dpl
+.PHONY: r20-power
+r20-power: $(R20)/design.json
+	BREAKDOWN=1 SOURCE=$(R20)/src DATABASE=$(R20)/flow/$(R20_STAGE).odb OUT=$(R20)/power_$(R20_STAGE) \
+	  CORNERS="SS TT" scripts/power/idle_power.sh
+
 # Verification
-# Each target checks the current release, the copy of the sources with both
-# patches; the -1.0 targets check the frozen sources as they are.
-.PHONY: model-check cases rs-unit xcheck bench bench-1.0 selftest ci picture
-model-check: $(ECO12)/design.json
-	python3 $(ECO12)/src/model/check_model.py
+# Each target checks the current release, 2.0, on its copy of the sources;
+# bench-1.2 and bench-1.0 check the 1.2 copy and the frozen sources.
+.PHONY: model-check cases rs-unit xcheck bench bench-1.2 bench-1.0 selftest ci picture
+model-check: $(R20)/design.json
+	python3 $(R20)/src/model/check_model.py
 
 cases:
 	python3 model/gen_cases.py
 
-unit_sources = $(ECO12)/src/tests/unit/rs_encoder_tb.sv $(ECO12)/src/rtl/rs_encoder_pair.sv $(ECO12)/src/rtl/rs_encoder.sv
-build/rs/unit/rs_encoder_tb: $(ECO12)/design.json
+unit_sources = $(R20)/src/tests/unit/rs_encoder_tb.sv $(R20)/src/rtl/rs_encoder_pair.sv $(R20)/src/rtl/rs_encoder.sv
+build/rs/unit/rs_encoder_tb: $(R20)/design.json
 	mkdir -p build/rs
 	verilator --binary --timing -j $(THREADS) --top-module rs_encoder_tb -Mdir build/rs/unit \
 	  -o rs_encoder_tb $(unit_sources) > build/rs/unit.log
@@ -518,31 +571,37 @@ build/rs/unit/rs_encoder_tb: $(ECO12)/design.json
 rs-unit: build/rs/unit/rs_encoder_tb
 	build/rs/unit/rs_encoder_tb +cases=tests/cases/rs_pairs.hex
 
-xcheck: $(ECO12)/design.json
-	SOURCE=$(ECO12)/src scripts/xcheck.sh
+xcheck: $(R20)/design.json
+	SOURCE=$(R20)/src scripts/xcheck.sh
 
 # The bench, its coverage and mutants, by the sign-off command
-bench: $(ECO12)/design.json
-	signoff run signoff/royston_ser_eco12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+bench: $(R20)/design.json
+	signoff run signoff/royston_ser_20.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+bench-1.2: $(ECO12)/design.json
+	signoff run signoff/royston_ser_eco12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.2
 
 bench-1.0:
 	signoff run signoff/royston_ser.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.0
 
-selftest: rs-unit ci-flow
-	scripts/flow_selftest.sh
+selftest: rs-unit
+	$(r20_make) ci-flow
+	SELFTEST_BUILD=$(R20)/flow SELFTEST_SOURCE=$(R20)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
+	  scripts/flow_selftest.sh
 
-# CI: the bench side and the flow side run side by side
+# CI: the bench side and the flow side run side by side, both on release 2.0
 ci:
 	mkdir -p build/rs build/signoff
-	$(MAKE) eco12-source
+	$(MAKE) $(R20)/design.json
 	$(MAKE) model-check
 	$(MAKE) rs-unit
 	$(MAKE) xcheck
 	$(MAKE) bench THREADS=6 > build/ci_bench.log 2>&1 & bench=$$!; \
-	$(MAKE) ci-flow early THREADS=8; flow=$$?; \
+	$(r20_make) ci-flow early EARLY_TOML=signoff/royston_ser_20.toml THREADS=8; flow=$$?; \
 	wait $$bench; bench_status=$$?; cat build/ci_bench.log; \
 	test $$flow -eq 0 && test $$bench_status -eq 0
-	scripts/flow_selftest.sh
+	SELFTEST_BUILD=$(R20)/flow SELFTEST_SOURCE=$(R20)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
+	  scripts/flow_selftest.sh
 
 # Layout picture of the placed design (doc/figures, committed with this generator)
 picture: $(BUILD)/5_dpl.odb

@@ -4,7 +4,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/flow
+build=${SELFTEST_BUILD:-build/flow}
+# The RTL and idle power script of the release that the build holds
+source_tree=${SELFTEST_SOURCE:-.}
+idle_script=${SELFTEST_IDLE:-scripts/idle_power.sh}
 out=build/selftest
 rm -rf "$out"
 mkdir -p "$out"
@@ -12,13 +15,6 @@ openroad="openroad -no_init -no_splash -exit"
 export THREADS="${THREADS:-4}"
 failures=0
 passes=0
-
-for needed in "$build/synth.v" "$build/2_floorplan.odb" "$build/5_dpl.odb"; do
-    if [ ! -f "$needed" ]; then
-        echo "selftest: $needed is missing; build the flow first"
-        exit 1
-    fi
-done
 
 # expect NAME MESSAGE COMMAND...: the command must fail and print MESSAGE
 expect_failure() {
@@ -50,6 +46,45 @@ stage_copy() {
     for file in "$@"; do cp "$build/$file" "$folder/"; done
     echo "$folder"
 }
+
+# The footprint check on the committed 1.2 table: the table equals itself, and
+# a pin moved by one M4 track, a pin removed or a statement the parser does not
+# know fails it. These cases need no build, so they run ahead of the check for one.
+table=tests/cases/footprint_1.2.txt
+footprint() { python3 scripts/check_footprint.py "$1" "$table"; }
+if footprint "$table" > "$out/footprint_good.log" 2>&1 && grep -q '^FOOTPRINT PASS' "$out/footprint_good.log"; then
+    echo "PASS footprint_good: the table equals itself"
+    passes=$((passes + 1))
+else
+    echo "FAIL footprint_good: see $out/footprint_good.log"
+    failures=$((failures + 1))
+fi
+sed '/^pin apb_paddr\[0\] /,/^pin /s/ 67\.440 0\.084 67\.464$/ 67.488 0.084 67.512/' "$table" > "$out/footprint_moved.txt"
+expect_failure footprint_pin_moved "FOOTPRINT FAIL" footprint "$out/footprint_moved.txt"
+sed '/^pin scan_out\[9\] /,/^pin /{/^pin scan_out\[9\] \|^  /d}' "$table" > "$out/footprint_removed.txt"
+expect_failure footprint_pin_removed "FOOTPRINT FAIL" footprint "$out/footprint_removed.txt"
+cat > "$out/footprint_unknown.lef" <<'LEF'
+MACRO royston_ser
+  SIZE 156.816 BY 99.63 ;
+  PIN align_strobe
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    SHAPE ABUTMENT ;
+    PORT
+      LAYER M4 ;
+        RECT 0 54.384 0.084 54.408 ;
+    END
+  END align_strobe
+END royston_ser
+LEF
+expect_failure footprint_unknown_statement "is not understood" footprint "$out/footprint_unknown.lef"
+
+for needed in "$build/synth.v" "$build/2_floorplan.odb" "$build/5_dpl.odb"; do
+    if [ ! -f "$needed" ]; then
+        echo "selftest: $needed is missing; build the flow first"
+        exit 1
+    fi
+done
 
 # A constraint that matches nothing
 folder=$(stage_copy no_match synth.v)
@@ -118,7 +153,7 @@ expect_failure slvt_share "FAIL  SLVT share" \
 
 # The idle power check: the placed database at SS against a limit of 1%
 expect_failure idle_power_limit "% at SS (limit 1%)" \
-    env DATABASE="$build/5_dpl.odb" CORNERS=SS LIMIT_PCT=1 OUT="$out/idle_power" scripts/idle_power.sh
+    env DATABASE="$build/5_dpl.odb" SOURCE="$source_tree" CORNERS=SS LIMIT_PCT=1 OUT="$out/idle_power" "$idle_script"
 
 # The clock report: a placed database has no clock tree, so its unbuffered clock nets must fail
 background_failure clock_tree_missing "FAIL  clk_fec insertion" \
@@ -131,7 +166,7 @@ background_failure clock_tree_missing "FAIL  clk_fec insertion" \
 folder="$out/unclocked"
 mkdir -p "$folder"
 cat > "$folder/cut.tcl" <<'TCL'
-read_db build/flow/5_dpl.odb
+read_db $::env(BASE)
 set cut ""
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *u_rs_encoder_pair*carry* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -143,7 +178,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$cut eq ""} { error "selftest: no encoder register found" }
 write_db $::env(OUT)
 TCL
-if OUT="$folder/cut.odb" $openroad "$folder/cut.tcl" > "$folder/cut.log" 2>&1; then
+if BASE="$build/5_dpl.odb" OUT="$folder/cut.odb" $openroad "$folder/cut.tcl" > "$folder/cut.log" 2>&1; then
     background_failure clock_report_unclocked "clock report: no clock at" \
         env DATABASE="$folder/cut.odb" CORNER=SS $openroad scripts/clock_report.tcl
     background_failure interface_unclocked "interface timing: no clock at" \
@@ -175,7 +210,7 @@ if cmp -s constraints/royston_ser_func.sdc "$folder/func.sdc"; then
     failures=$((failures + 1))
 else
     background_failure clock_edges_shifted "FAIL  clk_fec edges" \
-        env DATABASE="$build/5_dpl.odb" SDC_FUNC="$folder/func.sdc" OUT="$folder" scripts/check_clock_edges.sh
+        env DATABASE="$build/5_dpl.odb" SOURCE="$source_tree" SDC_FUNC="$folder/func.sdc" OUT="$folder" scripts/check_clock_edges.sh
 fi
 
 # The four-state reset check: a scrambler without its reset

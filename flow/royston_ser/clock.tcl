@@ -212,8 +212,9 @@ proc report_branches {title pins {file ""}} {
 # no cell may take a branch's latest pin within 10 ps of its insertion
 # limit. The clk_lane gate's enable flop, which sits on the root ahead of the
 # gates, gets its delay cells on its own clock pin.
-set branch_offsets {fec_lane 40 smp 35 lane 75}
-set branch_ceilings {fec_lane 410 smp 410 lane 340}
+# A later release's settings may give offsets and ceilings of their own.
+if {![info exists branch_offsets]} { set branch_offsets {fec_lane 40 smp 35 lane 75} }
+if {![info exists branch_ceilings]} { set branch_ceilings {fec_lane 410 smp 410 lane 340} }
 
 proc balance_branches {pins} {
   global clock_delay_cell branch_offsets branch_ceilings

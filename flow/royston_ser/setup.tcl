@@ -63,3 +63,22 @@ set max_layer M7
 set row_height 0.27
 # Above the encoder regions' own density, which gpl can't go below
 set place_density 0.70
+
+# Setup repair and power recovery at placement, with ideal clocks (2.0 only)
+set place_repair_timing 0
+set place_recover_power 0
+set place_spares 0
+
+# Clock tree: the flavour of the clock gates and scan clock muxes, and
+# arguments added to the tree builder's (2.0 only)
+set clock_cell_flavour ""
+set cts_args {}
+
+# Leakage recovery on the routed database: the setup slack (ps) above which
+# a cell goes one flavour slower, or empty for none (2.0 only)
+set eco_recover_margin ""
+
+# A later release's settings, read over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  foreach settings $::env(FLOW_SETTINGS) { source $settings }
+}

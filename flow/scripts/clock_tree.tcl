@@ -14,6 +14,19 @@ file delete $reports/cts_branches.txt
 # the gates is left out: given it, the tree builder took the gates for macros
 # and put 300 ps of delay cells ahead of the divided ones. The branches are
 # balanced below instead.
+if {$clock_cell_flavour ne ""} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [inst_name $inst]
+    if {![string match ICG* $master] && ![regexp {^u_clk_rst/u_mux_\w+/u_mux$} $name]} continue
+    set target [regsub {_(R|L|SL)$} $master _$clock_cell_flavour]
+    if {$target eq $master} continue
+    replace_cell [get_cells $name] $target
+    incr swapped
+  }
+  puts "clock: $swapped clock gates and muxes swapped to $clock_cell_flavour"
+}
 set macro_clocks [detach_macro_clocks]
 repair_clock_inverters
 set tree_nets {}
@@ -22,7 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 lappend tree_nets [[[[find_inst u_clk_rst/u_mux_pclk/u_mux] findITerm Y] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load {*}$cts_args
 attach_macro_clocks $macro_clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -15,6 +15,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
+if {$place_repair_timing} {
+  repair_timing -setup -repair_tns 100
+}
+if {$place_recover_power} {
+  repair_timing -recover_power $place_recover_power
+}
+
+if {$place_spares} { source flow/scripts/spare_field.tcl }
 
 detailed_placement
 optimize_mirroring

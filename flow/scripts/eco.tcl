@@ -73,6 +73,48 @@ proc clock_path_cells {pin} {
 }
 
 set swaps 0
+if {$corner eq "SS" && $eco_recover_margin ne ""} {
+  # Leakage recovery (2.0)
+  # Every LVT or SLVT cell off the clock network whose worst setup slack is
+  # above the margin goes one flavour slower, and the paths are timed again.
+  # A swapped cell on a path that then falls under the setup margin goes
+  # back. Slower cells only help hold, and the slew pass below takes back
+  # any driver that breaks the slew limit.
+  set recovered {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {![regexp {_(L|SL)$} $master] || [regexp {^(ICG|TIE|SDF)} $master]} continue
+    if {[regexp {^(clkbuf|clock_)} $name] || [regexp {/u_mux$} $name]} continue
+    set worst ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    if {$worst ne "" && $worst < $eco_recover_margin} continue
+    set slower [swap_flavour $master {_SL _L _L _R}]
+    replace_cell $cell $slower
+    dict set recovered $name $master
+  }
+  puts "eco: [dict size $recovered] cells one flavour slower for leakage"
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set restored 0
+    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string first / $name] < 0} continue
+        set name [file dirname $name]
+        if {![dict exists $recovered $name]} continue
+        replace_cell [get_cells $name] [dict get $recovered $name]
+        dict unset recovered $name
+        incr restored
+      }
+    }
+    puts "eco: recovery pass $pass restored $restored cells"
+    if {!$restored} break
+  }
+  incr swaps [dict size $recovered]
+}
 if {$corner eq "SS"} {
   # Insertion delay: the clock cells ahead of the latest registers of each
   # divided clock go one flavour faster, inner gates first, until no
