@@ -59,7 +59,7 @@ $(STAMPS)/gpl: $(BUILD)/3_scan.odb FORCE
 $(STAMPS)/stitch: $(BUILD)/4_gpl.odb FORCE
 	$(call stamp,$(BUILD)/4_gpl.odb $(sdc) flow/scripts/scan_stitch.tcl $(common))
 $(STAMPS)/dpl: $(BUILD)/4_1_stitch.odb FORCE
-	$(call stamp,$(BUILD)/4_1_stitch.odb $(sdc) flow/scripts/detail_place.tcl flow/scripts/spare_field.tcl eco/spares.tcl flow/royston_ser/clock.tcl $(common))
+	$(call stamp,$(BUILD)/4_1_stitch.odb $(sdc) flow/scripts/detail_place.tcl flow/scripts/spare_field.tcl eco/spares.tcl eco/place.tcl flow/royston_ser/clock.tcl $(common))
 $(STAMPS)/timing: $(BUILD)/5_dpl.odb FORCE
 	$(call stamp,$(BUILD)/5_dpl.odb $(sdc) flow/scripts/timing.tcl $(common))
 $(STAMPS)/cts: $(BUILD)/5_dpl.odb FORCE

@@ -314,3 +314,40 @@ make target.
        build stops on any difference. 1.2's fingerprints are committed beside them.
      - ``make eco12-base-check`` (``eco/fingerprint.py``); run 14 on run 13's own database, and run
        15, a clean build on a new machine, against the committed fingerprints
+   * - H1
+     - New clock gates with their test enable on ``scan_en`` stay closed in every hold repair
+       session, since the shift constraints hold ``scan_en`` at 1 and the flow frees ``scan_mode``
+       alone, so their registers' shift paths would get no hold repair though sign-off times them.
+     - serious
+     - Every 2.0 gate's test enable is ``scan_mode``, as in 1.x (``power/clock_gating.patch``).
+     - Shift-mode hold at SS and FF for the flops behind the four new gates: the flow's corner
+       report after the shift repair (runs 17 on) and the sign-off slack of the 2.0 release run
+       (open until that run)
+   * - H2
+     - A placed database has ideal clocks and no tree or hold buffers, about a point of idle share,
+       and 1.2 has no placed database of its own, so levers judged at placement against 1.2's
+       figures mislead.
+     - serious
+     - The baseline is the 1.2 RTL built through the 2.0 flow with no lever (``build/base20``).
+       Leakage and sizing levers are judged at placement, gating and tree levers after the tree
+       and hold repair, and run 15's figures only against a routed database with sign-off
+       parasitics.
+     - Run 17: the baseline at placement and after hold repair, and each lever at its stage
+   * - H3
+     - A gate costs skew as well as insertion, and clk_smp had no insertion left, so one gate
+       ahead of a crossing endpoint could take it past 80 ps.
+     - serious
+     - Each gating lever is costed in insertion, skew within its domain and at every crossing
+       endpoint it reaches, with ``scripts/clock_report.tcl`` after the tree.
+     - Run 17: ``scripts/clock_report.tcl`` (through ``scripts/power/tree_report.tcl``, which gives
+       it the flow's wire estimates) after hold repair for the baseline and each lever
+   * - H4
+     - The 1.1 chain holds the rebuilt 1.0 to run 12's idle share and clock figures with the
+       checked-out measuring scripts, so a change to them would stop the 1.1 and 1.2 rebuilds.
+     - serious
+     - 2.0 measures with scripts of its own (``scripts/power/``); ``scripts/idle_power.sh`` and
+       ``scripts/clock_report.tcl`` are unchanged, and ``tree_report.tcl`` calls the latter as it
+       is.
+     - ``git log`` of the 1.x measuring scripts and ``eco/check_base.py``, unchanged since release
+       1.2's commit (6607bed); run 16 measured 1.2 with the 2.0 scripts beside run 15's figures from
+       the 1.x ones

@@ -705,6 +705,34 @@ an estimate of their idle share adds about one point. The record of these estima
 
 SLVT cells are used only where the slow corner needs them, at most 28% of the cells.
 
+Release 2.0 adds four register-level clock gates, each for power alone and each with its test
+enable on ``scan_mode`` like every other gate, so shift mode clocks every flop. The power plan
+(``doc/power_plan.rst``) gives the breakdown of 1.2 that chose them. None changes what a register
+holds, since each gate opens in every cycle in which its registers could change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open when
+   * - ``u_clk_rst/u_gate_realigns`` (clk_lane)
+     - ``REALIGNS``
+     - core reset or the first cycle of a realign
+   * - ``u_csr_apb/u_read_port/u_gate_capture`` (clk_lane)
+     - the counter read register
+     - the capture cycle of a counter read
+   * - ``u_aligner/u_gate_counters`` (clk_smp)
+     - ``FRAMES_RELEASED`` and the discard and missing counts of ``GROUPn``
+     - smp reset, a frame edge, or a discard in any group
+   * - ``u_frame_builder/u_gate_counters`` (clk_fec, encoder branch)
+     - ``FRAMES_SENT`` and ``FILL_SLOTS``
+     - encoder reset, or the cycle in which a slot is counted
+
+In 2.0 the logic is mapped to RVT cells, and the timer moves a cell to LVT or SLVT only where a
+path needs it. The clock gates and scan clock muxes are LVT, so that the trees meet their insertion
+limits without SLVT clock cells.
+
 References
 ----------
 

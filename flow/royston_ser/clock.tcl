@@ -421,6 +421,54 @@ proc advance_inner_gates {pins} {
   puts "clock: $raised inner gates moved up"
 }
 
+# clk_fec crossing registers (2.0)
+# u_clk_rst holds the domain reset registers of both clk_fec branches beside
+# the root, and the branches hold the capture registers of the clk_lane to
+# clk_fec crossing. With larger leaf clusters the tree builder hung some of
+# them on late leaves: enc_reset arrived at the encoder branch's latest, and
+# train_seq's metaframe flags at the lane branch's latest, and they set that
+# crossing at 78 to 79 ps (SS, estimate). Each such register more than 10 ps
+# later than its branch's mean has its clock pin moved one buffer up the
+# tree, up to twice. clk_smp is left alone: moving its capture registers
+# lowered the branch's mean, and the branch balance then took its latest
+# register from 345 to 403 ps.
+proc advance_root_registers {pins} {
+  estimate_parasitics -placement
+  set capture {}
+  foreach path [find_timing_paths -path_delay max -from [get_clocks clk_lane] -to [get_clocks clk_fec] \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin ne "" && $clock_pin ne "NULL"} { dict set capture [get_full_name $clock_pin] 1 }
+  }
+  set moved 0
+  foreach branch {fec_enc fec_lane} {
+    set members [dict get $pins $branch]
+    set branch_mean [mean [pin_arrivals $members]]
+    foreach pin $members {
+      set name [get_full_name $pin]
+      if {![string match u_clk_rst/* $name] && ![dict exists $capture $name]} continue
+      for {set step 0} {$step < 2} {incr step} {
+        set late [expr {[get_property $pin arrival_max_rise] - $branch_mean}]
+        if {$late <= 10} break
+        set net [get_nets -of_objects $pin]
+        set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+        if {![llength $buffer] || ![string match BUF* [get_property $buffer ref_name]]} break
+        set buffer_name [get_full_name $buffer]
+        disconnect_pin $net $pin
+        connect_pin [get_nets -of_objects [get_pins $buffer_name/A]] $pin
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+          delete_instance $buffer
+          delete_net $net
+        }
+        estimate_parasitics -placement
+        incr moved
+        puts [format "clock: %s moved above %s, it was %.1f ps later than the %s mean" $name $buffer_name $late $branch]
+      }
+    }
+  }
+  puts "clock: $moved moves of clk_fec crossing registers ([dict size $capture] capture pins from clk_lane)"
+}
+
 # pclk branch in shift mode
 # In shift mode scan_clk reaches every register. The APB registers feed the
 # clk_lane synchronizers and the APB outputs, whose budgets count from the

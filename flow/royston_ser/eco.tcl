@@ -14,9 +14,9 @@ set eco_slew_limit 300
 
 # Latest register arrival of a divided clock at SS (ps), 6 ps inside the
 # specification's 420, for the spread between this extraction and sign-off's
-set eco_insertion_ceiling 414
+if {![info exists eco_insertion_ceiling]} { set eco_insertion_ceiling 414 }
 
 # Setup margin at SS (ps) on the flow's extraction. The rebuilt netlist
 # lost 51 ps on the smp_restart crossing path from global to detailed routing,
 # which the repair at global route could not see.
-set eco_setup_margin 10
+if {![info exists eco_setup_margin]} { set eco_setup_margin 10 }

@@ -73,6 +73,7 @@ set place_spares 0
 # arguments added to the tree builder's (2.0 only)
 set clock_cell_flavour ""
 set cts_args {}
+set advance_root_registers 0
 
 # Leakage recovery on the routed database: the setup slack (ps) above which
 # a cell goes one flavour slower, or empty for none (2.0 only)

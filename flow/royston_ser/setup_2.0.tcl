@@ -4,8 +4,8 @@
 # Logic maps to RVT alone, and the timer takes a cell to LVT or SLVT only
 # where a path needs it: setup repair at placement may swap a cell's flavour
 # as well as size or buffer it, and power recovery then returns cells to RVT
-# on paths with slack. At SS an LVT inverter leaks about 7 times its RVT twin, and an
-# SLVT one about 40 times.
+# on paths with slack. At SS an LVT inverter leaks about 7 times its RVT
+# twin, and an SLVT one about 40 times.
 set synth_flavours {R}
 set synth_libs_ss {}
 foreach flavour $synth_flavours { lappend synth_libs_ss {*}[flavour_libs SS $flavour] }
@@ -16,15 +16,37 @@ set place_recover_power 100
 # Every clock gate and scan clock mux is an RVT cell in 1.x. At SS each
 # gate took 87 ps of the encoder branch's insertion (the root gate and again
 # the word FIFO entry gate), so 2.0 builds its trees on LVT gates and muxes.
-# The root gates stay one cell type. Leaf clusters are larger, so the tree
-# has fewer leaf buffers, which draw most of its internal power.
+# The root gates stay one cell type. With the encoder branch about 50 ps
+# earlier, the lane branch of clk_fec sits 20 ps under the encoder branch's
+# mean instead of 40, which keeps clk_fec's skew within its domain near
+# 60 ps, and the clk_lane ceiling is 328 ps, because sign-off read clk_lane
+# 12 ps later than the tree stage's estimate in 1.x. The domain reset
+# registers beside the root are moved up their trees when they hang late.
+# Leaf clusters of up to 24 registers within 60 um, in place of the tree
+# builder's choice of 10 to 30 within 50 um, took the clock trees from
+# 0.57 to 0.40 mW at idle and 1.84 to 1.27 mW on the workload (SS, after
+# hold repair, estimate), and widened the encoder branch's spread from 37
+# to 55 ps.
 set clock_cell_flavour L
 set cts_args {-sink_clustering_size 24 -sink_clustering_max_diameter 60}
+set branch_offsets {fec_lane 20 smp 35 lane 75}
+set branch_ceilings {fec_lane 410 smp 410 lane 328}
+set advance_root_registers 1
 
 # Leakage recovery on the routed database, at SS before the slew and setup
 # swaps: cells whose paths keep more than this slack (ps) go one flavour
 # slower, and any that leave a path under the setup margin go back.
 set eco_recover_margin 40
+
+# Setup margin on the flow's extraction at SS (ps). Recovery leaves many
+# paths just above the margin, and 2.0 keeps at least +15 ps at sign-off,
+# so the margin is 20 in place of 10.
+set eco_setup_margin 20
+
+# Latest register of a divided clock at SS on the routed database (ps):
+# 1.2's 411.7 at sign-off is the ceiling, less the 6 ps that 1.x allowed for
+# the two extractions.
+set eco_insertion_ceiling 405
 
 # Spare field
 # The clusters of release 1.1 (eco/spares.tcl), placed with the design

@@ -80,11 +80,13 @@ if {$corner eq "SS" && $eco_recover_margin ne ""} {
   # A swapped cell on a path that then falls under the setup margin goes
   # back. Slower cells only help hold, and the slew pass below takes back
   # any driver that breaks the slew limit.
+  # Every slack is read before any cell is swapped, since each swap makes
+  # the next read time the cell's cone again.
   set recovered {}
   foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set name [get_full_name $cell]
-    if {![regexp {_(L|SL)$} $master] || [regexp {^(ICG|TIE|SDF)} $master]} continue
+    if {![regexp {_(L|SL)$} $master] || [regexp {^(ICG|TIE|SDF|TAPCELL|FILLER|DECAP)} $master]} continue
     if {[regexp {^(clkbuf|clock_)} $name] || [regexp {/u_mux$} $name]} continue
     set worst ""
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -92,10 +94,9 @@ if {$corner eq "SS" && $eco_recover_margin ne ""} {
       if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
     }
     if {$worst ne "" && $worst < $eco_recover_margin} continue
-    set slower [swap_flavour $master {_SL _L _L _R}]
-    replace_cell $cell $slower
     dict set recovered $name $master
   }
+  dict for {name master} $recovered { replace_cell [get_cells $name] [swap_flavour $master {_SL _L _L _R}] }
   puts "eco: [dict size $recovered] cells one flavour slower for leakage"
   for {set pass 0} {$pass < 6} {incr pass} {
     set restored 0

@@ -1,6 +1,8 @@
 # Spare-cell field placed with the design (2.0): the clusters of eco/spares.tcl,
-# put at their grid points before legalization instead of into a filled layout
+# put at their grid points before legalization instead of into a filled layout.
+# eco/place.tcl gives the supply connection, and its eco_place is replaced.
 
+source eco/place.tcl
 set ::eco_removed_fillers {}
 set ::eco_route_nets {}
 
@@ -13,6 +15,8 @@ proc eco_place {inst x_um y_um} {
   set y [expr {round($y_um * $dbu)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # global_connect skips a dont_touch cell, so the supplies are joined here
+  eco_connect_supplies $inst
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
