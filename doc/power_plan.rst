@@ -113,45 +113,57 @@ Levers
 ------
 
 Each lever is judged against the baseline, the 1.2 RTL built through the 2.0 flow with no lever
-(``build/base20``), at the stage the requirements' review (H2) sets: leakage and sizing at
-placement, clock gating and the tree after the tree is built and hold is repaired, each with
-``scripts/clock_report.tcl`` for its clock cost (H3). The runs are in
-``runs/17-power-levers.rst``.
+(``build/base20``), at the stage that review row H2 sets: leakage and sizing at placement, clock
+gating and the tree after the tree is built and hold is repaired, each with
+``scripts/clock_report.tcl`` for its clock cost (H3). Run 17 (``runs/17-power-levers.rst``) has
+the builds. The gains below are from the flow's placement estimates at SS, so they compare builds
+with each other; the routed figures of a 2.0 build are the ones that count.
 
 .. list-table::
    :header-rows: 1
 
    * - Lever
      - Units
-     - Predicted gain
-     - Cost
-     - Judged at
-   * - L1, logic mapped to RVT, LVT and SLVT only where repair needs them, and recovery to RVT
-       where slack allows (placement and routed database)
+     - Predicted from run 16
+     - Measured in run 17
+     - Clock cost
+   * - L1, logic mapped to RVT, with setup repair and power recovery at placement, and
+       recovery by slack on the routed database
      - all, the encoders most
-     - up to 0.27 mW at SS in both states from the LVT leakage, and a few percent of the LVT
-       cells' dynamic power at TT (an RVT XOR2x2 draws about 4% less energy a transition)
-     - setup slack; none in the clock network
-     - placement
-   * - L2, four register-level clock gates (realign count, counter read register, aligner
-       counters, frame builder slot counters)
+     - up to 0.27 mW of leakage at SS in both states
+     - idle -0.25 mW and full load -0.55 mW at placement; leakage 0.333 to 0.106 mW
+     - none; setup at placement met after six resized cells
+   * - L2, four register-level clock gates (``REALIGNS``, the counter read register, the aligner
+       counters, the frame builder's slot counters)
      - clk_rst, csr_apb, aligner, frame_builder
-     - about 0.07 mW at idle (SS) and 0.17 mW on the workload (SS)
-     - each gate's registers arrive later by the gate's delay less one buffer level; none is a
-       port register, and the read register and the counters are crossing endpoints of the
-       counter reads only, where the capture side is the later one
-     - after the tree and hold repair
-   * - L3, the tree: LVT clock gates and scan muxes, and larger leaf clusters
+     - about 0.07 mW at idle and 0.17 mW on the workload
+     - register clock pins -0.074 mW at idle and -0.18 mW on the workload; idle -0.12 mW and full
+       load -0.32 mW after hold repair
+     - the gated registers arrive inside their branches' ranges; the slot counters sit at
+       clk_fec's earliest arrival
+   * - L3a, LVT clock gates and scan clock muxes
      - every branch
-     - fewer leaf buffers, about a fifth of the tree's 2.11 mW at TT; the LVT gates take about
-       50 ps off the encoder branch, which the other branches then need in fewer balance cells
-     - skew within a domain, which larger clusters raise
-     - after the tree and hold repair
+     - insertion only
+     - no power change; the encoder branch's latest register 453 to 390 ps after the tree
+       builder
+     - none; it gives back the insertion that 1.x spent on SLVT swaps
+   * - L3b, leaf clusters of up to 24 registers within 60 um
+     - every tree
+     - fewer leaf buffers, about a fifth of the tree's power
+     - clock trees 0.57 to 0.40 mW at idle and 1.84 to 1.27 mW on the workload; idle -0.22 mW
+     - the encoder branch's spread 37 to 55 ps, and the lane branch of clk_fec's 36 to 56 ps
    * - L4, fewer hold buffers
      - SRAM inputs, scan paths
-     - part of 0.36 mW at TT; RVT logic is slower, so hold needs fewer buffers
-     - none beyond L1's
-     - after hold repair
+     - part of 0.36 mW at TT
+     - 2,885 buffers in base20, 2,429 with L1, 2,502 with L1 and L3
+     - none beyond the levers above
+
+L3b's wider spreads are what the branch settings of 2.0 answer: the lane branch of clk_fec sits
+20 ps under the encoder branch's mean instead of 40, the clk_lane ceiling is 328 ps, and the
+capture registers of the clk_lane to clk_fec crossing that hang on late leaves are moved one
+buffer up the tree (``advance_root_registers`` in ``flow/royston_ser/clock.tcl``). Sizing was not
+taken as a lever of its own: ``repair_timing -recover_power`` at placement is its only use, and
+the routed recovery swaps flavours without resizing.
 
 Clock gates on ``scan_en`` are not used: every new gate's test enable is ``scan_mode``, as in 1.x,
 so shift mode clocks every flop and the flow's shift-mode hold repair, which frees ``scan_mode``,

@@ -162,8 +162,9 @@ if supply_pins != {max_layer}:
     faults.append(f"supply pins on {sorted(supply_pins)}")
 verdict("routing layers", not faults, "; ".join(faults[:5]) or f"signals {min_layer}-{max_layer}, supply pins on {max_layer}, nothing above")
 
-# Scan: every flop but the reset synchronizers (the only DFFASRHQN cells) is a scan flop
-plain, scan, synchronizers = [], 0, 0
+# Scan: every flop but the reset synchronizers (the only DFFASRHQN cells) and
+# the spare flops (clock tied low, in 2.0's placed field) is a scan flop
+plain, scan, synchronizers, spares = [], 0, 0, 0
 for inst in placed.getInsts():
     master = inst.getMaster()
     if not master.isSequential() or master.isBlock() or master.getName().startswith("ICG"):
@@ -172,10 +173,12 @@ for inst in placed.getInsts():
         scan += 1
     elif master.getName().startswith("DFFASRHQN"):
         synchronizers += 1
+    elif re.fullmatch(r"spare_\w+_dff", inst.getName()) and master.getName().startswith("DFFHQN"):
+        spares += 1
     else:
         plain.append(f"{inst.getName()} ({master.getName()})")
 verdict("scan flops", not plain and scan > 0,
-        "; ".join(plain[:5]) or f"{scan} scan flops, {synchronizers} reset synchronizer flops kept plain")
+        "; ".join(plain[:5]) or f"{scan} scan flops, {synchronizers} reset synchronizer flops and {spares} spare flops kept plain")
 
 # Chains, once stitched: each scan_in port leads through buffers to a scan
 # input, each flop's QN to the next scan input or to its scan_out port

@@ -157,6 +157,8 @@ proc branch_clock_pins {} {
     } else {
       continue
     }
+    # Spare flops have their clock pins tied low
+    if {[string match spare_*_dff [inst_name $inst]]} continue
     foreach name $names {
       set root [clock_root [$inst findITerm $name] $branch_of_root]
       if {$root eq ""} { error "clock: no root for [inst_name $inst]/$name" }
@@ -427,12 +429,27 @@ proc advance_inner_gates {pins} {
 # clk_fec crossing. With larger leaf clusters the tree builder hung some of
 # them on late leaves: enc_reset arrived at the encoder branch's latest, and
 # train_seq's metaframe flags at the lane branch's latest, and they set that
-# crossing at 78 to 79 ps (SS, estimate). Each such register more than 10 ps
-# later than its branch's mean has its clock pin moved one buffer up the
-# tree, up to twice. clk_smp is left alone: moving its capture registers
-# lowered the branch's mean, and the branch balance then took its latest
-# register from 345 to 403 ps.
+# crossing at 78 to 79 ps (SS, estimate). Moving them one buffer up took
+# them 40 ps ahead of the mean and clk_fec's own skew to 88 ps, so each
+# such register more than 10 ps later than its branch's mean is moved to
+# the leaf buffer of its branch within 40 um whose output arrives nearest
+# the mean, and moved back if that is no better. clk_smp is left alone:
+# moving its capture registers lowered the branch's mean, and the branch
+# balance then took its latest register from 345 to 403 ps.
+proc branch_leaves {members} {
+  set leaves {}
+  foreach pin $members {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    dict set leaves [get_full_name $cell] [get_property $driver arrival_max_rise]
+  }
+  return $leaves
+}
+
 proc advance_root_registers {pins} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   estimate_parasitics -placement
   set capture {}
   foreach path [find_timing_paths -path_delay max -from [get_clocks clk_lane] -to [get_clocks clk_fec] \
@@ -444,29 +461,42 @@ proc advance_root_registers {pins} {
   foreach branch {fec_enc fec_lane} {
     set members [dict get $pins $branch]
     set branch_mean [mean [pin_arrivals $members]]
+    set leaves [branch_leaves $members]
     foreach pin $members {
       set name [get_full_name $pin]
       if {![string match u_clk_rst/* $name] && ![dict exists $capture $name]} continue
-      for {set step 0} {$step < 2} {incr step} {
-        set late [expr {[get_property $pin arrival_max_rise] - $branch_mean}]
-        if {$late <= 10} break
-        set net [get_nets -of_objects $pin]
-        set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-        if {![llength $buffer] || ![string match BUF* [get_property $buffer ref_name]]} break
-        set buffer_name [get_full_name $buffer]
-        disconnect_pin $net $pin
-        connect_pin [get_nets -of_objects [get_pins $buffer_name/A]] $pin
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-          delete_instance $buffer
-          delete_net $net
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival - $branch_mean <= 10} continue
+      lassign [[find_inst [file dirname $name]] getLocation] x y
+      set best ""
+      set best_error 1e9
+      dict for {leaf leaf_arrival} $leaves {
+        lassign [[find_inst $leaf] getLocation] leaf_x leaf_y
+        if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > 40} continue
+        set error [expr {abs($leaf_arrival + 3 - $branch_mean)}]
+        if {$error < $best_error} {
+          set best $leaf
+          set best_error $error
         }
-        estimate_parasitics -placement
-        incr moved
-        puts [format "clock: %s moved above %s, it was %.1f ps later than the %s mean" $name $buffer_name $late $branch]
       }
+      if {$best eq ""} continue
+      set old_net [get_nets -of_objects $pin]
+      disconnect_pin $old_net $pin
+      connect_pin [get_nets -of_objects [get_pins $best/Y]] $pin
+      estimate_parasitics -placement
+      set now [get_property $pin arrival_max_rise]
+      if {abs($now - $branch_mean) >= abs($arrival - $branch_mean)} {
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin $old_net $pin
+        estimate_parasitics -placement
+        continue
+      }
+      incr moved
+      puts [format "clock: %s moved to %s, %.1f to %.1f ps against the %s mean of %.1f" \
+        $name $best $arrival $now $branch $branch_mean]
     }
   }
-  puts "clock: $moved moves of clk_fec crossing registers ([dict size $capture] capture pins from clk_lane)"
+  puts "clock: $moved clk_fec crossing registers moved to other leaves ([dict size $capture] capture pins from clk_lane)"
 }
 
 # pclk branch in shift mode
