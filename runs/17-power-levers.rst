@@ -27,9 +27,14 @@ synthesis or from a copied placement, in a folder of its own:
    * - tree20
      - as tree20b, with leaf clusters of 24 within 60 um (L3b)
      - as above
-   * - tree20c, tree20d, tree20e
-     - as tree20b and tree20, with the encoder-relative offset of the lane branch of clk_fec at
-       20 ps and a clk_lane ceiling of 328 ps; tree20e also moves late crossing registers up
+   * - tree20c
+     - as tree20b, with the lane branch of clk_fec 20 ps under the encoder branch's mean instead of
+       40 and a clk_lane ceiling of 328 ps
+     - as above
+   * - tree20d, tree20f, tree20g
+     - as tree20, with tree20c's branch settings; tree20d and tree20f also moved late crossing
+       registers of clk_fec one buffer up the tree, tree20g only to a nearby leaf when that is
+       nearer the mean
      - as above
 
 Power is ``scripts/power/idle_power.sh`` with ``BREAKDOWN=1`` (``make r20-power``) on the flow's
@@ -163,12 +168,59 @@ and from 1.841 to 1.274 mW on the workload, and widened the encoder branch from 
 
 The 1.x flow does not reproduce 1.2's clocks on a resynthesized netlist: base20's encoder branch
 reaches 444 ps at the tree stage against 416 ps in run 12, and its crossings fail. That is why
-the tree is rebuilt in 2.0 rather than kept: the LVT root and inner gates bring the encoder
-branch under 402 ps in every tree build. With the encoder branch earlier, the lane branch of
-clk_fec moves to 20 ps under its mean (tree20c, tree20d), which brings clk_fec's own skew under
-80 ps, and the clk_lane ceiling drops to 328 ps. In tree20d the clk_lane to clk_fec crossing was
-still set at 79.0 ps by ``u_clk_rst/mf_cycle[2]`` into ``u_train_seq/mf_seen[2]``, a capture
-register on a late leaf, which is what tree20e's move of late crossing registers is for.
+the tree is rebuilt in 2.0 rather than kept. The LVT root and inner gates bring the encoder branch
+under 402 ps in every tree build, and with the encoder branch earlier the other branches need new
+offsets:
+
+.. list-table:: Branch settings, after hold repair (SS, estimate)
+   :header-rows: 1
+
+   * - Figure
+     - tree20b
+     - tree20c
+     - tree20
+     - tree20d
+     - tree20f
+     - tree20g
+   * - Clusters, lane branch of clk_fec offset, register moves
+     - stock, 40, none
+     - stock, 20, none
+     - 24 in 60 um, 40, none
+     - 24 in 60 um, 20, up the tree
+     - 24 in 60 um, 20, up the tree
+     - 24 in 60 um, 20, to a leaf (none taken)
+   * - Insertion clk_lane / clk_fec / clk_smp
+     - 325.7 / 391.8 / 359.8
+     - 325.3 / 391.4 / 359.4
+     - 342.2 / 401.9 / 345.3
+     - 322.0 / 401.5 / 344.9
+     - 322.0 / 401.5 / 344.9
+     - 322.0 / 401.5 / 344.9
+   * - Skew within clk_fec
+     - 93.3
+     - 61.8
+     - 96.1
+     - 76.6
+     - 87.8
+     - 64.9
+   * - clk_lane to clk_fec, clk_fec to clk_lane crossings
+     - 78.5, 78.3
+     - 78.6, 78.4
+     - 56.5, 59.9
+     - 79.0, 60.0
+     - 60.1, 59.9
+     - 62.0, 59.9
+
+Moving a late crossing register one buffer up the tree (tree20d, tree20f) took it about 40 ps
+ahead of its branch's mean, because the buffer above a leaf is a trunk buffer, and widened
+clk_fec's own skew; in the first 2.0 build it also loaded a trunk net with 14 registers and took
+the encoder branch's latest register from 393 to 447 ps. A first form of the leaf move also chose
+leaves under the lane CRC and training gates, which would have changed what the moved registers
+hold; it was stopped before any later stage, and the move now takes only leaves that no inner gate
+stands above. tree20g, with no move taken, meets every clock target with its worst crossing at
+63.2 ps, so its settings are the 2.0 settings. After hold repair it gives 2.360 mW idle and
+18.287 mW at full load at SS (12.91%), and 23.155 mW at full load at TT, with the clock trees at
+0.389 and 1.267 mW and 2,124 hold buffers; L2's gates are not in it (its netlist is rvt20's).
 
 A check seen to fail
 --------------------

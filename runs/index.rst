@@ -173,3 +173,23 @@ together, taps included from the floorplan on.
      - 0
      - 8,807 um2 (60.6%), 44,865 instances
      - ``15-release-1.2.rst``
+   * - 16 power breakdown of release 1.2 (run 15's database), 2.0 measuring scripts
+     - e4a12f0
+     - no build; power at SS and TT on the sign-off parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``16-power-breakdown-1.2.rst``
+   * - 17 release 2.0 levers against the baseline (1.2 RTL through the 2.0 flow), nine builds
+     - 0e8e098
+     - placement, tree and hold repair (flow estimates)
+     - +10.1 (rvt20 at placement); -1.4 to +1.4 on clk_fec after the tree, before routing
+     - -1.4 at worst
+     - +11.7 to +12.0 (FF, flow)
+     - n/a
+     - n/a
+     - 8,441 to 8,718 um2 after the tree
+     - ``17-power-levers.rst``

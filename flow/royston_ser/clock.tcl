@@ -432,18 +432,23 @@ proc advance_inner_gates {pins} {
 # crossing at 78 to 79 ps (SS, estimate). Moving them one buffer up took
 # them 40 ps ahead of the mean and clk_fec's own skew to 88 ps, so each
 # such register more than 10 ps later than its branch's mean is moved to
-# the leaf buffer of its branch within 40 um whose output arrives nearest
-# the mean, and moved back if that is no better. clk_smp is left alone:
+# the leaf buffer of its branch within 40 um (100 um for the domain resets
+# beside the root) whose output arrives nearest the mean, and moved back if
+# that is no better. clk_smp is left alone:
 # moving its capture registers lowered the branch's mean, and the branch
 # balance then took its latest register from 345 to 403 ps.
+# Leaf buffers of a branch that no inner gate stands above, since a register
+# moved under a gate would change what it holds
 proc branch_leaves {members} {
   set leaves {}
   foreach pin $members {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {![llength $driver]} continue
     set cell [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $cell ref_name]]} continue
-    dict set leaves [get_full_name $cell] [get_property $driver arrival_max_rise]
+    set name [get_full_name $cell]
+    if {[dict exists $leaves $name] || ![string match BUF* [get_property $cell ref_name]]} continue
+    if {[inner_gate_of [[find_inst $name] findITerm A]] ne ""} continue
+    dict set leaves $name [get_property $driver arrival_max_rise]
   }
   return $leaves
 }
@@ -467,12 +472,15 @@ proc advance_root_registers {pins} {
       if {![string match u_clk_rst/* $name] && ![dict exists $capture $name]} continue
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival - $branch_mean <= 10} continue
+      if {[inner_gate_of [[find_inst [file dirname $name]] findITerm [file tail $name]]] ne ""} continue
       lassign [[find_inst [file dirname $name]] getLocation] x y
+      # The domain reset registers sit beside the root, far from their branch's leaves
+      set radius [expr {[string match u_clk_rst/* $name] ? 100 : 40}]
       set best ""
       set best_error 1e9
       dict for {leaf leaf_arrival} $leaves {
         lassign [[find_inst $leaf] getLocation] leaf_x leaf_y
-        if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > 40} continue
+        if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > $radius} continue
         set error [expr {abs($leaf_arrival + 3 - $branch_mean)}]
         if {$error < $best_error} {
           set best $leaf

@@ -33,6 +33,7 @@ set branch_offsets {fec_lane 20 smp 35 lane 75}
 set branch_ceilings {fec_lane 410 smp 410 lane 328}
 set advance_root_registers 1
 
+
 # Leakage recovery on the routed database, at SS before the slew and setup
 # swaps: cells whose paths keep more than this slack (ps) go one flavour
 # slower, and any that leave a path under the setup margin go back.

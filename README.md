@@ -32,12 +32,54 @@ fingerprints of run 13's layout, applied the change and gave SIGNOFF PASS. Run 1
 run 14's in all 40 fingerprints, and `signoff run --release` on its database gave SIGNOFF PASS
 (30 checks passed, record included).
 
+Release 2.0, the 1.2 function implemented again for power in the 1.2 footprint, is in progress
+and not signed off: `make signoff` now builds it (see Release 2.0 below), and `make signoff-1.2`
+builds and signs off 1.2 as run 15 did. The targets table below is still 1.2's.
+
 Release 1.1 is commit 5c30f36 (run 13, SIGNOFF PASS, and SIGNOFF PASS from `signoff run
 --release`); release 1.0 is commit ae633a8 (run 12, both passes). The frozen sources are unchanged
 since 1.0, and the RTL and test changes of 1.1 and 1.2 are patches that make applies to copies, so
 at the current commit `make signoff-1.0 THREADS=12` rebuilds and signs off the 1.0 database and
 `make signoff-1.1 THREADS=12` the 1.1 database (run 14 shows both equal to the released ones). To
 rebuild either at its own commit, check it out and run `make signoff THREADS=12`.
+
+## Release 2.0 (in progress)
+
+Release 1.2's idle standard-cell power is 14.62% of full load at SS against the 15% limit, so
+2.0 builds the 1.2 function again from synthesis, in the same outline and pins, and spends the new
+layout on power. The bench, `eco/r26.patch`, `eco/f1.patch` and the bench's data are as locked,
+so the function is checked by the same twelve runs. The plan, with 1.2's breakdown and each lever's
+predicted and measured gain, is `doc/power_plan.rst`.
+
+| Figure | 1.2 (run 15) | 2.0 target | 2.0 |
+|---|---|---|---|
+| Idle standard-cell power at SS | 3.02 mW | at most 2.65 mW (2.54 like for like) | see run 18 below |
+| Idle share at SS | 14.62% | at most 14.0% (13.50 like for like) | see run 18 below |
+| Standard-cell power on the workload at TT | 13.40 mW | at most 12.7 mW | see run 18 below |
+
+What changes from 1.2, and why (each lever was judged against the 1.2 RTL built through the same
+flow with no lever, `runs/17-power-levers.rst`):
+
+- Logic is mapped to RVT, and the timer takes a cell to LVT or SLVT only where a path needs it,
+  with power recovery at placement and a recovery by slack on the routed database. At SS, 14,565 of
+  1.2's 14,591 LVT cells had more than 100 ps of setup slack, and LVT leaked 0.32 mW of idle's
+  0.41 mW (run 16).
+- Four register-level clock gates (`power/clock_gating.patch`, after the two 1.x patches): the
+  realign count and the counter read register on clk_lane, the aligner's counters on clk_smp and
+  the frame builder's slot counters on clk_fec, each with its test enable on `scan_mode`. The
+  specification lists them.
+- The clock tree is built on LVT clock gates and scan muxes, with leaf clusters of up to 24
+  registers, and new branch offsets (`flow/royston_ser/setup_2.0.tcl`). The 1.x tree settings on
+  the resynthesized 1.2 netlist gave the encoder branch 444 ps at the tree stage, over the 420 ps
+  limit.
+- A spare field of release 1.1's clusters is placed with the design, so that 2.0 can take a
+  metal ECO as 1.1 did.
+- 2.0 measures with its own scripts (`scripts/power/`). They hold tie cells constant, which the 1.x
+  idle script charged 0.125 mW at SS in both states: 1.2 reads 2.898 mW idle and 14.10% with them.
+  The power report judges each target against the lower of its figure and the figure scaled by that
+  correction ("like for like"), so no gain comes from the change of measurement.
+- The footprint is held to a committed table of 1.2's pins (`tests/cases/footprint_1.2.txt`, made
+  by `scripts/footprint_table.py` from 1.2's LEF) by `scripts/check_footprint.py`.
 
 ## Release 1.2
 
@@ -254,6 +296,7 @@ Open, or met with little margin:
 | `flow/` | Tcl flow: common stage scripts in `flow/scripts/`, block files in `flow/royston_ser/` |
 | `scripts/` | the project's own checks and reports, and their fault tests |
 | `eco/` | releases 1.1 and 1.2: the RTL and test patches, the netlist changes, spares, ECO routing, fingerprints and their checks |
+| `power/` | release 2.0's RTL patch, the four clock gates; its flow settings are `flow/royston_ser/setup_2.0.tcl` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | table of runs, their records, and `runs/signoff.csv` |
 
@@ -264,10 +307,12 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the AS
 OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs make, Python and git
 from Debian if they are missing.
 
-The test command is `make ci`, which `.ci/run` runs. To rebuild the design and sign it off from a
-clean checkout, run `make signoff THREADS=12` (3 hours 24 minutes on 15 cores in run 15: the 1.0
+The test command is `make ci`, which `.ci/run` runs; since release 2.0 its bench, model and flow
+through placement run on the 2.0 sources. To rebuild release 1.2 and sign it off from a clean
+checkout, run `make signoff-1.2 THREADS=12` (3 hours 24 minutes on 15 cores in run 15: the 1.0
 database, its check against run 12, the 1.1 ECO, its check against run 13's layout, the 1.2 ECO
-and the sign-off); to build the hand-off views from the 1.2 database, run `make views
+and the sign-off); `make signoff THREADS=12` builds release 2.0 and signs it off, which has not yet
+given SIGNOFF PASS. To build the hand-off views from the 1.2 database, run `make views
 VIEWS_FROM=build/eco12/flow`. The tools also need GNU patch, which `.ci/run` installs.
 
 | Target | What it does |
@@ -279,9 +324,11 @@ VIEWS_FROM=build/eco12/flow`. The tools also need GNU patch, which `.ci/run` ins
 | `make early` | `signoff run --early` on the placed database |
 | `make selftest` | plants a fault for each own check and requires it to fail |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back-end stages, each saving its database; `eco` is the routed repair (threshold swaps only) |
-| `make signoff` | rebuilds every stage whose inputs changed, 1.0, the 1.1 ECO and the 1.2 ECO, runs the whole sign-off command on `signoff/royston_ser_eco12.toml` and the project's own checks (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff` | release 2.0: the 2.0 sources through every stage to GDS in `build/r20`, the whole sign-off command on `signoff/royston_ser_20.toml`, the project's own checks, the footprint against 1.2's pins, the power report and the spare report (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff-1.2` | rebuilds 1.0, the 1.1 ECO and the 1.2 ECO, and runs the whole sign-off command on `signoff/royston_ser_eco12.toml` and the project's own checks |
+| `make r20-STAGE`, `r20-power` | any flow stage target on the 2.0 build (`R20`, `R20_PATCHES` and `R20_SETTINGS` name another, such as the baseline of run 17), and the 2.0 power breakdown at a stage |
 | `make signoff-1.1`, `signoff-1.0` | the same for the 1.1 database on `signoff/royston_ser_eco.toml`, or the 1.0 database on `signoff/royston_ser.toml` |
-| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit and four-state targets check the 1.2 copy (`make bench-1.0` runs the bench on the frozen sources) |
+| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit and four-state targets check the 2.0 copy in `build/r20/src` (`make bench-1.2` and `bench-1.0` run the bench on the 1.2 copy and the frozen sources) |
 | `make eco-base-check`, `eco-edit`, `eco-route`, `eco-held-wires`, `eco-final` | the 1.1 ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires and its check, and the routed repair, fillers and GDS |
 | `make eco12-base-check`, `eco12-edit`, `eco12-route`, `eco12-held-wires`, `eco12-final`, `eco12-fingerprints` | the 1.2 ECO stages: the 1.1 layout against run 13's fingerprints, the change by metal, the routing with held wires and its check, the routed repair as a report, fillers and GDS, and the fingerprints of 1.2 with the masks that differ from 1.1 |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
@@ -295,7 +342,11 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 |---|---|
 | `scripts/clock_report.tcl` | insertion delay and skew per domain, and skew at every crossing endpoint per clock pair, at SS and FF |
 | `scripts/check_clock_edges.sh` | the generated clocks' edges in the timer against the root gate outputs of a clk_rst simulation |
-| `scripts/idle_power.sh` | idle and full-load standard-cell power by branch and cell class, judged at SS against 15% |
+| `scripts/idle_power.sh` | idle and full-load standard-cell power by branch and cell class, judged at SS against 15% (1.x) |
+| `scripts/power/idle_power.sh` | the 2.0 copy: tie cells held constant, a gate without enable activity stops it, and `BREAKDOWN=1` adds units, classes, flavours, drive strengths, the nets and register groups that switch most, the registers that hold and the low-threshold cells with slack |
+| `scripts/power/power_report.py` | the three 2.0 power figures against their targets |
+| `scripts/power/tree_report.tcl` | `scripts/clock_report.tcl` on a database not yet routed, with the flow's wire estimates |
+| `scripts/check_footprint.py` | the 2.0 LEF's die and every pin (layer, shape, place) against 1.2's table |
 | `scripts/check_slvt.py` | SLVT share of the cells |
 | `scripts/scan_shift_sim.sh` | shifts a pattern through every scan chain of the final database |
 | `eco/spare_report.tcl` | spares in use, and the free ones by type and band with the farthest register from a free spare of each type |
@@ -306,4 +357,5 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | `scripts/check_floorplan.py` | outline, utilization, macros, keep-outs, pin sides, layers and chains (in CI) |
 
 Build output goes to `build/`. Only SIGNOFF PASS from a whole `signoff run
-signoff/royston_ser_eco12.toml` counts as release 1.2 signed off.
+signoff/royston_ser_eco12.toml` counts as release 1.2 signed off, and from a whole `signoff run
+signoff/royston_ser_20.toml` as release 2.0 signed off.
