@@ -308,13 +308,63 @@ proc crossing_lane_pins {pins} {
   return [dict values $found]
 }
 
+# Leaf move of the clk_lane crossing registers (2.0)
+# A delay cell is a 35 ps step, and on run 18's tree none fitted under the
+# ceiling, so each crossing register of the lane branch more than 5 ps
+# earlier than the target is first moved to the lane leaf within 40 um that
+# no inner gate stands above and whose output arrives nearest the target,
+# and moved back if that is no better.
+proc releaf_lane_crossings {registers target} {
+  global branch_clock_pins_cache
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set lane_leaves [branch_leaves [dict get $branch_clock_pins_cache lane]]
+  set moved 0
+  foreach pin $registers {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$target - $arrival <= 5} continue
+    if {[inner_gate_of [[find_inst [file dirname $name]] findITerm [file tail $name]]] ne ""} continue
+    lassign [[find_inst [file dirname $name]] getLocation] x y
+    set best ""
+    set best_error [expr {$target - $arrival}]
+    dict for {leaf leaf_arrival} $lane_leaves {
+      lassign [[find_inst $leaf] getLocation] leaf_x leaf_y
+      if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > 40} continue
+      set error [expr {abs($leaf_arrival + 3 - $target)}]
+      if {$error < $best_error} {
+        set best $leaf
+        set best_error $error
+      }
+    }
+    if {$best eq ""} continue
+    set old_net [get_nets -of_objects $pin]
+    disconnect_pin $old_net $pin
+    connect_pin [get_nets -of_objects [get_pins $best/Y]] $pin
+    estimate_parasitics -placement
+    set now [get_property $pin arrival_max_rise]
+    if {abs($target - $now) >= abs($target - $arrival) || $now > $target + 5} {
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin $old_net $pin
+      estimate_parasitics -placement
+      continue
+    }
+    incr moved
+    puts [format "clock: %s moved to %s, %.1f to %.1f ps against %.1f" $name $best $arrival $now $target]
+  }
+  puts "clock: $moved clk_lane crossing registers moved to later leaves"
+}
+
 proc balance_crossings {pins} {
-  global clock_delay_cell branch_ceilings
+  global clock_delay_cell branch_ceilings releaf_lane_crossings branch_clock_pins_cache
   estimate_parasitics -placement
   set crossing [crossing_lane_pins $pins]
+  set target [tcl::mathfunc::max {*}[pin_arrivals [dict get $pins lane]]]
+  if {$releaf_lane_crossings} {
+    set branch_clock_pins_cache $pins
+    releaf_lane_crossings $crossing $target
+  }
   set groups {}
   foreach pin $crossing { dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin }
-  set target [tcl::mathfunc::max {*}[pin_arrivals [dict get $pins lane]]]
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set ceiling [dict get $branch_ceilings lane]
   set step 35.0

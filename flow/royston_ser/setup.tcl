@@ -74,6 +74,7 @@ set place_spares 0
 set clock_cell_flavour ""
 set cts_args {}
 set advance_root_registers 0
+set releaf_lane_crossings 0
 
 # Leakage recovery on the routed database: the setup slack (ps) above which
 # a cell goes one flavour slower, or empty for none (2.0 only)

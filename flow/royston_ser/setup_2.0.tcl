@@ -33,6 +33,11 @@ set branch_offsets {fec_lane 20 smp 35 lane 75}
 set branch_ceilings {fec_lane 410 smp 410 lane 328}
 set advance_root_registers 1
 
+# The clk_lane registers that cross into the divided clocks move to later
+# leaves of their branch before any delay cell goes in, since a delay cell's
+# 35 ps step fitted under the ceiling on none of their leaf nets in run 18.
+set releaf_lane_crossings 1
+
 
 # Leakage recovery on the routed database, at SS before the slew and setup
 # swaps: cells whose paths keep more than this slack (ps) go one flavour

@@ -1,0 +1,76 @@
+Run 18: the first full build of release 2.0
+============================================
+
+Run 18 is the first build of the 2.0 sources (the two 1.x patches and ``power/clock_gating.patch``)
+with the 2.0 settings, at 12 threads in ``build/r20``. Synthesis to detailed placement ran as
+``make r20-final THREADS=12`` in the working tree of commit 8c0dae2. The settings file changed
+after that (comments and the routed-repair margins), and every stage's stamp holds it, so make
+would have started again from synthesis; the tree stage and everything after it were therefore
+run by hand on the same folder, with the same stage scripts and environment as the Makefile's
+rules (``FLOW_BUILD=build/r20/flow``, ``FLOW_SETTINGS=flow/royston_ser/setup_2.0.tcl``,
+``THREADS=12``), from the scripts of commit f2322b2. It is a development run, not the release run,
+which is one ``make signoff THREADS=12`` from a clean checkout.
+
+The spare field
+---------------
+
+The spare field, new in the flow, stopped three runs before this one got through:
+
+::
+
+    Error: detail_place.tcl, 32 840 supply pins are not connected
+    FAIL  scan flops: spare_lane_0_dff (DFFHQNx1_ASAP7_75t_R); spare_lane_1_dff ...
+    Error: clock_tree.tcl, 45 clock: no root for spare_lane_0_dff/CLK
+
+The first two came from clean-clone CI rehearsals and the third from run 18's first tree stage.
+The spares are dont_touch, so ``global_connect`` skipped them, and the field now joins each spare's
+supplies as it places it. The spare flops are plain by design (clock tied low), so the floorplan
+check counts them apart, and the branch pin list of the tree stage leaves them out, as the clock
+report does.
+
+The tree
+--------
+
+The tree stage ran four times on run 18's placement, each time with the change that the one
+before showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Crossing registers
+     - Result at the tree stage (SS, estimate)
+   * - 1
+     - late ones moved one buffer up, up to twice
+     - 14 registers moved onto the trunk net above leaf 5 took the encoder branch's latest
+       register from 393 to 447 ps and its spread to 124 ps
+   * - 2
+     - late ones moved to a leaf within 40 um
+     - insertion 315.5 / 393.9 / 374.0 ps; clk_lane to clk_fec crossing 94.8 ps and clk_fec to
+       clk_lane 89.2 ps, both set by ``u_clk_rst/enc_reset_reg`` at 391 ps, beside the root and far
+       from every encoder leaf
+   * - 3
+     - as 2, and the clk_lane crossing registers raised to 322 ps with BUFx2 delay cells
+     - the one BUFx2 that went in took its leaf net of 11 registers from 298 to 342 ps, over the
+       328 ps ceiling; the BUFx2 form was taken out again
+   * - 4
+     - as 2, with 100 um for the domain resets beside the root
+     - enc_reset moved from 393 to 382 ps; clk_lane to clk_fec 93.0 ps (``slot_cycle[3]`` into
+       ``u_frame_builder/cycle_seen[3]``), clk_fec to clk_lane 79.6 ps, clk_lane to clk_smp 76.3 ps
+
+So on the 2.0 netlist the lane branch (296 to 316 ps) sits too early for the encoder branch's late
+registers (up to 394 ps), where run 17's tree20g, on rvt20's netlist, had 62 ps. The larger
+clusters gave the 2.0 netlist's encoder branch a spread of 70 ps, against 55 ps on rvt20's.
+Attempt 4 went on to routing, for the back-end stages and the routed power; its crossings are
+known to miss.
+
+A fifth tree stage on the same placement (``build/tree20i``, 4 threads) also moved the clk_lane
+crossing registers, before any delay cell, to the latest lane leaf within 40 um that no inner gate
+stands above (``releaf_lane_crossings``). It moved 27 of the 77, and at the tree stage every clock
+item passed: insertion 318.7 / 393.9 / 374.0 ps, clk_fec skew 69.6 ps, and the crossings 72.5
+(clk_lane to clk_fec), 74.8 (clk_fec to clk_lane), 62.2, 66.1 and 34.7 ps. The two clk_fec
+crossings are inside 1.2's 78.1 ps by only 3 to 6 ps, less than the tree stage's estimate and
+sign-off have differed by (clk_lane insertion read 12 ps later at sign-off in 1.x), so the setting
+goes into the next build rather than closing the item. Routing went on from attempt 4, which was already in global
+route.
+

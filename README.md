@@ -233,7 +233,28 @@ accepted (`sdc`), the two misses of run 10. Release 1.2 (review row F1, a metal-
 layout) is signed off: run 15 gave SIGNOFF PASS from one `make signoff` in a clean clone and from
 `signoff run --release`, with `frozen` holding the base layers of 1.1.
 
-Open, or met with little margin:
+Open in release 2.0, which is not signed off:
+
+- No 2.0 build has yet passed the sign-off command. Run 18, the first full build, met hold after
+  the tree stage, but on the 2.0 netlist its clk_lane to clk_fec crossing is 93.0 ps at the tree
+  stage (SS, estimate): the lane branch sits at 296 to 316 ps while the encoder branch's late
+  registers reach 394 ps. Run 17's tree settings gave 62 ps on the netlist without the four gates
+  and the spares. The next step is the lane branch's offset or the encoder branch's spread, at the
+  tree stage, before a release run.
+- The power targets are not yet measured on a routed 2.0 database. After hold repair, on the
+  flow's estimates, run 17's best tree (without the gates) read 2.36 mW idle and 12.91% at SS.
+- Run 18 added 3,352 hold buffers (1,629 of them for shift mode, against 241 in run 17's tree
+  builds), which the gated registers' chains are the first suspect for.
+- The flow scripts gained the 2.0 settings, each off unless `flow/royston_ser/setup_2.0.tcl` sets
+  it, so the 1.x stages run the same commands; no clean rebuild of 1.0, 1.1 or 1.2 has yet shown
+  their fingerprints unchanged at this commit.
+- A new mutant of the 2.0 draw survives: bit 29 of `REALIGNS` stuck at 0 in the counter read
+  multiplexer (`csr_read_port.sv`). The bench would need a `REALIGNS` read with bit 29 set, which
+  takes 2^29 realigns or a forced count; the bench is locked for this release. The FIFO write strobe
+  in shift mode survives as before.
+- The views and `doc/integration.rst` are still 1.2's.
+
+Open in release 1.2, or met with little margin:
 
 - Hold at FF is +3.2 ps in both modes, at SRAM write-data pins. The path is a flop and one RVT
   inverter, and the macro's clock arrives 45 ps after the flop's. The routed repair moved the two
