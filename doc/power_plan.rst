@@ -53,7 +53,7 @@ Measured with the 2.0 scripts, 1.2 (run 15's database and sign-off parasitics) g
 and 20.553 mW at full load at SS, a share of 14.10%. The 0.125 mW between that and run 15's
 3.023 mW is the tie-cell correction alone, not a change in the design. 2.0 is therefore also judged
 against like-for-like targets, each scaled by the same correction: 2.54 mW idle and a 13.50% share
-at SS. ``scripts/power/power_report.sh`` prints both. The workload target is on the sign-off
+at SS. ``scripts/power/power_report.py`` prints both. The workload target is on the sign-off
 command's figure, which the correction does not touch.
 
 Where 1.2's power goes

@@ -74,3 +74,96 @@ sign-off have differed by (clk_lane insertion read 12 ps later at sign-off in 1.
 goes into the next build rather than closing the item. Routing went on from attempt 4, which was already in global
 route.
 
+
+Routing and the routed repair
+-----------------------------
+
+Global routing had no overflow (31% of the M2 to M7 resources used), and detailed routing ended
+with 0 violations (15,168, 2,570, ..., 14, 4, 0 over its iterations). The routed repair's SS round
+sent 104 cells one flavour slower for leakage and took 4 back, so the placement-stage recovery had
+already left few LVT cells with slack; its FF rounds swapped nothing. On the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - Run 18
+   * - Setup at SS, clk_fec / clk_smp / clk_lane
+     - +22.7 / +25.1 / +123.5 ps
+   * - Hold at FF, func
+     - +6.4 ps (clk_smp)
+   * - Hold at FF, shift
+     - -28.4 ps at 34 endpoints, every one an APB output port (``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``)
+   * - Insertion at SS, clk_lane / clk_fec / clk_smp
+     - 317.4 / 404.4 / 400.9 ps
+   * - Skew at SS, clk_fec within its domain; crossings
+     - 94.3 ps; clk_lane to clk_fec 94.6, clk_lane to clk_smp 97.4, clk_smp to clk_lane 86.0,
+       clk_fec to clk_lane 72.1 ps
+   * - Hold buffers
+     - 3,544 at sign-off's count
+
+The shift-mode misses at the APB outputs come from the pclk branch's shift balance, which puts
+pclk's mean at clk_lane's: the port budgets in shift mode count from the mean over every
+register, and with the divided branches later in 2.0 that mean moved away from clk_lane's. The
+clock misses are attempt 4's, as the tree stage showed.
+
+Power
+-----
+
+The sign-off command's power check alone (``signoff run signoff/royston_ser_20.toml --only power``)
+on run 18's final database gave ``power_mw`` 38.270 with the macros at 25.888, so 12.382 mW of
+standard cells on the workload at TT, against 1.2's 13.404 mW and the 12.7 mW target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off power at TT, workload
+     - 1.2 (run 15)
+     - 2.0 (run 18)
+   * - Standard cells
+     - 13.404 mW
+     - 12.382 mW
+   * - Clock tree
+     - 2.113 mW (838 cells)
+     - 1.537 mW (610 cells)
+   * - Encoders A and B
+     - 5.261 mW
+     - 5.111 mW
+   * - Hold buffers
+     - 0.364 mW (3,373)
+     - 0.346 mW (3,544)
+   * - Leakage
+     - 0.028 mW
+     - 0.010 mW
+
+This database misses clock targets, so the figure is not the release's; it shows what the levers
+give on a routed 2.0 layout.
+
+The 2.0 idle script on the same database, with the flow's SS extraction (``9_final.spef``; the
+sign-off command's parasitics were not written, since its whole run was not made) and the flow's
+own extraction at TT, and the power report on both:
+
+::
+
+    corner      load_mw    idle_mw    share
+    SS           19.052      2.539   13.33%
+    TT           24.076      3.030   12.58%
+
+    figure                               1.2 run 15 1.2 run 16      2.0   target     like  verdict
+    idle standard cells at SS (mW)            3.023      2.898    2.539     2.65     2.54  met
+    idle share at SS (%)                     14.620     14.100   13.325    14.00    13.50  met
+    workload standard cells at TT (mW)       13.400     13.400   12.382    12.70    12.70  met
+    POWER REPORT PASS
+
+The idle figure meets the like-for-like target by 0.001 mW, on the flow's extraction rather than
+the sign-off parasitics, so it is not yet a margin. At idle the clock tree is 0.478 mW, the hold
+buffers 0.218 mW (0.063 mW in run 17's tree20g) and leakage 0.163 mW.
+
+What was not run
+----------------
+
+The whole sign-off command, the project's other checks (scan shift, four-state, interface
+timing, footprint, spare report), the GDS and the views. The release run, one ``make signoff
+THREADS=12`` from a clean checkout, comes once the clock targets are met at the tree stage with
+margin and the shift-mode misses at the APB outputs are mended.

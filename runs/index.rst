@@ -193,3 +193,13 @@ together, taps included from the floorplan on.
      - n/a
      - 8,441 to 8,718 um2 after the tree
      - ``17-power-levers.rst``
+   * - 18 first full build of release 2.0 (development run), sign-off power check only
+     - a7d6475
+     - detailed route (0 violations), routed repair, fillers; no GDS
+     - +22.7 (clk_fec, flow's extraction at SS)
+     - 0
+     - -28.4 (FF, shift, APB outputs)
+     - 0
+     - 0 router violations
+     - n/a
+     - ``18-first-2.0-build.rst``

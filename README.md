@@ -51,11 +51,15 @@ layout on power. The bench, `eco/r26.patch`, `eco/f1.patch` and the bench's data
 so the function is checked by the same twelve runs. The plan, with 1.2's breakdown and each lever's
 predicted and measured gain, is `doc/power_plan.rst`.
 
-| Figure | 1.2 (run 15) | 2.0 target | 2.0 |
+| Figure | 1.2 (run 15) | 2.0 target | Run 18, the first 2.0 build (not signed off) |
 |---|---|---|---|
-| Idle standard-cell power at SS | 3.02 mW | at most 2.65 mW (2.54 like for like) | see run 18 below |
-| Idle share at SS | 14.62% | at most 14.0% (13.50 like for like) | see run 18 below |
-| Standard-cell power on the workload at TT | 13.40 mW | at most 12.7 mW | see run 18 below |
+| Idle standard-cell power at SS | 3.02 mW | at most 2.65 mW (2.54 like for like) | 2.539 mW, on the flow's extraction |
+| Idle share at SS | 14.62% | at most 14.0% (13.50% like for like) | 13.33%, on the flow's extraction |
+| Standard-cell power on the workload at TT | 13.40 mW | at most 12.7 mW | 12.38 mW, the sign-off command's power check |
+
+Run 18's database misses clock targets (its clk_lane to clk_fec crossing is 94.6 ps and its shift
+hold at the APB outputs -28.4 ps), so these figures show what the levers give on a routed 2.0
+layout, not the release's (`runs/18-first-2.0-build.rst`).
 
 What changes from 1.2, and why (each lever was judged against the 1.2 RTL built through the same
 flow with no lever, `runs/17-power-levers.rst`):
@@ -235,16 +239,20 @@ layout) is signed off: run 15 gave SIGNOFF PASS from one `make signoff` in a cle
 
 Open in release 2.0, which is not signed off:
 
-- No 2.0 build has yet passed the sign-off command. Run 18, the first full build, met hold after
-  the tree stage, but on the 2.0 netlist its clk_lane to clk_fec crossing is 93.0 ps at the tree
-  stage (SS, estimate): the lane branch sits at 296 to 316 ps while the encoder branch's late
-  registers reach 394 ps. Run 17's tree settings gave 62 ps on the netlist without the four gates
-  and the spares. The next step is the lane branch's offset or the encoder branch's spread, at the
-  tree stage, before a release run.
-- The power targets are not yet measured on a routed 2.0 database. After hold repair, on the
-  flow's estimates, run 17's best tree (without the gates) read 2.36 mW idle and 12.91% at SS.
-- Run 18 added 3,352 hold buffers (1,629 of them for shift mode, against 241 in run 17's tree
-  builds), which the gated registers' chains are the first suspect for.
+- No 2.0 build has yet passed the sign-off command. Run 18, the first full build, routed with 0
+  violations, but on the 2.0 netlist its clk_lane to clk_fec crossing was 93.0 ps at the tree
+  stage and 94.6 ps routed (SS): the lane branch sits at 296 to 316 ps while the encoder branch's
+  late registers reach 394 ps. Moving the clk_lane crossing registers to later leaves, now in the
+  2.0 settings, gave 72.5 and 74.8 ps for the two clk_fec crossings at the tree stage of the same
+  placement, inside 1.2's 78.1 ps by too little to call met.
+- The power targets are met on run 18 only as far as it goes: idle by 0.001 mW against the
+  like-for-like 2.54 mW, on the flow's extraction, and the workload at 12.38 mW from the sign-off
+  command's power check alone, on a database that misses clock targets.
+- Run 18's shift-mode hold fails at the 34 APB outputs (-28.4 ps at FF): the pclk branch is
+  balanced for shift mode to clk_lane's mean, while the shift port budgets count from the mean over
+  every register, which 2.0's later divided branches moved.
+- Run 18 added 3,352 hold buffers before routing (1,629 of them for shift mode, against 241 in run
+  17's tree builds), 0.22 mW at idle against 0.06 mW in run 17's best tree; the cause is not found.
 - The flow scripts gained the 2.0 settings, each off unless `flow/royston_ser/setup_2.0.tcl` sets
   it, so the 1.x stages run the same commands; no clean rebuild of 1.0, 1.1 or 1.2 has yet shown
   their fingerprints unchanged at this commit.
