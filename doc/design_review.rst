@@ -316,7 +316,7 @@ make target.
        15, a clean build on a new machine, against the committed fingerprints
    * - H1
      - New clock gates with their test enable on ``scan_en`` stay closed in every hold repair
-       session, since the shift constraints hold ``scan_en`` at 1 and the flow frees ``scan_mode``
+       run, since the shift constraints hold ``scan_en`` at 1 and the flow frees ``scan_mode``
        alone, so their registers' shift paths would get no hold repair though sign-off times them.
      - serious
      - Every 2.0 gate's test enable is ``scan_mode``, as in 1.x (``power/clock_gating.patch``).

@@ -103,9 +103,12 @@ already left few LVT cells with slack; its FF rounds swapped nothing. On the flo
    * - Hold buffers
      - 3,544 at sign-off's count
 
-The shift-mode misses at the APB outputs come from the pclk branch's shift balance, which puts
-pclk's mean at clk_lane's: the port budgets in shift mode count from the mean over every
-register, and with the divided branches later in 2.0 that mean moved away from clk_lane's. The
+The shift-mode misses at the APB outputs appeared only after detailed routing: the global-route
+repair left shift hold at +10.7 ps (from -3.1 ps at 4 endpoints), and the routed database's
+extraction read -28.4 ps at the 34 APB outputs. The port budgets in shift mode count from the mean
+clock arrival over every register, while the pclk branch is balanced for shift mode to clk_lane's
+mean, and 2.0's later divided branches moved the first away from the second; why routing moved the
+outputs by 39 ps more was not found. The
 clock misses are attempt 4's, as the tree stage showed.
 
 Power

@@ -248,9 +248,10 @@ Open in release 2.0, which is not signed off:
 - The power targets are met on run 18 only as far as it goes: idle by 0.001 mW against the
   like-for-like 2.54 mW, on the flow's extraction, and the workload at 12.38 mW from the sign-off
   command's power check alone, on a database that misses clock targets.
-- Run 18's shift-mode hold fails at the 34 APB outputs (-28.4 ps at FF): the pclk branch is
-  balanced for shift mode to clk_lane's mean, while the shift port budgets count from the mean over
-  every register, which 2.0's later divided branches moved.
+- Run 18's shift-mode hold fails at the 34 APB outputs (-28.4 ps at FF on the routed database,
+  +10.7 ps at global route): the pclk branch is balanced for shift mode to clk_lane's mean, while
+  the shift port budgets count from the mean over every register, which 2.0's later divided
+  branches moved; what routing added is not found.
 - Run 18 added 3,352 hold buffers before routing (1,629 of them for shift mode, against 241 in run
   17's tree builds), 0.22 mW at idle against 0.06 mW in run 17's best tree; the cause is not found.
 - The flow scripts gained the 2.0 settings, each off unless `flow/royston_ser/setup_2.0.tcl` sets
