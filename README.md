@@ -80,7 +80,7 @@ flow with no lever, `runs/17-power-levers.rst`):
   metal ECO as 1.1 did.
 - 2.0 measures with its own scripts (`scripts/power/`). They hold tie cells constant, which the 1.x
   idle script charged 0.125 mW at SS in both states: 1.2 reads 2.898 mW idle and 14.10% with them.
-  The power report judges each target against the lower of its figure and the figure scaled by that
+  The power report judges each figure against the lower of its target and the target scaled by that
   correction ("like for like"), so no gain comes from the change of measurement.
 - The footprint is held to a committed table of 1.2's pins (`tests/cases/footprint_1.2.txt`, made
   by `scripts/footprint_table.py` from 1.2's LEF) by `scripts/check_footprint.py`.
