@@ -163,6 +163,14 @@ The idle figure meets the like-for-like target by 0.001 mW, on the flow's extrac
 the sign-off parasitics, so it is not yet a margin. At idle the clock tree is 0.478 mW, the hold
 buffers 0.218 mW (0.063 mW in run 17's tree20g) and leakage 0.163 mW.
 
+CI
+--
+
+CI now runs its bench, model and flow through placement on the 2.0 sources. A clean clone of
+commit 5a52fa5, run by ``.ci/run`` with an empty HOME and nothing else running, passed in 19.9
+minutes (selftest 35 of 35; mutants 28 of 30 and 20 of 20, the new survivor being
+bit 29 of ``REALIGNS`` in the read multiplexer).
+
 What was not run
 ----------------
 
