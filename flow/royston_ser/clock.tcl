@@ -564,16 +564,60 @@ proc advance_root_registers {pins} {
 # cells go in behind the pclk mux until the branch's mean arrival is within
 # half a cell of the clk_lane branch's. pclk is asynchronous in functional
 # mode and its crossings ignore clock latency, so the delay costs nothing there.
+#
+# With scan_mode free, arrival_max_rise at a register's clock pin also holds
+# the unclocked arrival through the clock muxes' select inputs, and in run 18
+# it read the pclk registers at 291 ps where their clock arrived at 157 ps
+# (FF, placement estimate). With pclk_shift_reference all (2.0), the branch
+# is measured by its clock arrivals alone and balanced to the mean over every
+# register, which is where the shift-mode port budgets count from; the
+# macros' clock pins are left out of that mean, as the budgets leave them.
+proc clock_arrivals {pins} {
+  sta::worst_slack_cmd max
+  set values {}
+  foreach pin $pins {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![string match "*(clock prop)*" [$path tag]]} continue
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $paths finish
+    if {$latest eq ""} { error "clock: no propagated clock arrival at [get_full_name $pin]" }
+    lappend values $latest
+  }
+  return $values
+}
+
+proc shift_reference_pins {pins} {
+  set all {}
+  dict for {branch members} $pins {
+    foreach pin $members {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { lappend all $pin }
+    }
+  }
+  return $all
+}
+
 proc balance_pclk_for_shift {pins} {
-  global clock_delay_cell
+  global clock_delay_cell pclk_shift_reference
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set mux u_clk_rst/u_mux_pclk/u_mux
   set step 20.0
   set added 0
+  if {$pclk_shift_reference eq "all"} {
+    set measure clock_arrivals
+    set reference [shift_reference_pins $pins]
+  } else {
+    set measure pin_arrivals
+    set reference [dict get $pins lane]
+  }
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
-    set pclk_mean [mean [pin_arrivals [dict get $pins pclk]]]
-    set lane_mean [mean [pin_arrivals [dict get $pins lane]]]
+    set pclk_mean [mean [$measure [dict get $pins pclk]]]
+    set lane_mean [mean [$measure $reference]]
     if {$lane_mean - $pclk_mean <= $step / 2} break
     lassign [[find_inst $mux] getLocation] x y
     insert_buffer -buffer_cell $clock_delay_cell -net [get_nets -of_objects [get_pins $mux/Y]] \
@@ -581,9 +625,10 @@ proc balance_pclk_for_shift {pins} {
       -buffer_name clock_balance_pclk_$added -net_name clock_balance_pclk_$added
     incr added
     estimate_parasitics -placement
-    set step [expr {[mean [pin_arrivals [dict get $pins pclk]]] - $pclk_mean}]
+    set step [expr {[mean [$measure [dict get $pins pclk]]] - $pclk_mean}]
     if {$step <= 1.0} { error "clock: a delay cell on the pclk branch added $step ps" }
   }
-  puts [format "clock: %d delay cells on the pclk branch, means %.1f (pclk) and %.1f ps (clk_lane)" $added \
-    [mean [pin_arrivals [dict get $pins pclk]]] [mean [pin_arrivals [dict get $pins lane]]]]
+  puts [format "clock: %d delay cells on the pclk branch, means %.1f (pclk) and %.1f ps (%s)" $added \
+    [mean [$measure [dict get $pins pclk]]] [mean [$measure $reference]] \
+    [expr {$pclk_shift_reference eq "all" ? "every register, clock arrivals" : "clk_lane"}]]
 }

@@ -80,6 +80,21 @@ set releaf_lane_crossings 0
 # a cell goes one flavour slower, or empty for none (2.0 only)
 set eco_recover_margin ""
 
+# Hold repair sessions read the constraints after the parasitics, so that
+# the port budgets count from the register nearest the mean arrival on
+# those parasitics rather than on bare pins (2.0 only)
+set constraints_after_parasitics 0
+
+# The mean that the pclk branch is balanced to in shift mode: lane (the
+# clk_lane branch's, by arrival_max_rise) or all (every register's clock
+# arrival, which the shift-mode port budgets count from; 2.0 only)
+set pclk_shift_reference lane
+
+# Clock skew swaps on the routed database at SS: the domain and crossing
+# skew (ps) that the leaf buffers' flavour swaps aim for, or empty for none
+# (2.0 only)
+set eco_clock_skew_target ""
+
 # A later release's settings, read over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   foreach settings $::env(FLOW_SETTINGS) { source $settings }

@@ -58,3 +58,20 @@ set eco_insertion_ceiling 405
 # The clusters of release 1.1 (eco/spares.tcl), placed with the design
 # before legalization, so that 2.0 can take a metal ECO as 1.1 did.
 set place_spares 1
+
+# Shift mode
+# The hold repair sessions read the constraints on their parasitics, and
+# the pclk branch is balanced in shift mode to the mean clock arrival over
+# every register, where the shift-mode port budgets count from. In run 18
+# the old measure read the pclk registers 134 ps late, the branch got 2
+# delay cells, and the APB outputs missed hold in shift mode by 28 ps at FF.
+set constraints_after_parasitics 1
+set pclk_shift_reference all
+
+# Clock skew swaps on the routed database: the leaf and inner clock cells
+# ahead of the registers that set a domain's or a crossing's skew beyond
+# 70 ps go one flavour faster or slower, with no register taken past its
+# domain's ceiling (1.2's 339.9 and 411.7 ps at sign-off, less 12 and 6 ps
+# for the two extractions).
+set eco_clock_skew_target 70
+set eco_clock_ceilings {clk_lane 328 clk_fec 405 clk_smp 405}

@@ -72,6 +72,158 @@ proc clock_path_cells {pin} {
   return $cells
 }
 
+# Clock skew swaps (2.0)
+# The tree stage balances the branches on placement estimates, and routing
+# then moved single branches by up to 35 ps (run 18: the frame builder's
+# counter leaves 14 ps earlier, a word FIFO entry 23 ps later). Here, on the
+# extracted database, the registers that set a domain's skew or a crossing's
+# skew beyond the target have the nearest clock cell ahead of them swapped
+# one flavour: faster ahead of a late register, slower ahead of an early
+# one. A swap keeps the footprint and pins, so no wire changes. A cell moves
+# in one direction only, a cell whose registers are wanted both earlier and
+# later is left alone, and no register is taken later than its domain's
+# ceiling. The domains and crossings are those of scripts/clock_report.tcl:
+# every register clock pin binned by its clock (the macros' with clk_smp),
+# and every register pair that a timed path joins across two core clocks.
+proc clock_domain_pins {} {
+  set domains {clk_lane {} clk_fec {} clk_smp {}}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */u_macro/*clk]] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_full_name $clocks]
+    if {[dict exists $domains $clock]} { dict lappend domains $clock $pin }
+  }
+  return $domains
+}
+
+proc clock_crossing_pairs {domains} {
+  set pin_clock {}
+  dict for {clock pins} $domains {
+    foreach pin $pins { dict set pin_clock [get_full_name $pin] $clock }
+  }
+  set pairs {}
+  foreach launch {clk_lane clk_fec clk_smp} {
+    foreach capture {clk_lane clk_fec clk_smp} {
+      if {$launch eq $capture} continue
+      set paths [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      set endpoints [lmap path $paths {get_property $path endpoint}]
+      if {![llength $endpoints]} continue
+      foreach start [get_fanin -to $endpoints -startpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $start]
+        if {![dict exists $pin_clock $name] || [dict get $pin_clock $name] ne $launch} continue
+        set ends {}
+        foreach path [find_timing_paths -path_delay max -from $start -to [get_clocks $capture] \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+          set clock_pin [get_property $path endpoint_clock_pin]
+          if {$clock_pin eq "" || $clock_pin eq "NULL"} continue
+          lappend ends [get_full_name $clock_pin]
+        }
+        foreach capture_pin $ends {
+          if {[dict exists $pin_clock $capture_pin]} { dict set pairs [list $name $capture_pin] 1 }
+        }
+      }
+    }
+  }
+  return [dict keys $pairs]
+}
+
+proc clock_skew_swaps {target ceilings} {
+  set domains [clock_domain_pins]
+  set pairs [clock_crossing_pairs $domains]
+  set pin_of {}
+  set domain_of {}
+  set cells_of {}
+  set sinks_of {}
+  dict for {clock pins} $domains {
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      dict set pin_of $name $pin
+      dict set domain_of $name $clock
+      set cells [lmap cell [clock_path_cells $pin] {get_full_name $cell}]
+      dict set cells_of $name $cells
+      foreach cell $cells { dict lappend sinks_of $cell $name }
+    }
+  }
+  puts "eco: clock skew swaps over [dict size $pin_of] clock pins and [llength $pairs] crossing pairs, target $target ps"
+  set moved {}
+  set swaps 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set arrival {}
+    dict for {name pin} $pin_of { dict set arrival $name [get_property $pin arrival_max_rise] }
+    set late {}
+    set early {}
+    set worst {}
+    dict for {clock pins} $domains {
+      set values [lsort -real [lmap pin $pins {dict get $arrival [get_full_name $pin]}]]
+      set low [lindex $values 0]
+      set high [lindex $values end]
+      dict set worst $clock [expr {$high - $low}]
+      if {$high - $low <= $target} continue
+      # The end with fewer registers beyond the target moves first
+      set above {}
+      set below {}
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        set time [dict get $arrival $name]
+        if {$time > $low + $target} { lappend above $name }
+        if {$time < $high - $target} { lappend below $name }
+      }
+      if {[llength $above] <= [llength $below]} { foreach name $above { dict set late $name 1 } }
+      if {[llength $below] <= [llength $above]} { foreach name $below { dict set early $name 1 } }
+    }
+    foreach pair $pairs {
+      lassign $pair launch capture
+      set difference [expr {[dict get $arrival $launch] - [dict get $arrival $capture]}]
+      set key "[dict get $domain_of $launch]>[dict get $domain_of $capture]"
+      if {![dict exists $worst $key] || abs($difference) > [dict get $worst $key]} { dict set worst $key [expr {abs($difference)}] }
+      if {$difference > $target} {
+        dict set late $launch 1
+        dict set early $capture 1
+      } elseif {-$difference > $target} {
+        dict set late $capture 1
+        dict set early $launch 1
+      }
+    }
+    puts "eco: clock skew pass $pass: [dict size $late] late and [dict size $early] early pins; worst [join [lmap {k v} $worst {format %s=%.1f $k $v}] {, }]"
+    if {![dict size $late] && ![dict size $early]} break
+
+    # The nearest cell that may move each way, and its verdict
+    set wanted {}
+    foreach {group way order} [list $late faster {_R _L _L _SL} $early slower {_SL _L _L _R}] {
+      foreach name [dict keys $group] {
+        foreach cell [dict get $cells_of $name] {
+          if {[dict exists $moved $cell] && [dict get $moved $cell] ne $way} break
+          set master [get_property [get_cells $cell] ref_name]
+          if {[swap_flavour $master $order] eq ""} continue
+          dict set wanted $cell $way
+          break
+        }
+      }
+    }
+    set changed 0
+    dict for {cell way} $wanted {
+      set opposite [expr {$way eq "faster" ? $early : $late}]
+      set blocked 0
+      foreach sink [dict get $sinks_of $cell] {
+        if {[dict exists $opposite $sink]} { set blocked 1; break }
+        if {$way eq "slower" && [dict get $arrival $sink] + 20 > [dict get $ceilings [dict get $domain_of $sink]]} { set blocked 1; break }
+      }
+      if {$blocked} continue
+      set instance [get_cells $cell]
+      set master [get_property $instance ref_name]
+      set swapped [swap_flavour $master [expr {$way eq "faster" ? {_R _L _L _SL} : {_SL _L _L _R}}]]
+      replace_cell $instance $swapped
+      dict set moved $cell $way
+      incr changed
+      incr swaps
+      puts "eco: $cell $master to $swapped, [llength [dict get $sinks_of $cell]] clock pins $way"
+    }
+    if {!$changed} break
+  }
+  return $swaps
+}
+
 set swaps 0
 if {$corner eq "SS" && $eco_recover_margin ne ""} {
   # Leakage recovery (2.0)
@@ -87,8 +239,15 @@ if {$corner eq "SS" && $eco_recover_margin ne ""} {
     set master [get_property $cell ref_name]
     set name [get_full_name $cell]
     if {![regexp {_(L|SL)$} $master] || [regexp {^(ICG|TIE|SDF|TAPCELL|FILLER|DECAP)} $master]} continue
-    if {[regexp {^(clkbuf|clock_)} $name] || [regexp {/u_mux$} $name]} continue
+    if {[regexp {^(clkbuf|clock_|delaybuf)} $name] || [regexp {/u_mux$} $name]} continue
+    # Nor any other cell of the clock network: in run 18 the tree builder's
+    # delaybuf_0_ went to RVT here and took the clk_smp registers 17 ps later
     set worst ""
+    set clocked 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $pin]} { set clocked 1 }
+    }
+    if {$clocked} continue
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
@@ -145,6 +304,10 @@ if {$corner eq "SS"} {
       }
       if {!$changed} break
     }
+  }
+
+  if {$eco_clock_skew_target ne ""} {
+    incr swaps [clock_skew_swaps $eco_clock_skew_target $eco_clock_ceilings]
   }
 
   set_max_transition $eco_slew_limit [current_design]

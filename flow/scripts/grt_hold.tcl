@@ -17,8 +17,20 @@ set_dont_use_cells
 source $platform/setRC.tcl
 source flow/royston_ser/clock.tcl
 set ::clock_tree_built 1
-read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
-shift_mode_gates $mode
+# The port budgets take the register nearest the mean arrival as their
+# reference when the constraints are read, so with
+# constraints_after_parasitics they are read on the global route's
+# parasitics. Read before them, on bare pins, run 18's shift-mode budgets
+# took u_clk_rst/lane_enable_reg as their reference, and the APB outputs
+# read +12.0 ps of hold at FF on 7_2_hold.odb; read after them, the
+# reference was an encoder register and the same outputs read -34.6 ps.
+# The routed database read -28.4 ps, at sign-off as in the flow.
+proc read_mode_constraints {} {
+  global mode sdc_func sdc_shift
+  read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
+  shift_mode_gates $mode
+}
+if {!$constraints_after_parasitics} { read_mode_constraints }
 set reports $build/reports
 
 set ::env(MIN_ROUTING_LAYER) $min_layer
@@ -27,6 +39,7 @@ set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform/fastroute.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
+if {$constraints_after_parasitics} { read_mode_constraints }
 report_clock_timing $reports/grt_hold_${mode}_before.txt "global route, before hold repair ($mode, FF)"
 
 repair_timing -hold -hold_margin 12

@@ -17,6 +17,9 @@ set_dont_use_cells
 source $platform/setRC.tcl
 source flow/royston_ser/clock.tcl
 set ::clock_tree_built 1
+# The port budgets take the register nearest the mean arrival as their
+# reference when the constraints are read (constraints_after_parasitics)
+if {$constraints_after_parasitics} { estimate_parasitics -placement }
 read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
 shift_mode_gates $mode
 estimate_parasitics -placement
