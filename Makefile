@@ -7,6 +7,12 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 ECO ?= build/eco
 ECO12 ?= build/eco12
+# The 2.0 build (see Release 2.0 below)
+R20 ?= build/r20
+R20_PATCHES ?= eco/r26.patch eco/f1.patch power/clock_gating.patch
+R20_SETTINGS ?= flow/royston_ser/setup_2.0.tcl
+R20_STAMPS := $(R20)/stamps
+r20_make = $(MAKE) BUILD=$(R20)/flow DESIGN_JSON=$(R20)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -530,11 +536,8 @@ $(ECO12)/flow/reports/fingerprints.txt: $(ECO12)/flow/9_final.gds eco/fingerprin
 # setup.tcl. R20, R20_PATCHES and R20_SETTINGS name another build, such as
 # the baseline (the 1.2 sources with no setting, make r20-cts R20=build/base20
 # R20_PATCHES="eco/r26.patch eco/f1.patch" R20_SETTINGS=), to judge a lever against.
-R20 ?= build/r20
-R20_PATCHES ?= eco/r26.patch eco/f1.patch power/clock_gating.patch
-R20_SETTINGS ?= flow/royston_ser/setup_2.0.tcl
-R20_STAMPS := $(R20)/stamps
-r20_make = $(MAKE) BUILD=$(R20)/flow DESIGN_JSON=$(R20)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
+# (R20 and its settings are defined at the top, since the sign-off targets
+# name the 2.0 build among their prerequisites.)
 
 $(R20_STAMPS)/source: FORCE
 	$(call eco_stamp,$(R20_PATCHES) $(eco_sources))
