@@ -95,6 +95,10 @@ set pclk_shift_reference lane
 # (2.0 only)
 set eco_clock_skew_target ""
 
+# Routed hold at FF: a register endpoint whose data path has no cell left
+# to slow has the clock cells ahead of it swapped faster (2.0 only)
+set eco_hold_clock_cells 0
+
 # A later release's settings, read over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   foreach settings $::env(FLOW_SETTINGS) { source $settings }

@@ -75,3 +75,8 @@ set pclk_shift_reference all
 # for the two extractions).
 set eco_clock_skew_target 70
 set eco_clock_ceilings {clk_lane 328 clk_fec 405 clk_smp 405}
+
+# Routed hold at FF: a register whose hold path has no data cell left to
+# slow (a scan chain's head fed from a scan input through RVT buffers) has
+# the clock cells ahead of it swapped faster, one a pass.
+set eco_hold_clock_cells 1

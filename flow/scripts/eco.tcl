@@ -224,6 +224,44 @@ proc clock_skew_swaps {target ceilings} {
   return $swaps
 }
 
+# Hold at the fast corner: each endpoint under the margin has the cells
+# ahead of it swapped one flavour slower, walking back from the endpoint
+# until one can move
+proc hold_data_swaps {} {
+  global eco_hold_margin
+  set swaps 0
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set changed 0
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match SDF* $master] || [string match ICG* $master]} break
+        set slower [swap_flavour $master {_SL _L _L _R}]
+        if {$slower ne ""} {
+          replace_cell $cell $slower
+          incr swaps
+          incr changed
+          puts "eco: [get_full_name $cell] $master to $slower for the hold at [get_full_name [get_property $path endpoint]]"
+          break
+        }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} break
+        set pin $inputs
+      }
+    }
+    if {!$changed} break
+  }
+  return $swaps
+}
+
 set swaps 0
 if {$corner eq "SS" && $eco_recover_margin ne ""} {
   # Leakage recovery (2.0)
@@ -358,35 +396,7 @@ if {$corner eq "SS"} {
     if {!$changed} break
   }
 } else {
-  for {set pass 0} {$pass < 12} {incr pass} {
-    set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 -endpoint_path_count 1]
-    if {![llength $paths]} break
-    set changed 0
-    foreach path $paths {
-      set pin [get_property $path endpoint]
-      for {set depth 0} {$depth < 8} {incr depth} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} break
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {![llength $driver]} break
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {[string match SDF* $master] || [string match ICG* $master]} break
-        set slower [swap_flavour $master {_SL _L _L _R}]
-        if {$slower ne ""} {
-          replace_cell $cell $slower
-          incr swaps
-          incr changed
-          puts "eco: [get_full_name $cell] $master to $slower for the hold at [get_full_name [get_property $path endpoint]]"
-          break
-        }
-        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1} break
-        set pin $inputs
-      }
-    }
-    if {!$changed} break
-  }
+  incr swaps [hold_data_swaps]
 
   # Macro inputs whose path has no cell left to slow: the macro's clock
   # buffer goes one flavour faster and the leaf buffer ahead of the
@@ -422,6 +432,42 @@ if {$corner eq "SS"} {
       }
     }
     if {!$changed} break
+  }
+}
+# Register endpoints whose path has no cell left to slow (2.0)
+# In the first full build with the shift-mode fixes, a scan chain's head in
+# word FIFO entry 14, fed from scan_in[6] through two RVT buffers, kept
+# -6.1 ps of hold in shift mode at FF. The clock cells ahead of such a
+# register go one flavour faster, from its leaf upward, one cell a pass,
+# which takes its capture edge earlier; the paths that its clock cells
+# launch are then repaired again by the data swaps.
+if {$corner ne "SS" && $eco_hold_clock_cells} {
+  set moved {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set registers {}
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {[llength $cell] && [string match SDF* [get_property $cell ref_name]]} { dict set registers [get_full_name $cell] 1 }
+    }
+    set changed 0
+    foreach register [dict keys $registers] {
+      set clock_pin [get_pins -of_objects [get_cells $register] -filter "lib_pin_name == CLK"]
+      foreach cell [clock_path_cells $clock_pin] {
+        set name [get_full_name $cell]
+        if {[dict exists $moved $name]} continue
+        set master [get_property $cell ref_name]
+        set faster [swap_flavour $master {_R _L _L _SL}]
+        if {$faster eq ""} continue
+        replace_cell $cell $faster
+        dict set moved $name 1
+        incr swaps
+        incr changed
+        puts "eco: $name $master to $faster for the hold at $register (clock cell)"
+        break
+      }
+    }
+    if {!$changed} break
+    incr swaps [hold_data_swaps]
   }
 }
 puts "eco: $swaps threshold swaps"
