@@ -203,3 +203,24 @@ together, taps included from the floorplan on.
      - 0 router violations
      - n/a
      - ``18-first-2.0-build.rst``
+   * - 19 run 18's shift-mode and clock misses traced; fixes tried on copies of its databases
+     - 2047f49
+     - shift hold stage on run 18's tree; routed repair rounds on run 18's routed database
+     - n/a
+     - n/a
+     - -28.4 (sign-off's timing group on run 18, FF, shift); +12.1 after the new shift stage
+       (FF, placement estimate)
+     - n/a
+     - n/a
+     - n/a
+     - ``19-shift-budgets-and-skew-swaps.rst``
+   * - 20 clean 2.0 build with run 19's fixes, full sign-off and project checks
+     - 6a9d802
+     - GDS, sign-off command, project checks
+     - +21.3 (clk_fec)
+     - 0
+     - -5.0 (FF, shift, ``scan_in[6]`` to a word FIFO chain head)
+     - 0
+     - 0
+     - n/a
+     - ``20-2.0-build-with-the-fixes.rst``
