@@ -15,6 +15,22 @@ royston_ser,setup_slack_ns,0.022678
 royston_ser,synth_cells,39357
 royston_ser,timed_endpoints,26324
 royston_ser,wire_length_um,379668
+royston_ser-20,bench_frame_interval_smp,8
+royston_ser-20,bench_idle_from_ns,17174.6
+royston_ser-20,bench_idle_to_ns,24006.7
+royston_ser-20,cell_area_um2,6730.42
+royston_ser-20,core_area_um2,14534.4
+royston_ser-20,die_area_um2,15623.6
+royston_ser-20,excepted_endpoints,190
+royston_ser-20,exceptions,8
+royston_ser-20,hold_slack_ns,0.005125
+royston_ser-20,max_delays_ns,0.833
+royston_ser-20,period_ns,0.83334
+royston_ser-20,power_mw,38.1477
+royston_ser-20,setup_slack_ns,0.021329
+royston_ser-20,synth_cells,39431
+royston_ser-20,timed_endpoints,26332
+royston_ser-20,wire_length_um,374504
 royston_ser-eco,bench_frame_interval_smp,8
 royston_ser-eco,bench_idle_from_ns,17174.6
 royston_ser-eco,bench_idle_to_ns,24006.7
