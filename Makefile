@@ -558,7 +558,7 @@ r20-power: $(R20)/design.json
 # Verification
 # Each target checks the current release, 2.0, on its copy of the sources;
 # bench-1.2 and bench-1.0 check the 1.2 copy and the frozen sources.
-.PHONY: model-check cases rs-unit xcheck bench bench-1.2 bench-1.0 selftest ci picture
+.PHONY: model-check cases rs-unit xcheck bench bench-1.2 bench-1.0 selftest ci picture picture-2.0
 model-check: $(R20)/design.json
 	python3 $(R20)/src/model/check_model.py
 
@@ -610,3 +610,7 @@ ci:
 picture: $(BUILD)/5_dpl.odb
 	DATABASE=$< DEF=$(BUILD)/5_dpl.def $(OPENROAD) flow/scripts/write_def.tcl
 	klayout -zz -rd def_file=$(BUILD)/5_dpl.def -rd png=doc/figures/royston_ser_placed.png -r scripts/layout_picture.py
+
+# Layout picture of the routed 2.0 design, from the DEF that its GDS was streamed from
+picture-2.0: $(R20)/flow/9_final.gds
+	klayout -zz -rd def_file=$(R20)/flow/9_final.def -rd png=doc/figures/royston_ser_2.0_routed.png -r scripts/layout_picture.py

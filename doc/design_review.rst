@@ -321,8 +321,8 @@ make target.
      - serious
      - Every 2.0 gate's test enable is ``scan_mode``, as in 1.x (``power/clock_gating.patch``).
      - Shift-mode hold at SS and FF for the flops behind the four new gates: the flow's corner
-       report after the shift repair (runs 17 on) and the sign-off slack of the 2.0 release run
-       (open until that run)
+       report after the shift repair (runs 17 on) and the sign-off slack of the 2.0 release run,
+       run 21 (shift hold +15.7 ps at SS and +5.1 ps at FF over every endpoint)
    * - H2
      - A placed database has ideal clocks and no tree or hold buffers, about a point of idle share,
        and 1.2 has no placed database of its own, so levers judged at placement against 1.2's
@@ -332,7 +332,8 @@ make target.
        Leakage and sizing levers are judged at placement, gating and tree levers after the tree
        and hold repair, and run 15's figures only against a routed database with sign-off
        parasitics.
-     - Run 17: the baseline at placement and after hold repair, and each lever at its stage
+     - Run 17: the baseline at placement and after hold repair, and each lever at its stage; run
+       21 against run 15's figures, both routed and on sign-off parasitics
    * - H3
      - A gate costs skew as well as insertion, and clk_smp had no insertion left, so one gate
        ahead of a crossing endpoint could take it past 80 ps.
@@ -340,7 +341,8 @@ make target.
      - Each gating lever is costed in insertion, skew within its domain and at every crossing
        endpoint it reaches, with ``scripts/clock_report.tcl`` after the tree.
      - Run 17: ``scripts/clock_report.tcl`` (through ``scripts/power/tree_report.tcl``, which gives
-       it the flow's wire estimates) after hold repair for the baseline and each lever
+       it the flow's wire estimates) after hold repair for the baseline and each lever; run 21 on
+       the release database with sign-off parasitics (worst crossing 69.1 ps at SS)
    * - H4
      - The 1.1 chain holds the rebuilt 1.0 to run 12's idle share and clock figures with the
        checked-out measuring scripts, so a change to them would stop the 1.1 and 1.2 rebuilds.

@@ -14,18 +14,22 @@ checked by the same twelve runs.
    * - Figure
      - 1.2 (run 15)
      - 2.0 target
+     - 2.0 (run 21)
      - Measured by
    * - Idle standard-cell power at SS
      - 3.02 mW
      - at most 2.65 mW
+     - 2.448 mW
      - ``scripts/power/idle_power.sh``
    * - Idle share at SS
      - 14.62%
      - at most 14.0% (limit 15%)
+     - 12.92%
      - ``scripts/power/idle_power.sh``
    * - Standard-cell power on the workload at TT
      - 13.40 mW
      - at most 12.7 mW
+     - 12.26 mW
      - the sign-off command's ``power_mw`` less the macros' 25.89 mW
 
 Every target of the requirements still holds at SS and FF in both modes, and the margins that 1.2
@@ -155,7 +159,8 @@ with each other; the routed figures of a 2.0 build are the ones that count.
    * - L4, fewer hold buffers
      - SRAM inputs, scan paths
      - part of 0.36 mW at TT
-     - 2,885 buffers in base20, 2,429 with L1, 2,502 with L1 and L3
+     - 2,885 buffers in base20, 2,429 with L1, 2,502 with L1 and L3 (flow estimates); 2,350 in
+       the release database (run 21), against 1.2's 3,373
      - none beyond the levers above
 
 L3b's wider spreads are what the branch settings of 2.0 answer: the lane branch of clk_fec sits
@@ -168,3 +173,31 @@ the routed recovery swaps flavours without resizing.
 Clock gates on ``scan_en`` are not used: every new gate's test enable is ``scan_mode``, as in 1.x,
 so shift mode clocks every flop and the flow's shift-mode hold repair, which frees ``scan_mode``,
 sees through the gate (review row H1).
+
+The release
+-----------
+
+Run 21 built 2.0 with every lever above in one clean ``make signoff`` and gave SIGNOFF PASS. On its
+routed database and the sign-off command's parasitics, measured with the 2.0 scripts at SS:
+
+.. list-table:: 1.2 against 2.0, standard cells, 2.0 scripts at SS
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 15's database)
+     - 2.0 (run 21)
+   * - Full load
+     - 20.553 mW
+     - 18.954 mW
+   * - Idle
+     - 2.898 mW
+     - 2.448 mW
+   * - Idle share
+     - 14.10%
+     - 12.92%
+
+Idle fell by 15.5% and full load by 7.8%, so the share fell by 1.2 points. At TT the sign-off
+command's workload figure fell from 13.40 to 12.26 mW of standard cells. Hold repair added 2,350
+buffers (1,800 functional and 418 shift before routing, 132 at global route), 1,023 fewer than 1.2.
+The clock margins widened: insertion at SS is 321.8, 400.8 and 376.7 ps on clk_lane, clk_fec and
+clk_smp, and the worst crossing is 69.1 ps (``runs/21-release-2.0.rst``).

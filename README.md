@@ -8,58 +8,62 @@ controls it. It is one flat block in ASAP7 with eight `fakeregfile_64x64` macros
 `clk_lane` (833.3 ps) and the `clk_fec` and `clk_smp` clocks that its root gates divide from it,
 with `pclk` for APB and `scan_clk` for scan.
 
-![Routed royston-ser](doc/figures/royston_ser_routed.png)
+![Routed royston-ser, release 2.0](doc/figures/royston_ser_2.0_routed.png)
 
-The routed design of release 1.2 (run 14, `scripts/layout_picture.py` on its DEF): the FIFO
-macros in grey along the north edge with the aligner and group logic (blue) around them, the frame
-builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B (orange) in their regions,
-and the five lanes (purple) along the south edge. Clock and reset logic is black, APB brown, and
-clock and hold buffers light grey. The spare cells are yellow and the ten that release 1.2 put in
-use magenta, drawn larger than they are so that they show at this scale.
-`doc/figures/royston_ser_placed.png` is the placed design of commit 173ebce.
+The routed design of release 2.0 (run 21, `make picture-2.0`, which runs `scripts/layout_picture.py`
+on its DEF): the FIFO macros in grey along the north edge with the aligner and group logic (blue)
+around them, the frame builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B
+(orange) in their regions, and the five lanes (purple) along the south edge. Clock and reset logic
+is black, APB brown, and clock and hold buffers light grey. The free spare cells are yellow, drawn
+larger than they are so that they show at this scale. `doc/figures/royston_ser_routed.png` is
+release 1.2 (run 14) and `doc/figures/royston_ser_placed.png` the placed design of commit 173ebce.
 
-Release 1.2 is commit 6607bed. It fixes review row F1: a console that decodes the link's RS(544,514)
-code corrects the one-symbol marker of 1.1 and accepts a slot with zeroed samples when an encoder
-soft reset cuts a pair at its first words. In 1.2 the encoder soft reset is taken only at the two
-boundaries of a metaframe that no slot crosses, so no pair is ever cut. The change is a metal-only
-ECO on the released 1.1 layout: ten spare gates already in place make the decode, the six marker
-gates of 1.1 are cut off by metal, and no cell is added, removed, moved or resized. Run 14
-(`runs/14-eco-release-1.2.rst`) made it in one fresh clone, built in steps with two commits pulled
-between them: it rebuilt 1.0 and 1.1 byte for byte equal to the released databases, held 1.1 to the
-fingerprints of run 13's layout, applied the change and gave SIGNOFF PASS. Run 15
-(`runs/15-release-1.2.rst`) is the release run: one `make signoff THREADS=12` in a clean clone of
-6607bed on a new machine built 1.0, 1.1 and 1.2 and gave SIGNOFF PASS, with the 1.2 layout equal to
-run 14's in all 40 fingerprints, and `signoff run --release` on its database gave SIGNOFF PASS
-(30 checks passed, record included).
+Release 2.0 is the 1.2 function implemented again for power, in the 1.2 footprint, so that the
+handle ASIC's top level takes it as a drop-in. Run 21 (`runs/21-release-2.0.rst`) is its release
+run: one `make signoff THREADS=12 RECORD=1` in a clean clone of commit ac43a3d on a new machine
+built it from synthesis to GDS and gave SIGNOFF PASS (27 checks passed), with every project
+script passing, and `signoff run signoff/royston_ser_20.toml --release` on the same build gave
+SIGNOFF PASS with the lock compared (29 checks passed, `lock` and `record` among them). Idle standard-cell power at SS is 2.448 mW and 12.92% of full
+load (1.2: 3.02 mW and 14.62%), and standard-cell power on the workload at TT is 12.26 mW (1.2:
+13.40 mW). The commits after ac43a3d add the release's records, the 2.0 picture target and the
+documents, and change no source, setting or flow script of the build.
 
-Release 2.0, the 1.2 function implemented again for power in the 1.2 footprint, is in progress
-and not signed off: `make signoff` now builds it (see Release 2.0 below), and `make signoff-1.2`
-builds and signs off 1.2 as run 15 did. The targets table below is still 1.2's.
+Release 1.2 is commit 6607bed (run 15, SIGNOFF PASS, and SIGNOFF PASS from `signoff run
+--release`), release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit ae633a8
+(run 12, both passes). The frozen sources are unchanged since 1.0. The RTL and test changes of 1.1
+and 1.2 are patches that make applies to copies, and 2.0's clock gates are a third patch, so at the
+current commit `make signoff-1.2 THREADS=12` rebuilds 1.0, 1.1 and 1.2 and signs off 1.2, and
+`make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. To rebuild a release
+at its own commit, check it out and run `make signoff THREADS=12`.
 
-Release 1.1 is commit 5c30f36 (run 13, SIGNOFF PASS, and SIGNOFF PASS from `signoff run
---release`); release 1.0 is commit ae633a8 (run 12, both passes). The frozen sources are unchanged
-since 1.0, and the RTL and test changes of 1.1 and 1.2 are patches that make applies to copies, so
-at the current commit `make signoff-1.0 THREADS=12` rebuilds and signs off the 1.0 database and
-`make signoff-1.1 THREADS=12` the 1.1 database (run 14 shows both equal to the released ones). To
-rebuild either at its own commit, check it out and run `make signoff THREADS=12`.
+## Release 2.0
 
-## Release 2.0 (in progress)
+Release 1.2's idle standard-cell power is 14.62% of full load at SS against the 15% limit, and any
+later change that adds a toggling gate takes from that margin. 2.0 builds the 1.2 function again
+from synthesis, in the same outline and pins, and spends the new layout on power. The bench,
+`eco/r26.patch`, `eco/f1.patch` and the bench's data are as locked, so the function is checked by
+the same twelve runs. The plan, with 1.2's breakdown and each lever's predicted and measured gain,
+is `doc/power_plan.rst`.
 
-Release 1.2's idle standard-cell power is 14.62% of full load at SS against the 15% limit, so
-2.0 builds the 1.2 function again from synthesis, in the same outline and pins, and spends the new
-layout on power. The bench, `eco/r26.patch`, `eco/f1.patch` and the bench's data are as locked,
-so the function is checked by the same twelve runs. The plan, with 1.2's breakdown and each lever's
-predicted and measured gain, is `doc/power_plan.rst`.
-
-| Figure | 1.2 (run 15) | 2.0 target | Run 18, the first 2.0 build (not signed off) |
+| Figure | 1.2 (run 15) | 2.0 target | 2.0 (run 21) |
 |---|---|---|---|
-| Idle standard-cell power at SS | 3.02 mW | at most 2.65 mW (2.54 like for like) | 2.539 mW, on the flow's extraction |
-| Idle share at SS | 14.62% | at most 14.0% (13.50% like for like) | 13.33%, on the flow's extraction |
-| Standard-cell power on the workload at TT | 13.40 mW | at most 12.7 mW | 12.38 mW, the sign-off command's power check |
+| Idle standard-cell power at SS | 3.02 mW | at most 2.65 mW (2.54 like for like) | 2.448 mW |
+| Idle share at SS | 14.62% | at most 14.0% (13.50% like for like) | 12.92% |
+| Standard-cell power on the workload at TT | 13.40 mW | at most 12.7 mW | 12.26 mW |
+| Hold at FF, func / shift | +3.2 / +3.2 ps | at least +3.2 ps | +5.1 / +5.1 ps |
+| Setup at SS | +22.0 ps | at least +15 ps | +21.3 ps |
+| Worst crossing skew at SS | 78.1 ps | at most 78.1 ps | 69.1 ps (clk_lane to clk_fec) |
+| Insertion at SS, clk_lane / clk_fec / clk_smp | 339.9 / 406.3 / 411.7 ps | at most 339.9 / 411.7 / 411.7 ps | 321.8 / 400.8 / 376.7 ps |
+| Footprint | 156.816 x 99.630 um, 507 pins | the same die and pins | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` |
+| Spare field | 462 cells, 1.04% | about 1%, each type within 31 um of every register | 462 cells, 1.07%; farthest register 19.3 um |
+| Scan | 16 chains | 16 chains, every flop on a chain | `SCAN PASS: 16 chains, 4224 bits checked` |
 
-Run 18's database misses clock targets (its clk_lane to clk_fec crossing is 94.6 ps and its shift
-hold at the APB outputs -28.4 ps), so these figures show what the levers give on a routed 2.0
-layout, not the release's (`runs/18-first-2.0-build.rst`).
+The idle figures are from `scripts/power/idle_power.sh` on sign-off's SPEF, the workload figure is
+the sign-off command's `power_mw` (38.148 mW) less the macros' 25.888 mW, and
+`scripts/power/power_report.py` judges all three (`POWER REPORT PASS`). The idle share is a ratio,
+so idle power had to fall faster than full-load power. With the 2.0 script at SS, 1.2 reads 20.553
+mW at full load and 2.898 mW at idle, and 2.0 reads 18.954 and 2.448 mW: full load fell by 7.8% and
+idle by 15.5%.
 
 What changes from 1.2, and why (each lever was judged against the 1.2 RTL built through the same
 flow with no lever, `runs/17-power-levers.rst`):
@@ -67,7 +71,7 @@ flow with no lever, `runs/17-power-levers.rst`):
 - Logic is mapped to RVT, and the timer takes a cell to LVT or SLVT only where a path needs it,
   with power recovery at placement and a recovery by slack on the routed database. At SS, 14,565 of
   1.2's 14,591 LVT cells had more than 100 ps of setup slack, and LVT leaked 0.32 mW of idle's
-  0.41 mW (run 16).
+  0.41 mW (run 16). 2.0 has 695 LVT and 38 SLVT cells of 43,660.
 - Four register-level clock gates (`power/clock_gating.patch`, after the two 1.x patches): the
   realign count and the counter read register on clk_lane, the aligner's counters on clk_smp and
   the frame builder's slot counters on clk_fec, each with its test enable on `scan_mode`. The
@@ -75,7 +79,11 @@ flow with no lever, `runs/17-power-levers.rst`):
 - The clock tree is built on LVT clock gates and scan muxes, with leaf clusters of up to 24
   registers, and new branch offsets (`flow/royston_ser/setup_2.0.tcl`). The 1.x tree settings on
   the resynthesized 1.2 netlist gave the encoder branch 444 ps at the tree stage, over the 420 ps
-  limit.
+  limit. Insertion fell on every clock and the worst crossing skew from 78.1 to 69.1 ps.
+- Hold repair reads each mode's constraints on the parasitics of its stage, and the pclk branch is
+  balanced for shift mode to the mean clock arrival over every register (run 19). Hold buffers
+  fell from 3,373 to 2,350. The routed repair swaps clock cells one flavour for skew and, where a
+  register's hold path has no data cell left to slow, for hold (runs 19 to 21).
 - A spare field of release 1.1's clusters is placed with the design, so that 2.0 can take a
   metal ECO as 1.1 did.
 - 2.0 measures with its own scripts (`scripts/power/`). They hold tie cells constant, which the 1.x
@@ -84,6 +92,7 @@ flow with no lever, `runs/17-power-levers.rst`):
   correction ("like for like"), so no gain comes from the change of measurement.
 - The footprint is held to a committed table of 1.2's pins (`tests/cases/footprint_1.2.txt`, made
   by `scripts/footprint_table.py` from 1.2's LEF) by `scripts/check_footprint.py`.
+- The same eight `fakeregfile_64x64` sit in the same places as in 1.2, with the same power estimate.
 
 ## Release 1.2
 
@@ -178,44 +187,44 @@ What changed from 1.0, and why:
 
 ## Targets
 
-Figures are from run 15 (`runs/15-release-1.2.rst`), the release 1.2 database: one `make signoff
-THREADS=12` from a fresh clone in an empty build folder, on commit 6607bed. Run 14 gave the same
-figures from a layout equal in every fingerprint. Timing is from the sign-off command on extracted
-parasitics with 5% derates and the specification's uncertainties.
+The 2.0 figures are from run 21 (`runs/21-release-2.0.rst`), the release 2.0 database: one `make
+signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit ac43a3d. The
+1.2 figures are from run 15 (`runs/15-release-1.2.rst`). Timing is from the sign-off command on
+extracted parasitics with 5% derates and the specification's uncertainties.
 
-| Target | Limit | Measured | Source | Status |
-|---|---|---|---|---|
-| Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | sign-off bench | met |
-| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | sign-off bench, gatesim | met |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) | sign-off mutants | met |
-| Coverage, lines and branches | 90% | 100% / 99.6% | sign-off coverage | met |
-| Setup, SS / TT / FF | no violation | func +22.0 / +262.7 / +321.5 ps; shift +6149 / +6311 / +6402 ps | sign-off slack | met |
-| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.4 / +19.0 / +3.2 ps | sign-off slack | met, +3.2 ps at FF |
-| Slew, capacitance | Liberty limits | 13 of 13 items pass (run 12: worst slew 300.5 ps of 320 at SS) | sign-off electrical | met |
-| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.9, clk_fec 406.3, clk_smp 411.7 ps | `scripts/clock_report.tcl` | met |
-| Insertion delay at FF | as above | 190.4, 246.1, 241.5 ps | `scripts/clock_report.tcl` | met |
-| Skew within each domain, SS / FF | 80 ps | clk_lane 27.1 / 23.4, clk_fec 68.9 / 66.5, clk_smp 65.5 / 52.2 ps | `scripts/clock_report.tcl` | met |
-| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.1 / 61.4, clk_lane to clk_fec 62.6 / 44.4, clk_fec to clk_lane 55.5 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 1.9 ps at SS |
-| Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | `scripts/check_clock_edges.sh` | met |
-| Idle standard-cell power | at most 15% of full load | 14.62% at SS (3.02 of 20.68 mW), 12.98% at TT, 12.79% at FF | `scripts/idle_power.sh` | met, by 0.38 points |
-| SLVT share | at most 28% of cells | 0.2% (78 of 44,865 cells) | `scripts/check_slvt.py` | met |
-| Static IR drop | at most 2% per rail | 1.17% (8.2 mV), with 1.5 mW per SRAM (estimate) | sign-off ir | met |
-| Power on the workload (TT) | none | 39.3 mW, of which 25.9 mW the macros (estimate, typical-only model) | sign-off power | reported |
-| DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | sign-off | met |
-| Frozen against 1.1 | ports, base layers, clock tree, pins, pin order, outline, and V7 to Pad kept | 0 cells added, removed, moved or resized; 43 nets rerouted (37 that the change routed, 6 marker nets removed), no clock net | sign-off frozen | met |
-| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.04%), 10 in use by 1.2; farthest register 30.6 um from a free spare of its type | `eco/spare_report.tcl` | met |
-| Netlist against RTL, equivalence | proved equal | pass, against the 1.2 RTL and its resynthesis | sign-off rtl, equiv | met |
-| Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | sign-off | met |
-| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` on the final database | `scripts/scan_shift_sim.sh` | met |
-| Four-state reset check | no unknown control output | `X-CHECK PASS` | `scripts/xcheck.sh` | met |
-| Size | about 48,000 placed instances | 44,865 placed, 462 of them spares (39,331 synthesized from the 1.2 RTL) at C = 24 | sign-off placement, size | 6.5% under |
-| Starting utilization | 53% | 52.9% at the floorplan (60.6% after the ECO) | `scripts/check_floorplan.py` | met |
-| Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | sign-off goals | met |
-| Encoder region density | about 50% | 55% | floorplan log | open |
+| Target | Limit | 1.2 (run 15) | 2.0 (run 21) | Source | Status (2.0) |
+|---|---|---|---|---|---|
+| Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | 8.000 | sign-off bench | met |
+| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | the same | sign-off bench, gatesim | met |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) | 93.3% / 100% (28 of 30, 20 of 20) | sign-off mutants | met |
+| Coverage, lines and branches | 90% | 100% / 99.6% | 100% / 98.4% | sign-off coverage | met |
+| Setup, SS / TT / FF | no violation | func +22.0 / +262.7 / +321.5 ps; shift +6149 / +6311 / +6402 ps | func +21.3 / +269.6 / +320.7 ps; shift +6168 / +6337 / +6429 ps | sign-off slack | met |
+| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.4 / +19.0 / +3.2 ps | func +27.4 / +15.3 / +5.1 ps; shift +15.7 / +10.9 / +5.1 ps | sign-off slack | met, +5.1 ps at FF |
+| Slew, capacitance | Liberty limits | 13 of 13 items pass | 13 of 13 items pass (worst slew 299.7 ps of 320 at SS) | sign-off electrical | met |
+| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.9, clk_fec 406.3, clk_smp 411.7 ps | 321.8, 400.8, 376.7 ps | `scripts/clock_report.tcl` | met |
+| Insertion delay at FF | as above | 190.4, 246.1, 241.5 ps | 188.7, 238.7, 221.1 ps | `scripts/clock_report.tcl` | met |
+| Skew within each domain, SS / FF | 80 ps | clk_lane 27.1 / 23.4, clk_fec 68.9 / 66.5, clk_smp 65.5 / 52.2 ps | clk_lane 28.1 / 29.3, clk_fec 68.0 / 57.6, clk_smp 65.1 / 50.4 ps | `scripts/clock_report.tcl` | met |
+| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.1 / 61.4, clk_lane to clk_fec 62.6 / 44.4, clk_fec to clk_lane 55.5 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps | clk_lane to clk_smp 64.5 / 42.8, clk_lane to clk_fec 69.1 / 43.5, clk_fec to clk_lane 65.6 / 36.5, clk_smp to clk_lane 67.7 / 42.7, clk_smp to clk_fec 41.5 / 29.5 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 10.9 ps at SS |
+| Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | the same | `scripts/check_clock_edges.sh` | met |
+| Idle standard-cell power | at most 15% of full load | 14.62% at SS (3.02 of 20.68 mW), 12.98% at TT, 12.79% at FF (1.x script) | 12.92% at SS (2.448 of 18.954 mW), 12.16% at TT, 11.98% at FF (2.0 script) | `scripts/idle_power.sh`, `scripts/power/idle_power.sh` | met, by 2.08 points |
+| SLVT share | at most 28% of cells | 0.2% (78 of 44,865 cells) | 0.1% (38 of 43,660 cells) | `scripts/check_slvt.py` | met |
+| Static IR drop | at most 2% per rail | 1.17% (8.2 mV), with 1.5 mW per SRAM (estimate) | 1.17% (8.2 mV) | sign-off ir | met |
+| Power on the workload (TT) | none | 39.3 mW, of which 25.9 mW the macros (estimate, typical-only model) | 38.15 mW, of which 25.89 mW the macros | sign-off power | reported |
+| DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | the same | sign-off | met |
+| Footprint | 1.2's die and pins | the reference | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `scripts/check_footprint.py` | met |
+| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.04%), 10 in use by 1.2; farthest register 30.6 um from a free spare of its type | 462 cells (1.07%), none in use; farthest register 19.3 um | `eco/spare_report.tcl` | met |
+| Netlist against RTL, equivalence | proved equal | pass, against the 1.2 RTL and its resynthesis | pass against the 2.0 RTL (5,694 of 6,295 register next states proved, the other 601, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist (all proved) | sign-off rtl, equiv | met |
+| Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | the same | sign-off | met |
+| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` on the final database | the same | `scripts/scan_shift_sim.sh` | met |
+| Four-state reset check | no unknown control output | `X-CHECK PASS` | the same | `scripts/xcheck.sh` | met |
+| Size | about 48,000 placed instances | 44,865 placed, 462 of them spares (39,331 synthesized) | 43,660 placed, 462 of them spares (39,431 synthesized) | sign-off placement, size | 9.0% under |
+| Starting utilization | 53% | 52.9% at the floorplan (60.6% after the ECO) | 52.9% at the floorplan (59.7% routed) | `scripts/check_floorplan.py` | met |
+| Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | the same | sign-off goals | met |
+| Encoder region density | about 50% | 55% | 55% | floorplan log | open |
 
-CHANNELS_PER_GROUP is 24, the top of its range. Hold repair adds 3,373 buffers (9,246 in run 10), so
-release 1.0 holds 44,397 placed instances, 1.1 adds six gates and 462 spares, and 1.2 adds none,
-6.5% under the planned 48,000. Nothing was added or removed to reach a size.
+CHANNELS_PER_GROUP is 24, the top of its range. In 2.0 hold repair adds 2,350 buffers (3,373 in
+1.x, 9,246 in run 10), so release 2.0 holds 43,660 placed instances, 462 of them spares, 9.0% under
+the planned 48,000. Nothing was added or removed to reach a size.
 
 ## RTL freeze and outline
 
@@ -231,37 +240,47 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 the RTL, the bench with all twelve runs passing on RTL and netlists, mutants and coverage, the
 constraints for both modes, the flow to GDS with its routed repair stage and its own checks, the
 hand-off views (`make views`, with setup and hold arcs for the group inputs), the integration notes
-with the interface timing as met, and CI. Setup, hold, slew and every clock target are met at SS and
-FF in both modes, and the netlist is proved against the RTL (`rtl`) and its scan ports' budgets are
-accepted (`sdc`), the two misses of run 10. Release 1.2 (review row F1, a metal-only ECO on the 1.1
-layout) is signed off: run 15 gave SIGNOFF PASS from one `make signoff` in a clean clone and from
-`signoff run --release`, with `frozen` holding the base layers of 1.1.
+with the interface timing as met, and CI. Release 2.0 is signed off: run 21 gave SIGNOFF PASS from
+one `make signoff` in a clean clone and from `signoff run --release`, and its three power targets
+are met by the project's power report. Setup, hold, slew and every clock target are met at SS and
+FF in both modes, with the margins of 1.2 held or widened. Releases 1.2, 1.1 and 1.0 were signed
+off at their own commits (runs 15, 13 and 12).
 
-Open in release 2.0, which is not signed off:
+Run 18's misses are closed: the clock crossings by the branch offsets and routed skew swaps of run
+19 (69.1 ps at worst against 94.6 ps), the APB outputs' shift hold by balancing pclk to the mean
+over every register, the extra shift hold buffers by reading each mode's constraints on the
+stage's parasitics (418 against 1,629), and run 20's one short shift path by the clock cell pass
+of the routed repair.
 
-- No 2.0 build has yet passed the sign-off command. Run 18, the first full build, routed with 0
-  violations, but on the 2.0 netlist its clk_lane to clk_fec crossing was 93.0 ps at the tree
-  stage and 94.6 ps routed (SS): the lane branch sits at 296 to 316 ps while the encoder branch's
-  late registers reach 394 ps. Moving the clk_lane crossing registers to later leaves, now in the
-  2.0 settings, gave 72.5 and 74.8 ps for the two clk_fec crossings at the tree stage of the same
-  placement, inside 1.2's 78.1 ps by too little to call met.
-- The power targets are met on run 18 only as far as it goes: idle by 0.001 mW against the
-  like-for-like 2.54 mW, on the flow's extraction, and the workload at 12.38 mW from the sign-off
-  command's power check alone, on a database that misses clock targets.
-- Run 18's shift-mode hold fails at the 34 APB outputs (-28.4 ps at FF on the routed database,
-  +10.7 ps at global route): the pclk branch is balanced for shift mode to clk_lane's mean, while
-  the shift port budgets count from the mean over every register, which 2.0's later divided
-  branches moved; what routing added is not found.
-- Run 18 added 3,352 hold buffers before routing (1,629 of them for shift mode, against 241 in run
-  17's tree builds), 0.22 mW at idle against 0.06 mW in run 17's best tree; the cause is not found.
+Open in release 2.0, or met with little margin:
+
+- Hold at FF is +5.1 ps in both modes (1.2: +3.2 ps), on the scan path between two encoder A
+  parity registers. The routed repair's FF rounds reach it by threshold swaps of data and clock
+  cells, not by buffers, and they check the swaps at FF alone. Sign-off times them at SS too, where
+  setup held at +21.3 ps.
+- Setup at SS is +21.3 ps (1.2: +22.0 ps), from the encoder feed's codeword count into a lane word
+  register, against the +15 ps that 2.0 keeps.
+- The clk_lane to clk_fec crossing is the worst at 69.1 ps (1.2's worst crossing was 78.1 ps), and
+  clk_fec's skew is 68.0 ps within the domain (68.9 ps in 1.2).
+- The idle figures come from the 2.0 copy of the idle script, which holds tie cells constant. The
+  power report judges each figure against its target scaled by that correction, and the 1.x
+  script's reading of 1.2 stands beside it in the tables above.
 - The flow scripts gained the 2.0 settings, each off unless `flow/royston_ser/setup_2.0.tcl` sets
-  it, so the 1.x stages run the same commands; no clean rebuild of 1.0, 1.1 or 1.2 has yet shown
-  their fingerprints unchanged at this commit.
+  it, so the 1.x stages run the same commands. No clean rebuild of 1.0, 1.1 or 1.2 has yet shown
+  their figures and fingerprints unchanged at a 2.0 commit.
 - A new mutant of the 2.0 draw survives: bit 29 of `REALIGNS` stuck at 0 in the counter read
   multiplexer (`csr_read_port.sv`). The bench would need a `REALIGNS` read with bit 29 set, which
-  takes 2^29 realigns or a forced count; the bench is locked for this release. The FIFO write strobe
-  in shift mode survives as before.
-- The views and `doc/integration.rst` are still 1.2's.
+  takes 2^29 realigns or a forced count, and the bench is locked for this release. The FIFO write
+  strobe in shift mode survives as in 1.x.
+- The `rtl` check proves 5,694 of 6,295 register next states of the 2.0 netlist against the RTL and
+  compares the other 601 (the lane CRCs among them) in 64 random runs of 20,000 cycles, as it
+  reports. The netlist is proved in full against its synthesized netlist (`equiv`).
+- The encoder regions run at 55% instead of 50% in the fixed outline, as in 1.x.
+- The locked limits set `cells = 96000`, twice the requirements' 48,000 placed instances. The size
+  check therefore allows 144,000 synthesized cells. It counts 36,922 in run 21, and the item stands
+  in `signoff/pending` as the project's own row.
+- Figures that touch the SRAMs (their power, the IR drop, and timing at their pins) rest on the
+  macro's typical-only model and are estimates.
 
 Open in release 1.2, or met with little margin:
 
@@ -306,12 +325,6 @@ Open in release 1.2, or met with little margin:
   from the design. The first 1.2 draw also left the `STATUS` synchronizer taken one stage early;
   the bench now reads `STATUS` in the second and third pclk cycle after a `SOFT_RESET` write, which
   kills it.
-- The encoder regions run at 55% instead of 50% in the fixed outline.
-- The locked limits set `cells = 96000`, twice the requirements' 48,000 placed instances. The size
-  check therefore allows 144,000 synthesized cells. It counts 36,886 in run 15, and the item stands
-  in `signoff/pending` as the project's own row.
-- Figures that touch the SRAMs (their power, the IR drop, and timing at their pins) rest on the
-  macro's typical-only model and are estimates.
 
 ## Layout of the repository
 
@@ -337,12 +350,14 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the AS
 OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs make, Python and git
 from Debian if they are missing.
 
-The test command is `make ci`, which `.ci/run` runs; since release 2.0 its bench, model and flow
-through placement run on the 2.0 sources. To rebuild release 1.2 and sign it off from a clean
-checkout, run `make signoff-1.2 THREADS=12` (3 hours 24 minutes on 15 cores in run 15: the 1.0
-database, its check against run 12, the 1.1 ECO, its check against run 13's layout, the 1.2 ECO
-and the sign-off); `make signoff THREADS=12` builds release 2.0 and signs it off, which has not yet
-given SIGNOFF PASS. To build the hand-off views from the 1.2 database, run `make views
+The test command is `make ci`, which `.ci/run` runs. Its bench, model and flow through placement
+run on the 2.0 sources. To build release 2.0 and sign it off from a clean checkout, run `make
+signoff THREADS=12` (67 minutes on 15 cores in run 21, 38 of them to GDS), and then `signoff run
+signoff/royston_ser_20.toml --release` where the locked limits are at hand. The hand-off views of
+2.0 come from `make views VIEWS_FROM=build/r20/flow FLOW_SETTINGS=flow/royston_ser/setup_2.0.tcl`.
+To rebuild release 1.2 and sign it off, run `make signoff-1.2 THREADS=12` (3 hours 24 minutes on
+15 cores in run 15: the 1.0 database, its check against run 12, the 1.1 ECO, its check against run
+13's layout, the 1.2 ECO and the sign-off), and build its views with `make views
 VIEWS_FROM=build/eco12/flow`. The tools also need GNU patch, which `.ci/run` installs.
 
 | Target | What it does |
@@ -363,7 +378,7 @@ VIEWS_FROM=build/eco12/flow`. The tools also need GNU patch, which `.ci/run` ins
 | `make eco12-base-check`, `eco12-edit`, `eco12-route`, `eco12-held-wires`, `eco12-final`, `eco12-fingerprints` | the 1.2 ECO stages: the 1.1 layout against run 13's fingerprints, the change by metal, the routing with held wires and its check, the routed repair as a report, fillers and GDS, and the fingerprints of 1.2 with the masks that differ from 1.1 |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
 | `make interface-timing` | budget, slack and port delays per interface at SS and FF |
-| `make picture` | redraws `doc/figures/royston_ser_placed.png` from the placed database |
+| `make picture`, `picture-2.0` | redraw `doc/figures/royston_ser_placed.png` from the placed database, and `doc/figures/royston_ser_2.0_routed.png` from the routed 2.0 database |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 The project's own checks, which `make signoff` runs after the sign-off command:
