@@ -224,3 +224,13 @@ together, taps included from the floorplan on.
      - 0
      - n/a
      - ``20-2.0-build-with-the-fixes.rst``
+   * - 21 release 2.0: clean 2.0 build, full sign-off, project checks and ``--release``
+     - ac43a3d
+     - GDS, sign-off command (SIGNOFF PASS), project checks, release check
+     - +21.3 (clk_fec)
+     - 0
+     - +5.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,603 um2, 43,660 cells
+     - ``21-release-2.0.rst``
