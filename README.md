@@ -21,12 +21,14 @@ release 1.2 (run 14) and `doc/figures/royston_ser_placed.png` the placed design 
 Release 2.0 is the 1.2 function implemented again for power, in the 1.2 footprint, so that the
 handle ASIC's top level takes it as a drop-in. Run 21 (`runs/21-release-2.0.rst`) is its release
 run: one `make signoff THREADS=12 RECORD=1` in a clean clone of commit ac43a3d on a new machine
-built it from synthesis to GDS and gave SIGNOFF PASS (27 checks passed), with every project
-script passing, and `signoff run signoff/royston_ser_20.toml --release` on the same build gave
-SIGNOFF PASS with the lock compared (29 checks passed, `lock` and `record` among them). Idle standard-cell power at SS is 2.448 mW and 12.92% of full
-load (1.2: 3.02 mW and 14.62%), and standard-cell power on the workload at TT is 12.26 mW (1.2:
-13.40 mW). The commits after ac43a3d add the release's records, the 2.0 picture target and the
-documents, and change no source, setting or flow script of the build.
+built it from synthesis to GDS and gave SIGNOFF PASS (27 checks passed), with every project script
+passing. `signoff run signoff/royston_ser_20.toml --release` on the same build, from commit f985cf2
+(which adds run 21's figures to `runs/signoff.csv`), gave SIGNOFF PASS with the lock compared (29
+checks passed, `lock` and `record` among them). Idle standard-cell power at SS is 2.448 mW and
+12.92% of full load (1.2: 3.02 mW and 14.62%), and standard-cell power on the workload at TT is
+12.26 mW (1.2: 13.40 mW). The later commits add the release's records and documents and a Makefile
+target for the 2.0 picture, and take the two met 2.0 rows out of `signoff/pending`. None of them
+changes a source, a setting or a script that the build runs.
 
 Release 1.2 is commit 6607bed (run 15, SIGNOFF PASS, and SIGNOFF PASS from `signoff run
 --release`), release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit ae633a8
