@@ -154,7 +154,8 @@ Release check
 -------------
 
 ``signoff run signoff/royston_ser_20.toml --release -j 12`` on the same build folder, from the
-project checkout with the locked limits, took 14 minutes:
+project checkout at commit f985cf2 (run 21's figures added to ``runs/signoff.csv``) with the locked
+limits, took 14 minutes:
 
 ::
 
