@@ -731,7 +731,9 @@ holds, since each gate opens in every cycle in which its registers could change.
 
 In 2.0 the logic is mapped to RVT cells, and the timer moves a cell to LVT or SLVT only where a
 path needs it. The clock gates and scan clock muxes are LVT, so that the trees meet their insertion
-limits without SLVT clock cells.
+limits without SLVT clock cells. After routing, the repair moves single clock cells by one flavour
+where a skew or a hold path needs it. In the release database (run 21) that took 11 clock cells
+to SLVT and 9 to RVT.
 
 References
 ----------
