@@ -352,4 +352,5 @@ make target.
        is.
      - ``git log`` of the 1.x measuring scripts and ``eco/check_base.py``, unchanged since release
        1.2's commit (6607bed); run 16 measured 1.2 with the 2.0 scripts beside run 15's figures from
-       the 1.x ones
+       the 1.x ones; run 22, a clean ``make signoff-1.2`` at a 2.0 commit, passed the base check
+       and held 1.1 and 1.2 to their released fingerprints

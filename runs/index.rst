@@ -234,3 +234,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,603 um2, 43,660 cells
      - ``21-release-2.0.rst``
+   * - 22 releases 1.0, 1.1 and 1.2 rebuilt at a 2.0 commit (``make signoff-1.2``)
+     - f985cf2
+     - 1.0, 1.1 and 1.2 to GDS, their checks, sign-off of 1.2
+     - +22.0 (as run 15)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 8,739.7 um2
+     - ``22-1.x-rebuild-at-2.0.rst``

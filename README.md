@@ -35,7 +35,10 @@ Release 1.2 is commit 6607bed (run 15, SIGNOFF PASS, and SIGNOFF PASS from `sign
 (run 12, both passes). The frozen sources are unchanged since 1.0. The RTL and test changes of 1.1
 and 1.2 are patches that make applies to copies, and 2.0's clock gates are a third patch, so at the
 current commit `make signoff-1.2 THREADS=12` rebuilds 1.0, 1.1 and 1.2 and signs off 1.2, and
-`make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. To rebuild a release
+`make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. Run 22
+(`runs/22-1.x-rebuild-at-2.0.rst`) did so in a clean clone of f985cf2: the 1.0 database passed its
+check against run 12, the 1.1 layout equalled run 13's fingerprints, the 1.2 layout equalled run
+14's in all 40 fingerprints, and 1.2 gave SIGNOFF PASS with run 15's figures. To rebuild a release
 at its own commit, check it out and run `make signoff THREADS=12`.
 
 ## Release 2.0
@@ -252,7 +255,8 @@ Run 18's misses are closed: the clock crossings by the branch offsets and routed
 19 (69.1 ps at worst against 94.6 ps), the APB outputs' shift hold by balancing pclk to the mean
 over every register, the extra shift hold buffers by reading each mode's constraints on the
 stage's parasitics (418 against 1,629), and run 20's one short shift path by the clock cell pass
-of the routed repair.
+of the routed repair. The 1.x releases still rebuild at a 2.0 commit, equal to the released
+layouts (run 22).
 
 Open in release 2.0, or met with little margin:
 
@@ -267,9 +271,6 @@ Open in release 2.0, or met with little margin:
 - The idle figures come from the 2.0 copy of the idle script, which holds tie cells constant. The
   power report judges each figure against its target scaled by that correction, and the 1.x
   script's reading of 1.2 stands beside it in the tables above.
-- The flow scripts gained the 2.0 settings, each off unless `flow/royston_ser/setup_2.0.tcl` sets
-  it, so the 1.x stages run the same commands. No clean rebuild of 1.0, 1.1 or 1.2 has yet shown
-  their figures and fingerprints unchanged at a 2.0 commit.
 - A new mutant of the 2.0 draw survives: bit 29 of `REALIGNS` stuck at 0 in the counter read
   multiplexer (`csr_read_port.sv`). The bench would need a `REALIGNS` read with bit 29 set, which
   takes 2^29 realigns or a forced count, and the bench is locked for this release. The FIFO write
