@@ -13,6 +13,11 @@ R20_PATCHES ?= eco/r26.patch eco/f1.patch power/clock_gating.patch
 R20_SETTINGS ?= flow/royston_ser/setup_2.0.tcl
 R20_STAMPS := $(R20)/stamps
 r20_make = $(MAKE) BUILD=$(R20)/flow DESIGN_JSON=$(R20)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
+# The 2.1 build (see Release 2.1 below), the current release
+R21 ?= build/r21
+R21_PATCHES ?= $(R20_PATCHES) fixes/2.1.patch
+R21_STAMPS := $(R21)/stamps
+r21_make = $(MAKE) BUILD=$(R21)/flow DESIGN_JSON=$(R21)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -284,29 +289,39 @@ define signoff_run
 	exit $$status
 endef
 
-.PHONY: signoff signoff-2.0 signoff-2.0-checks signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff signoff-2.1 signoff-2.1-checks signoff-2.0 signoff-2.0-checks signoff-1.2 signoff-1.1 signoff-1.0
 IDLE_POWER ?= scripts/idle_power.sh
 spare_report = DATABASE=$(1)/flow/9_final.odb REPORT=$(1)/flow/reports/spares.rst \
 	  $(OPENROAD) -log $(1)/flow/logs/spare_report.log eco/spare_report.tcl
 
-# make signoff signs off release 2.0. Its checks run inside the 2.0 make, so
-# that BUILD is the 2.0 flow folder, and add the footprint against 1.2's
-# pins, the power targets and the spare field to the common ones.
-signoff: signoff-2.0
+# make signoff signs off release 2.1, and make signoff-2.0 release 2.0. Their
+# checks run inside the release's own make, so that BUILD is its flow
+# folder, and add the footprint against 1.2's pins, the power targets and
+# the spare field to the common ones. Release 2.1 also runs its bench at 21
+# channels.
+signoff: signoff-2.1
+signoff-2.1: $(R21)/design.json
+	$(r21_make) gds
+	$(r21_make) signoff-2.1-checks IDLE_POWER=scripts/power/idle_power.sh R21=$(R21)
+
 signoff-2.0: $(R20)/design.json
 	$(r20_make) gds
 	$(r20_make) signoff-2.0-checks IDLE_POWER=scripts/power/idle_power.sh R20=$(R20)
 
-r20_checks = \
+release_checks = \
 	mkdir -p $(BUILD)/abstract; \
 	{ DATABASE=$(BUILD)/9_final.odb VIEWS=$(BUILD)/abstract $(OPENROAD) -log $(BUILD)/logs/abstract.log \
 	    flow/scripts/views_abstract.tcl && \
 	  python3 scripts/check_footprint.py $(BUILD)/abstract/royston_ser.lef tests/cases/footprint_1.2.txt; } || status=1; \
-	python3 scripts/power/power_report.py $(BUILD)/idle_power/summary_SS.txt build/signoff/r20/report.json || status=1; \
+	python3 scripts/power/power_report.py $(BUILD)/idle_power/summary_SS.txt $(1)/report.json || status=1; \
 	DATABASE=$(BUILD)/9_final.odb REPORT=$(BUILD)/reports/spares.rst \
 	  $(OPENROAD) -log $(BUILD)/logs/spare_report.log eco/spare_report.tcl
+r21_checks = $(call release_checks,build/signoff/r21) || status=1; \
+	SOURCE=$(R21)/src scripts/bench_channels.sh 21
+signoff-2.1-checks:
+	$(call signoff_run,signoff/royston_ser_21.toml,$(BUILD),build/signoff/r21,$(R21)/src,$(r21_checks))
 signoff-2.0-checks:
-	$(call signoff_run,signoff/royston_ser_20.toml,$(BUILD),build/signoff/r20,$(R20)/src,$(r20_checks))
+	$(call signoff_run,signoff/royston_ser_20.toml,$(BUILD),build/signoff/r20,$(R20)/src,$(call release_checks,build/signoff/r20))
 
 signoff-1.2: $(ECO12)/flow/9_final.gds $(ECO12)/flow/reports/held_wires.txt $(ECO12)/flow/reports/fingerprints.txt
 	$(call signoff_run,signoff/royston_ser_eco12.toml,$(ECO12)/flow,build/signoff/eco12,$(ECO12)/src,$(call spare_report,$(ECO12)))
@@ -548,6 +563,18 @@ $(R20)/design.json: $(R20_STAMPS)/source
 r20-%: $(R20)/design.json FORCE
 	$(r20_make) $*
 
+# Release 2.1: defect repairs
+# The 2.0 sources with the repairs of the first release, the encoder branch's
+# slot position and the divided domains' reset (RTL, bench, model and the
+# four-state check), built from synthesis with the 2.0 settings.
+$(R21_STAMPS)/source: FORCE
+	$(call eco_stamp,$(R21_PATCHES) $(eco_sources))
+$(R21)/design.json: $(R21_STAMPS)/source
+	$(call release_source,$(R21),$(R21_PATCHES))
+
+r21-%: $(R21)/design.json FORCE
+	$(r21_make) $*
+
 # Power at a stage, with the 2.0 measuring scripts and the breakdown
 R20_STAGE ?= 5_dpl
 .PHONY: r20-power
@@ -556,17 +583,18 @@ r20-power: $(R20)/design.json
 	  CORNERS="SS TT" scripts/power/idle_power.sh
 
 # Verification
-# Each target checks the current release, 2.0, on its copy of the sources;
-# bench-1.2 and bench-1.0 check the 1.2 copy and the frozen sources.
-.PHONY: model-check cases rs-unit xcheck bench bench-1.2 bench-1.0 selftest ci picture picture-2.0
-model-check: $(R20)/design.json
-	python3 $(R20)/src/model/check_model.py
+# Each target checks the current release, 2.1, on its copy of the sources;
+# bench-2.0, bench-1.2 and bench-1.0 check the earlier copies and the frozen
+# sources. bench-21 runs every bench run at 21 channels.
+.PHONY: model-check cases rs-unit xcheck bench bench-21 bench-2.0 bench-1.2 bench-1.0 selftest ci picture picture-2.0 picture-2.1
+model-check: $(R21)/design.json
+	python3 $(R21)/src/model/check_model.py
 
 cases:
 	python3 model/gen_cases.py
 
-unit_sources = $(R20)/src/tests/unit/rs_encoder_tb.sv $(R20)/src/rtl/rs_encoder_pair.sv $(R20)/src/rtl/rs_encoder.sv
-build/rs/unit/rs_encoder_tb: $(R20)/design.json
+unit_sources = $(R21)/src/tests/unit/rs_encoder_tb.sv $(R21)/src/rtl/rs_encoder_pair.sv $(R21)/src/rtl/rs_encoder.sv
+build/rs/unit/rs_encoder_tb: $(R21)/design.json
 	mkdir -p build/rs
 	verilator --binary --timing -j $(THREADS) --top-module rs_encoder_tb -Mdir build/rs/unit \
 	  -o rs_encoder_tb $(unit_sources) > build/rs/unit.log
@@ -574,12 +602,18 @@ build/rs/unit/rs_encoder_tb: $(R20)/design.json
 rs-unit: build/rs/unit/rs_encoder_tb
 	build/rs/unit/rs_encoder_tb +cases=tests/cases/rs_pairs.hex
 
-xcheck: $(R20)/design.json
-	SOURCE=$(R20)/src scripts/xcheck.sh
+xcheck: $(R21)/design.json
+	SOURCE=$(R21)/src scripts/xcheck.sh
 
 # The bench, its coverage and mutants, by the sign-off command
-bench: $(R20)/design.json
-	signoff run signoff/royston_ser_20.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+bench: $(R21)/design.json
+	signoff run signoff/royston_ser_21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+bench-21: $(R21)/design.json
+	SOURCE=$(R21)/src scripts/bench_channels.sh 21
+
+bench-2.0: $(R20)/design.json
+	signoff run signoff/royston_ser_20.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_2.0
 
 bench-1.2: $(ECO12)/design.json
 	signoff run signoff/royston_ser_eco12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.2
@@ -588,22 +622,23 @@ bench-1.0:
 	signoff run signoff/royston_ser.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.0
 
 selftest: rs-unit
-	$(r20_make) ci-flow
-	SELFTEST_BUILD=$(R20)/flow SELFTEST_SOURCE=$(R20)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
+	$(r21_make) ci-flow
+	SELFTEST_BUILD=$(R21)/flow SELFTEST_SOURCE=$(R21)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
 	  scripts/flow_selftest.sh
 
-# CI: the bench side and the flow side run side by side, both on release 2.0
+# CI: the bench side and the flow side run side by side, both on release 2.1
 ci:
 	mkdir -p build/rs build/signoff
-	$(MAKE) $(R20)/design.json
+	$(MAKE) $(R21)/design.json
 	$(MAKE) model-check
 	$(MAKE) rs-unit
 	$(MAKE) xcheck
+	$(MAKE) bench-21 THREADS=8
 	$(MAKE) bench THREADS=6 > build/ci_bench.log 2>&1 & bench=$$!; \
-	$(r20_make) ci-flow early EARLY_TOML=signoff/royston_ser_20.toml THREADS=8; flow=$$?; \
+	$(r21_make) ci-flow early EARLY_TOML=signoff/royston_ser_21.toml THREADS=8; flow=$$?; \
 	wait $$bench; bench_status=$$?; cat build/ci_bench.log; \
 	test $$flow -eq 0 && test $$bench_status -eq 0
-	SELFTEST_BUILD=$(R20)/flow SELFTEST_SOURCE=$(R20)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
+	SELFTEST_BUILD=$(R21)/flow SELFTEST_SOURCE=$(R21)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
 	  scripts/flow_selftest.sh
 
 # Layout picture of the placed design (doc/figures, committed with this generator)
@@ -611,6 +646,9 @@ picture: $(BUILD)/5_dpl.odb
 	DATABASE=$< DEF=$(BUILD)/5_dpl.def $(OPENROAD) flow/scripts/write_def.tcl
 	klayout -zz -rd def_file=$(BUILD)/5_dpl.def -rd png=doc/figures/royston_ser_placed.png -r scripts/layout_picture.py
 
-# Layout picture of the routed 2.0 design, from the DEF that its GDS was streamed from
+# Layout pictures of the routed 2.1 and 2.0 designs, from the DEF that each GDS was streamed from
+picture-2.1: $(R21)/flow/9_final.gds
+	klayout -zz -rd def_file=$(R21)/flow/9_final.def -rd png=doc/figures/royston_ser_2.1_routed.png -r scripts/layout_picture.py
+
 picture-2.0: $(R20)/flow/9_final.gds
 	klayout -zz -rd def_file=$(R20)/flow/9_final.def -rd png=doc/figures/royston_ser_2.0_routed.png -r scripts/layout_picture.py

@@ -28,7 +28,7 @@ done
 
 # Concurrent assertions are left to Verilator; Icarus reads the rest
 iverilog -g2012 -gsupported-assertions -o "$out/reset_x.vvp" -s reset_x_tb \
-    tests/xcheck/reset_x_tb.sv $sources "$rtl_root/rtl/models/fakeregfile_64x64.sv" \
+    "${SOURCE:-.}/tests/xcheck/reset_x_tb.sv" $sources "$rtl_root/rtl/models/fakeregfile_64x64.sv" \
     2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
 timeout 300 vvp -n "$out/reset_x.vvp" | tee "$out/sim.log"
 grep -q '^X-CHECK PASS$' "$out/sim.log"
