@@ -10,7 +10,9 @@ come from a reading of the release 1.1 plan (the R26 fix as an ECO on the 1.0 la
 field) against the released project and the sign-off command's help, before the work started.
 Row F1 comes from a reading of release 1.1 against the link's code as a console uses it, and rows
 G1 to G3 from a reading of the release 1.2 plan (the F1 fix as a metal-only ECO on the 1.1 layout)
-against the released project, its RTL and bench, and the sign-off command's help. Every row names the test or run that covers it. Bench runs
+against the released project, its RTL and bench, and the sign-off command's help. Rows H1 to H4
+come from a reading of the release 2.0 plan, and rows K1 to K3 from simulation of release 2.0 at 21
+to 24 channels. Every row names the test or run that covers it. Bench runs
 are named as the sign-off command names them, after their plusargs, and the checks by their script or
 make target.
 
@@ -354,3 +356,39 @@ make target.
        1.2's commit (6607bed); run 16 measured 1.2 with the 2.0 scripts beside run 15's figures from
        the 1.x ones; run 22, a clean ``make signoff-1.2`` at a 2.0 commit, passed the base check
        and held 1.1 and 1.2 to their released fingerprints
+   * - K1
+     - Group 3 silent and every other group loses samples 5 to 7 (no frame-start): the start rule
+       counted held samples 5 to 7, none is ever held, and samples eight or more ahead of index 0
+       find no room, so no frame is released until the next restart. With only sample 5 lost, the
+       release waits for sample 6, and at one slot phase in eight the leading group's sample 8
+       finds no room and the group is held out for the whole epoch (24, 23 and 22 channels).
+     - serious
+     - The start rule counts time: the first release comes once the earliest enabled group's
+       sample 5 has ended, held or not (release 2.1, ``fixes/2.1.patch``).
+     - ``test=groups`` (both cases at all eight slot phases, and two enabled groups with one
+       silent) at 24 channels and, by ``scripts/bench_channels.sh 21``, at 21; the model's
+       ``alignment`` check at 21 to 24 channels; runs 23 and 24
+   * - K2
+     - An encoder soft reset cleared 25.1 to 26.4 clk_lane cycles before a metaframe while the FEC
+       is paused, with ``fec_run`` set again in that metaframe. The frame builder's copy of the
+       slot position, on the encoder branch, kept slot 0's first cycle across the stop of its
+       clock, and the first edge after the gate reopened started a metaframe's writes in its middle.
+       The word FIFO overflowed, and the next metaframe's slots were shifted.
+     - serious
+     - The copy is clocked by the lane branch of clk_fec, which keeps running. The other
+       encoder-branch registers that follow the schedule (the encoder feed's read strobes and
+       codeword flag, the encoder pair's word pipeline) hold 0 whenever the gate stops.
+     - ``test=resets_paused`` (the clearing write swept from 20.5 to 32.5 cycles before the
+       metaframe, with the assertions on); runs 23 and 24
+   * - K3
+     - ``rst_n`` stops the divided clocks, so their domains were reset only in the hold after the
+       release, and each took its first edge with its reset flop's power-up value. ``STATUS`` bits
+       4:2 read stale or random values during ``rst_n``, and the aligner's tag assertion fired after
+       the release in some power-up states and in shift mode.
+     - low
+     - Each divided domain takes ``rst_n`` through a reset synchronizer on its own clock, so it is
+       in reset from its first edge. ``STATUS`` bits 4:2 read 0 while the core is in reset, and the
+       aligner and word FIFO assertions are off in reset and in shift mode.
+     - ``test=resets`` (``STATUS`` at power-up and in mid-traffic ``rst_n``), ``test=apb`` (shift
+       mode with the assertions on), ``scripts/xcheck.sh`` (a ``STATUS`` read right after
+       ``presetn`` with ``rst_n`` low); runs 23 and 24

@@ -460,8 +460,10 @@ takes 339.5 ps at SS as its reference.
 Reset and align strobe
 ----------------------
 
-``clk_lane`` must run while ``rst_n`` is asserted, because the flops reset synchronously and the
-divided domains get their reset only through their clocks. A start-up goes as follows:
+``clk_lane`` must run while ``rst_n`` is asserted, because the clk_lane domain's flops reset
+synchronously. The divided clocks are stopped meanwhile, and the divided domains take the reset
+through synchronizers of their own from their first edge after the release. A start-up goes as
+follows:
 
 1. Assert ``rst_n`` and ``presetn`` with ``clk_lane`` and ``pclk`` running, ``scan_mode`` and
    ``scan_en`` low.
@@ -471,17 +473,20 @@ divided domains get their reset only through their clocks. A start-up goes as fo
    register's reset value already runs acquisition, the FEC and the metaframes with every group
    enabled.
 3. Once the first metaframe has left, drive ``align_strobe`` high for one ``clk_lane`` cycle, on the
-   edge on which the digitizer's divider is reset. A strobe sampled while the block still releases
-   its domains is ignored, and one still high after a realign has ended starts another. If the
+   edge on which the digitizer's divider is reset. A strobe sampled up to edge E + 38 is ignored. If the
    block's phase already agrees, nothing changes. Otherwise the block realigns: clk_smp rises on
    edge t + 8 and every fourth edge after it, the divided domains stay in reset up to edge t + 40,
    and lane word 0 of the first metaframe leaves on edge t + 45.
-4. Every enabled group must hold ``grp_valid`` low for 48 consecutive clk_smp cycles before its rows
-   are taken. This restart rule applies after reset, after an acquisition resume and after every
-   realign.
+4. Rows are taken only after 48 consecutive clk_smp cycles in which every enabled group holds
+   ``grp_valid`` low. This restart rule applies after reset, after an acquisition resume and after
+   every realign. Frames released for the slots of the first metaframe after reset or a realign are
+   lost, as while the FEC is paused, and only ``FRAMES_RELEASED`` counts them. The first frame sent
+   is the one for slot 0 of the second metaframe.
 
-A strobe that arrives during a realign is ignored. Frames in flight at a realign are lost. The
-lanes send zeros during reset, during a realign and until the first metaframe.
+A strobe sampled on edges t + 1 to t + 38 of a realign, or up to edge E + 38 after ``rst_n``, is
+ignored, and one sampled later that disagrees with the phase starts another realign. Frames in
+flight at a realign are lost. The lanes send zeros during reset, during a realign and until the
+first metaframe.
 
 Scan
 ----

@@ -142,8 +142,8 @@ agree on the phase. The first edge that the block passes after a realign is t + 
 
 Each group sends R rows of a sample on consecutive clk_smp cycles, ``grp_fstart`` with the first.
 The restart rule of the specification applies after reset, an acquisition resume and a realign: the
-block accepts no row until every enabled group has held ``grp_valid`` low for 48 consecutive clk_smp
-cycles. Rows that arrive while the smp domain is in reset, stopped or waiting for quiet are ignored.
+block accepts no row until there have been 48 consecutive clk_smp cycles in which every enabled
+group holds ``grp_valid`` low. Rows that arrive while the smp domain is in reset, stopped or waiting for quiet are ignored.
 Groups may be skewed by up to 40 clk_smp cycles (5 sample periods) without loss.
 
 Lanes
@@ -159,7 +159,8 @@ edge t. All five lanes send lane word 0 of a metaframe on the same cycle.
 After reset the first metaframe comes at a fixed time. If E is the first clk_lane edge that samples
 ``rst_n`` high, the first half of lane word 0 of the first metaframe leaves on edge E + 46. After a
 realign on strobe edge t it leaves on edge t + 45. That first metaframe is idle, and ``STATUS`` bit 1
-(FEC running) reads 0 during it. The
+(FEC running) reads 0 during it. Frames released for its slots are lost, as while the FEC is paused,
+and only ``FRAMES_RELEASED`` counts them. The
 lanes send zeros during reset of the core or the lane domain, during a realign, and in the off mode.
 
 APB
@@ -169,7 +170,7 @@ The APB port follows the AMBA APB protocol with wait states and error responses.
 addresses of 32-bit registers. ``apb_paddr[1:0]`` is ignored. Registers of the APB domain answer with
 no wait state. A read of a register kept in a core domain is sent to that domain through a four-phase
 handshake, whose far end is on the clk_lane branch. It completes in five pclk cycles from the setup
-cycle (three wait states), or six when it follows another counter read at once.
+cycle (three wait states), or six when it follows a served counter read at once.
 An access to an address that is not in the map, a write to a read-only register, and a read of a core
 register whose domain is in reset or stopped end at once with ``apb_pslverr`` high and
 ``apb_prdata`` zero, and have no effect.
@@ -212,7 +213,8 @@ Register map
      - RO
      - APB (synchronized)
      - see below
-     - 0: acquisition running; 1: FEC running; 3:2: lane mode in effect; 4: aligned; 8: core in
+     - 0: acquisition running; 1: FEC running; 3:2: lane mode in effect (0 while the lanes send
+       zeros for a reset, until they resume); 4: aligned; 8: core in
        reset; 9: smp in reset; 10: encoder in reset (the reset taken, not the request); 11: lane in
        reset; 12: realign in progress
    * - 0x010
@@ -226,13 +228,15 @@ Register map
      - RO
      - encoder
      - 0
-     - slots that carried a frame
+     - slots that the frame builder started with a frame, counted as it starts them, in every lane
+       mode
    * - 0x018
      - ``FILL_SLOTS``
      - RO
      - encoder
      - 0
-     - slots that carried only fill
+     - slots that the frame builder started with fill only, counted as it starts them, in every lane
+       mode
    * - 0x01C
      - ``METAFRAMES``
      - RO
@@ -253,7 +257,8 @@ Register map
      - 15:0: samples of group g discarded; 31:16: frames in which group g was missing
 
 All counters are 32 bits wide (or 16 in the group registers) and wrap. A counter is reset with its
-domain. ``STATUS`` bit 4 is set by the first release after a restart and cleared by the next restart.
+domain. ``STATUS`` bit 4 is set when the aligner chooses its first index after a restart and cleared
+by the next restart. Bits 4:2 read 0 while the core is in reset (bit 8).
 ``STATUS`` follows the core through two-flop synchronizers, about two pclk cycles behind. A write
 that sets or clears the encoder or lane bit of ``SOFT_RESET`` shows in bit 10 or 11 from the third
 pclk cycle after the write: a read whose setup phase falls in the first or second cycle after the
@@ -264,7 +269,8 @@ returns the old or the new mode and never a mix of their bits.
 The encoder bit of ``SOFT_RESET`` is a request. The reset is taken on the next clk_fec cycle 1023
 or 2047 of the metaframe at which the synchronized bit is 1, up to 1,024 clk_fec cycles (1.71 us,
 about 171 pclk cycles) after the write, and bit 10 shows it from the third pclk cycle after that.
-Software sets bit 1, polls ``STATUS`` until bit 10 reads 1, and only then clears bit 1.
+Software sets bit 1, polls ``STATUS`` until bit 10 reads 1, and only then clears bit 1. A request
+that is set when ``rst_n`` or a realign releases the domains is taken at once.
 
 - A setting write whose last pclk edge comes at least 7.5 clk_lane cycles before lane word 1026 or
   lane word 2 is taken at that boundary, and a clearing write as early prevents it. While the FEC is
@@ -276,9 +282,10 @@ Software sets bit 1, polls ``STATUS`` until bit 10 reads 1, and only then clears
   boundary but before bit 10 shows the reset still takes a short one, which ends the codewords of
   that metaframe.
 - Clearing the bit ends the reset at once, and bit 10 reads 0 from the third pclk cycle after the
-  clearing write. Codewords resume with the next metaframe if the clearing write ends at least 25.5
-  clk_lane cycles before its lane word 0 (the first clk_fec cycle out of reset is then lane word
-  2039 or earlier), and otherwise with the one after. Metaframes in between are idle.
+  clearing write. Codewords resume with the next metaframe if the clearing write ends at least 26
+  clk_lane cycles before its lane word 0, and with the one after if it ends less than 25 cycles
+  before. In between either can happen, because the bit crosses into clk_lane through a
+  synchronizer. Metaframes in between are idle.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -301,7 +308,9 @@ When requests meet
 - An access in the first cycle after a soft reset bit is cleared is a write or read of the APB
   domain, so it completes normally. A counter read in that cycle may still find the domain in reset,
   because ``STATUS`` follows through a synchronizer, and then ends with ``apb_pslverr``.
-- ``align_strobe`` sampled during a realign is ignored. A strobe that confirms the phase changes
+- A strobe sampled on edges t + 1 to t + 38 of a realign, or up to edge E + 38 after ``rst_n``, is
+  ignored. One sampled later that disagrees with the phase starts a new realign. A strobe that
+  confirms the phase changes
   nothing and is not counted.
 - ``SOFT_RESET`` and ``rst_n`` together: the domain is in reset while either is asserted.
 
@@ -324,19 +333,19 @@ right after the ``STATUS`` read that shows the domain out of reset is served.
      - After it
      - Bench runs
    * - ``rst_n``
-     - Lanes send zeros and rows are ignored. A read of a core register ends at once with
-       ``apb_pslverr``, and so does a counter read that is pending when ``rst_n`` asserts. ``ID``,
-       ``CTRL``, ``SOFT_RESET`` and ``STATUS`` answer as usual.
+     - Lanes send zeros and rows are ignored. A read of a core register set up once ``STATUS`` bit 8
+       reads 1 ends at once with ``apb_pslverr``, and an earlier one ends as When requests meet
+       gives. ``ID``, ``CTRL``, ``SOFT_RESET`` and ``STATUS`` answer as usual.
      - Lane word 0 of the first metaframe, an idle one, leaves on edge E + 46. Rows are ignored until
        the restart rule is met, so ``FRAMES_RELEASED`` and ``GROUPn`` read 0 meanwhile. The first
        counter read after ``STATUS`` bits 8 to 11 read 0 is served.
      - ``test=resets`` (rows and a counter read in flight), ``test=resets_paused``, ``test=apb``
    * - ``presetn``
      - ``apb_pready`` stays low, so no access is taken. ``CTRL`` and ``SOFT_RESET`` return to their
-       reset values and the core follows them. Lanes and group ports carry on.
+       reset values on the first pclk edge after ``presetn`` asserts, and the core follows them as it
+       follows a write ending on that edge. Lanes and group ports carry on.
      - The domain leaves reset on the second pclk edge after ``presetn`` rises. An access set up in the
-       next cycle is taken with no wait state, and one set up in the cycle before gets one wait
-       state.
+       next cycle is taken as usual, and one set up in the cycle before gets one wait state more.
      - ``test=resets`` (in mid-traffic), ``test=resets_paused``
    * - smp soft reset (``SOFT_RESET`` bit 0)
      - Taken and released at slot boundaries, so the frame in flight is whole. Rows are ignored,
@@ -356,7 +365,8 @@ right after the ``STATUS`` read that shows the domain out of reset is served.
        each boundary, and 13 points at which 1.1 would have cut words 67, 0, 1 and 2 of a pair),
        ``test=resets_paused``
    * - lane soft reset (bit 2)
-     - Lanes send zeros, and a read of ``METAFRAMES`` ends with ``apb_pslverr``.
+     - Lanes send zeros from the sixth to the eighth clk_lane edge after the pclk edge that ends the
+       setting write, and a read of ``METAFRAMES`` ends with ``apb_pslverr``.
      - Lanes resume with reseeded scramblers on the next metaframe if its lane word 0 leaves more
        than 8 clk_lane cycles after the pclk edge that ends the clearing write, and on the one after
        if it leaves less than 7 cycles after. In between either can happen, because the write

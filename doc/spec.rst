@@ -75,8 +75,8 @@ Restart rule
 The ports carry no sample number, so the block can only pair samples of different groups by
 starting every group's count from the same event. After every release of the smp domain from reset
 (``rst_n``, the smp soft reset or a realign) and after every acquisition resume, the group FIFOs are
-emptied, and no row is accepted until every enabled group has held ``grp_valid`` low for 48
-consecutive clk_smp cycles (six sample periods, longer than the usable skew of five). Each group then counts
+emptied, and no row is accepted until there have been 48 consecutive clk_smp cycles in which every
+enabled group holds ``grp_valid`` low (six sample periods, longer than the usable skew of five). Each group then counts
 from its next frame-start. The digitizer is expected to pause its output for at least 48 cycles plus
 the skew after each of these events, and the console's software arranges this. A bench that starts
 all groups from quiet, or without skew, does not test this rule, so the bench restarts in mid-traffic
@@ -99,8 +99,11 @@ always keep their fixed places in the metaframe. The aligner releases at most on
 one row per clk_smp cycle, in step with the slot timer. At the start of a slot it chooses index n:
 
 - Before the first release after a restart, the aligner waits until every enabled group holds its
-  sample 0, or until some enabled group holds its sample 5, whichever is first. The first release
-  is index 0. After that, n increases by one every slot, whether or not any group holds it.
+  sample 0, or until the earliest enabled group's sample 5 has ended, whichever is first. Sample 5
+  ends by time, whether or not it was accepted: the rule is met on the cycle on which the group
+  would hold it had it been accepted. With no group enabled, the rule is met once the quiet time has
+  passed. The choice is made at the next slot start, and the first release is index 0. After that,
+  n increases by one every slot, whether or not any group holds it.
 - A group that holds n gives its rows and is marked present. An enabled group that does not hold n
   is zero-filled and marked missing.
 - A sample that completes after its index has been released is discarded and counted. A frame-start
@@ -109,9 +112,10 @@ one row per clk_smp cycle, in step with the slot timer. At the start of a slot i
 The FIFO itself would hold a lead of about six sample periods: of its eight samples, one is being
 written, one is being read and one waits up to a sample period for the slot timer. Room is decided
 by the index alone, so sample n + 8 may start while sample n is still being read, because each of
-its rows is written after the read of the same row. The start rule binds first. A group whose first
-sample completes after the leader's sample 5 misses the first release, and since numbering is by
-time its samples stay too late until the next restart. The usable skew between the earliest and the
+its rows is written after the read of the same row. The start rule binds first. Because it counts
+time and not held samples, samples lost before the first release can't delay it. A group whose first
+sample completes after the end of the leader's sample 5 misses the first release, and since
+numbering is by time its samples stay too late until the next restart. The usable skew between the earliest and the
 latest group is therefore 5 sample periods (40 clk_smp cycles), at every phase of the groups against
 the slot timer. From 41 to 47 cycles the outcome depends on that phase, and at 41 cycles one phase in
 eight loses. From 48 cycles on, the latest groups lose every sample at every phase, each one counted
@@ -272,7 +276,7 @@ reference model (``model/schedule.py``) finds this the latest start at which eve
 least one cycle before it is read, and 36 words near the end of the metaframe meet that bound with no
 slack. The FIFO then holds at most 12 words, reached at the first read of every metaframe. It is 16
 words deep, which leaves 4 words of margin, and assertions in the RTL check that it neither
-overflows nor underruns.
+overflows nor underruns outside reset and shift mode.
 
 Clocks
 ------
@@ -355,19 +359,25 @@ strobe starts a realign:
 
 No two divided-clock edges come closer than their own period. The gearbox sends zeros from the
 strobe until the first metaframe after the realign. Frames in flight are lost, and so are the
-samples that the groups hold in their FIFOs, which is more with more skew. A strobe that
-arrives during a realign is ignored. The realign counter counts realigns.
+samples that the groups hold in their FIFOs, which is more with more skew. A strobe sampled on edges
+t + 1 to t + 38 of a realign, or up to edge E + 38 after ``rst_n`` (E being the first clk_lane edge
+that samples ``rst_n`` high), is ignored. One sampled later that disagrees with the phase starts a
+new realign, and the release of the first does not happen. The realign counter counts realigns.
 
 Resets
 ------
 
 ``rst_n`` is asynchronous. Its synchronizer releases the clk_lane domain first, which starts the
-phase counter. The clk_fec and clk_smp domains are released only after each has had at least four
-of its own edges with its reset asserted. ``presetn`` resets the APB domain alone. The control
-register can also reset the smp, encoder or lane domain alone. Inside each domain the flops reset
-synchronously, because ASAP7's scan flops have no asynchronous reset. A divided domain must
-therefore get its clock during every reset, so any reset opens its domain's gate. The reset
-synchronizers are the only asynchronous-reset flops, and they are kept off the scan chains.
+phase counter. The divided clocks are stopped while ``rst_n`` is asserted, so each divided domain
+(smp, encoder branch and lane branch) also takes ``rst_n`` through a synchronizer on its own clock,
+which asserts the domain's reset at once and releases it after two of its own edges. Every divided
+domain is therefore in reset from its first edge after the release, whatever it held before, and the
+hold after the release keeps it in reset for at least four of its own edges. ``presetn`` resets the
+APB domain alone. The control register can also reset the smp, encoder or lane domain alone. Inside
+each domain the flops reset synchronously, because ASAP7's scan flops have no asynchronous reset. A
+divided domain must therefore get its clock during every other reset, so a soft reset or a realign
+opens its domain's gate. The reset synchronizers are the only asynchronous-reset flops, and they are
+kept off the scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +388,8 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - After it
    * - ``rst_n``
      - all but the APB domain
-     - lanes send zeros, group rows are ignored, APB accesses to core registers end with an error
+     - lanes send zeros, group rows are ignored, the divided clocks are stopped, ``STATUS`` bits 4:2
+       read 0, APB accesses to core registers end with an error
      - the first metaframe starts two clk_fec cycles after release, on a clk_smp edge, and is idle;
        the restart rule applies
    * - ``presetn``
@@ -406,7 +417,8 @@ synchronizers are the only asynchronous-reset flops, and they are kept off the s
      - lanes send zeros
      - as for ``rst_n``
 
-A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. The lane reset acts at once.
+A soft reset is held for as long as its bit in ``SOFT_RESET`` is 1. The lane reset waits for no
+boundary, and the lanes send zeros a few clk_lane cycles after the setting write.
 The smp reset waits for the next slot boundary, because the frame builder has already sent the
 header of the frame in flight and would otherwise send it with its last rows zero. The encoder reset
 waits for the next half-metaframe boundary, as below.
@@ -481,7 +493,9 @@ out the last pair and the FIFO is empty, and the encoder branch gate closes at t
 boundary. The following metaframes are idle. Frames released while the FEC is paused are lost, and
 only ``FRAMES_RELEASED`` counts them. When it is 1 again, the gate opens in time for the frame
 builder to prefill the word FIFO from slot 0, twelve cycles before the first read of the next
-metaframe, and that metaframe carries codewords. A metaframe carries codewords only if its prefill
+metaframe, and that metaframe carries codewords. The frame builder's copy of the slot position is
+clocked by the lane branch, which keeps running, so the first edge after the encoder branch gate
+opens acts on the current slot and not on the one in which the gate closed. A metaframe carries codewords only if its prefill
 started with the encoder domain running and out of reset. A frame is never split across a pause,
 because the frame builder starts and ends at slot boundaries.
 
