@@ -16,8 +16,9 @@ r20_make = $(MAKE) BUILD=$(R20)/flow DESIGN_JSON=$(R20)/design.json FLOW_SETTING
 # The 2.1 build (see Release 2.1 below), the current release
 R21 ?= build/r21
 R21_PATCHES ?= $(R20_PATCHES) fixes/2.1.patch
+R21_SETTINGS ?= $(R20_SETTINGS) flow/royston_ser/setup_2.1.tcl
 R21_STAMPS := $(R21)/stamps
-r21_make = $(MAKE) BUILD=$(R21)/flow DESIGN_JSON=$(R21)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
+r21_make = $(MAKE) BUILD=$(R21)/flow DESIGN_JSON=$(R21)/design.json FLOW_SETTINGS="$(R21_SETTINGS)"
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -566,7 +567,8 @@ r20-%: $(R20)/design.json FORCE
 # Release 2.1: defect repairs
 # The 2.0 sources with the repairs of the first release, the encoder branch's
 # slot position and the divided domains' reset (RTL, bench, model and the
-# four-state check), built from synthesis with the 2.0 settings.
+# four-state check), built from synthesis with the 2.0 settings and the 2.1
+# clock slew settings.
 $(R21_STAMPS)/source: FORCE
 	$(call eco_stamp,$(R21_PATCHES) $(eco_sources))
 $(R21)/design.json: $(R21_STAMPS)/source

@@ -375,9 +375,11 @@ make target.
        clock, and the first edge after the gate reopened started a metaframe's writes in its middle.
        The word FIFO overflowed, and the next metaframe's slots were shifted.
      - serious
-     - The copy is clocked by the lane branch of clk_fec, which keeps running. The other
-       encoder-branch registers that follow the schedule (the encoder feed's read strobes and
-       codeword flag, the encoder pair's word pipeline) hold 0 whenever the gate stops.
+     - The clk_lane branch flags the first encoder-branch edge after a stop, and the frame
+       builder starts no slot on it. The other encoder-branch registers that follow the schedule
+       (the encoder feed's read strobes and codeword flag, the encoder pair's word pipeline) hold 0
+       whenever the gate stops. Clocking the copy from the lane branch instead let it move in idle,
+       and the frame builder's word shifter then toggled: 15.54% idle share in run 23.
      - ``test=resets_paused`` (the clearing write swept from 20.5 to 32.5 cycles before the
        metaframe, with the assertions on); runs 23 and 24
    * - K3

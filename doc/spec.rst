@@ -493,9 +493,11 @@ out the last pair and the FIFO is empty, and the encoder branch gate closes at t
 boundary. The following metaframes are idle. Frames released while the FEC is paused are lost, and
 only ``FRAMES_RELEASED`` counts them. When it is 1 again, the gate opens in time for the frame
 builder to prefill the word FIFO from slot 0, twelve cycles before the first read of the next
-metaframe, and that metaframe carries codewords. The frame builder's copy of the slot position is
-clocked by the lane branch, which keeps running, so the first edge after the encoder branch gate
-opens acts on the current slot and not on the one in which the gate closed. A metaframe carries codewords only if its prefill
+metaframe, and that metaframe carries codewords. The frame builder's copy of the slot position
+does not move while the encoder branch gate is closed, so on the first edge after the gate opens
+the frame builder starts no slot. The clk_lane branch flags that edge, and the gate never opens
+at a slot start that matters (it opens at the FEC sampling point, for a reset, or after a
+realign). A metaframe carries codewords only if its prefill
 started with the encoder domain running and out of reset. A frame is never split across a pause,
 because the frame builder starts and ends at slot boundaries.
 

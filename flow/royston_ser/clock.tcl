@@ -64,8 +64,12 @@ set clock_delay_cell BUFx8_ASAP7_75t_R
 # fifty times a flop's) get a buffer of their own beside the nearest leaf
 # buffer of the clk_smp tree. It is driven from two levels above that leaf,
 # because the heavy load costs it about one level's delay, so the macros are
-# clocked with their registers.
+# clocked with their registers. With macro_clock_at_pins set, the buffer
+# goes beside the macro's clock pins instead, because a leaf 20 um away left
+# 83 ps of slew at the pins at TT (run 23), over the 60 ps that sign-off
+# allows there.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+if {![info exists macro_clock_at_pins]} { set macro_clock_at_pins 0 }
 
 proc detach_macro_clocks {} {
   set detached {}
@@ -81,7 +85,7 @@ proc detach_macro_clocks {} {
 }
 
 proc attach_macro_clocks {detached} {
-  global branch_of_root macro_clock_buffer
+  global branch_of_root macro_clock_buffer macro_clock_at_pins
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
@@ -132,6 +136,10 @@ proc attach_macro_clocks {detached} {
       [$buffer findITerm A] connect $source
       [$buffer findITerm Y] connect $net
       lassign [$nearest getLocation] leaf_x leaf_y
+      if {$macro_clock_at_pins} {
+        set leaf_x $x
+        set leaf_y $y
+      }
       $buffer setLocation $leaf_x $leaf_y
       $buffer setPlacementStatus PLACED
       dict set buffers [$macro getName] $net
