@@ -640,3 +640,71 @@ proc balance_pclk_for_shift {pins} {
     [mean [$measure [dict get $pins pclk]]] [mean [$measure $reference]] \
     [expr {$pclk_shift_reference eq "all" ? "every register, clock arrivals" : "clk_lane"}]]
 }
+
+# Clock pin slew (2.1)
+# The tree builder can leave a register on an inner net of its tree, where it
+# sees that net's slew: one lane register read 88 ps at SS (estimate) on a
+# net that fed eight leaf buffers, against the 60 ps that sign-off allows at
+# TT. Each register clock pin over the limit moves to the leaf buffer of its
+# branch within 40 um whose arrival is nearest its own, and moves back unless
+# its slew falls under the limit with its arrival within 15 ps.
+proc repair_clock_pin_slew {pins limit} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  estimate_parasitics -placement
+  set moved 0
+  set left 0
+  dict for {branch members} $pins {
+    set leaves ""
+    foreach pin $members {
+      set name [get_full_name $pin]
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match SDF* $ref] && ![string match DFF* $ref]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      set iterm [[find_inst [file dirname $name]] findITerm [file tail $name]]
+      if {[inner_gate_of $iterm] ne ""} {
+        incr left
+        puts [format "clock: %s at %.1f ps stays under its inner gate" $name $slew]
+        continue
+      }
+      if {$leaves eq ""} { set leaves [branch_leaves $members] }
+      set arrival [get_property $pin arrival_max_rise]
+      lassign [[find_inst [file dirname $name]] getLocation] x y
+      set best ""
+      set best_error 1e9
+      dict for {leaf leaf_arrival} $leaves {
+        lassign [[find_inst $leaf] getLocation] leaf_x leaf_y
+        if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > 40} continue
+        set error [expr {abs($leaf_arrival + 3 - $arrival)}]
+        if {$error < $best_error} {
+          set best $leaf
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        incr left
+        puts [format "clock: %s at %.1f ps has no leaf within 40 um" $name $slew]
+        continue
+      }
+      set old_net [get_nets -of_objects $pin]
+      disconnect_pin $old_net $pin
+      connect_pin [get_nets -of_objects [get_pins $best/Y]] $pin
+      estimate_parasitics -placement
+      set now_slew [get_property $pin slew_max]
+      set now [get_property $pin arrival_max_rise]
+      if {$now_slew > $limit || abs($now - $arrival) > 15} {
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin $old_net $pin
+        estimate_parasitics -placement
+        incr left
+        puts [format "clock: %s at %.1f ps kept, %s gave %.1f ps and %.1f to %.1f ps arrival" \
+          $name $slew $best $now_slew $arrival $now]
+        continue
+      }
+      incr moved
+      puts [format "clock: %s moved to %s, slew %.1f to %.1f ps, arrival %.1f to %.1f ps" \
+        $name $best $slew $now_slew $arrival $now]
+    }
+  }
+  puts "clock: $moved register clock pins moved for slew, $left left over $limit ps"
+}

@@ -11,3 +11,9 @@
 # beside its clock pins. The tree grows from 610 to 687 buffers.
 set cts_args {-sink_clustering_size 16 -sink_clustering_max_diameter 60 -sink_clustering_buffer BUFx12f_ASAP7_75t_L}
 set macro_clock_at_pins 1
+
+# A register that the tree builder leaves on an inner net of its tree moves
+# to a leaf (flow/royston_ser/clock.tcl, repair_clock_pin_slew). The limit is
+# the tree stage's SS estimate, which read 66 ps where sign-off read 77 ps at
+# TT in run 23.
+set clock_pin_slew_limit 48

@@ -58,6 +58,12 @@ balance_crossings $clock_pins
 detailed_placement
 estimate_parasitics -placement
 report_branches "after the crossing registers" $clock_pins $reports/cts_branches.txt
+if {[info exists clock_pin_slew_limit]} {
+  repair_clock_pin_slew $clock_pins $clock_pin_slew_limit
+  detailed_placement
+  estimate_parasitics -placement
+  report_branches "after the clock pin slew repair" $clock_pins $reports/cts_branches.txt
+}
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
