@@ -6,11 +6,13 @@ signal pins on the block's edges (M5 on the north and south edges, M4 on the eas
 its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. The ports and their
 timing are in the interface document.
 
-Release 2.0 (run 21) is the current one. It implements the 1.2 function again for power in the
-same footprint: the same outline, pins, port budgets and macro places, with a new layout and clock
-tree. It drops into the place of 1.2 unchanged, but its clock arrivals at the port registers
-differ, so a top that balances its clocks to the block must take 2.0's budget references from the
-tables below. The port and supply tables give 1.2 beside 2.0. 1.2's port tables are from run 14
+The figures below are of release 2.1 (run 24), release 2.0 with three RTL defects repaired and
+built again in the same footprint: the same outline, pins, port budgets and macro places as 1.2
+and 2.0, with a new layout and clock tree. Release 2.1 is not yet signed off (two sign-off items
+are open, see the README), so 2.0 (run 21, commit 0457a1c) remains the block to hand off, and its
+figures are in these notes at that commit. A top that balances its clocks to the block must take
+the budget references of the release it uses from the tables below. The port and supply tables
+give 1.2 beside 2.1. 1.2's port tables are from run 14
 (the F1 fix as a metal-only ECO on the 1.1 layout), which run 15, the release run of 1.2, repeated.
 Other figures, where no run is named, are from run 12 (release 1.0) and hold for every release.
 
@@ -20,8 +22,9 @@ Hand-off views
 ``make views`` writes the views into ``build/views/`` from the final routed database and nothing
 else. The folder is emptied first, so every view is written again. ``VIEWS_FROM`` names another
 folder that holds a ``9_final.odb`` (the flow's build folder by default), and ``VIEWS`` another
-output folder. The 2.0 views come from ``make views VIEWS_FROM=build/r20/flow
-FLOW_SETTINGS=flow/royston_ser/setup_2.0.tcl``, and every check below passed on run 21's database.
+output folder. The 2.1 views come from ``make views VIEWS_FROM=build/r21/flow
+FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl"``, and every check
+below passed on run 24's database.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +66,8 @@ top reaches the signal pins from outside the block and the supply from above M7.
 supply connections. The kit's extraction rules hold a single model, so the two SPEF files carry the
 same resistance and capacitance, and the corners differ in their cell libraries only. The 245
 drivers without parasitics in 1.x drive nothing (28 unused read data bits of each SRAM and the 21
-unread APB inputs). 2.0 has 665, the same 245 and the open outputs of its 420 free spare gates.
+unread APB inputs). 2.0 has 665 (run 21), the same 245 and the open outputs of its 420 free spare
+gates, and 2.1 has the same spare field.
 
 The committed SDC takes each port budget from the register nearest its clock's mean arrival, which
 a helper of the sign-off installation finds on the layout. The written SDC names that register as
@@ -94,10 +98,10 @@ clock's mean arrival. The top must place its launching and capturing clocks at t
 which is the "budget reference" of the clock tables below, measured from the clock pin.
 
 The PHY captures ``lane_data`` on the ``clk_lane`` edge after the one that launched it, and needs it
-330 ps before that edge at the reference. In 2.0 the data changes at the pin between 380 and 500 ps
-after the ``clk_lane`` edge at the block's pin at SS, and between 209 and 269 ps at FF (1.2: 391 to
+330 ps before that edge at the reference. In 2.1 the data changes at the pin between 366 and 527 ps
+after the ``clk_lane`` edge at the block's pin at SS, and between 201 and 274 ps at FF (1.2: 391 to
 511 and 204 to 260 ps). Beyond the 330 ps that the budget leaves the PHY, its capture clock may
-therefore arrive up to 285 ps (the SS setup slack) before the reference, and up to 49 ps (the FF
+therefore arrive up to 242 ps (the SS setup slack) before the reference, and up to 49 ps (the FF
 hold slack) less its own hold time after it.
 
 The digitizer launches its rows on its own clk_smp, which rises on the ``clk_lane`` edges that the
@@ -118,7 +122,7 @@ multicycle above. The slacks at the top of the model agree with the block's own 
 which the check requires. The differences (up to 23 ps at SS) come from the derate, which a timer
 applies to the model's delay arcs but not to its setup and hold arcs.
 
-.. list-table:: Worst port slack, block against model (ps), run 21 (release 2.0)
+.. list-table:: Worst port slack, block against model (ps), run 24 (release 2.1)
    :header-rows: 1
 
    * - Ports
@@ -129,45 +133,45 @@ applies to the model's delay arcs but not to its setup and hold arcs.
      - Model, FF
    * - ``grp_*``
      - setup
-     - +1329.4
-     - +1337.7
-     - +1463.0
-     - +1466.4
+     - +1309.9
+     - +1317.7
+     - +1453.5
+     - +1458.5
    * - ``grp_*``
      - hold
-     - +74.6
-     - +72.0
-     - +18.3
-     - +19.2
+     - +68.2
+     - +64.0
+     - +22.5
+     - +22.8
    * - ``lane_data``
      - setup
-     - +285.7
-     - +305.9
-     - +388.1
-     - +396.8
+     - +242.9
+     - +261.0
+     - +374.0
+     - +382.7
    * - ``lane_data``
      - hold
-     - +111.4
-     - +117.9
-     - +48.1
-     - +51.4
+     - +112.0
+     - +118.6
+     - +49.0
+     - +52.9
    * - ``align_strobe``
      - setup
-     - +212.9
-     - +237.1
-     - +319.6
-     - +332.2
+     - +249.7
+     - +272.1
+     - +333.6
+     - +345.2
    * - ``align_strobe``
      - hold
-     - +71.2
-     - +91.3
-     - +23.8
-     - +34.6
+     - +41.5
+     - +59.1
+     - +13.6
+     - +22.9
 
 The block's figures here are timed with the written SDC, which keeps the reference registers
 chosen at SS, on the views' own extraction. The interface tables below choose the references at
-each corner on the sign-off command's SPEF, so at FF 2.0's hold at the group inputs reads +18.3 ps
-here and +21.1 ps there.
+each corner on the sign-off command's SPEF, so at FF 2.1's hold at the group inputs reads +22.5 ps
+here and +24.0 ps there.
 
 .. list-table:: Worst port slack, block against model (ps), run 15 (release 1.2)
    :header-rows: 1
@@ -229,8 +233,8 @@ sign-off command's SPEF) reports each interface of the final database with its e
 corner a session, in functional mode with the sign-off derates and uncertainties. It writes rst
 tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
 path delay runs from the launching register's clock pin to the output port, or from the input port
-to the capturing register's data pin. The tables below give 1.2 (run 14's database) beside 2.0
-(run 21's), each on the sign-off command's extraction of it. The ports and budgets are the same in
+to the capturing register's data pin. The tables below give 1.2 (run 14's database) beside 2.1
+(run 24's), each on the sign-off command's extraction of it. The ports and budgets are the same in
 both.
 
 .. list-table:: Ports at SS, functional mode (ps)
@@ -241,61 +245,61 @@ both.
      - Clock
      - Budget
      - Setup slack, 1.2
-     - Setup slack, 2.0
+     - Setup slack, 2.1
      - Hold slack, 1.2
-     - Hold slack, 2.0
+     - Hold slack, 2.1
      - Path delay, 1.2
-     - Path delay, 2.0
+     - Path delay, 2.1
    * - PHY
      - 80 of 80
      - clk_lane
      - 330 ps output delay
      - +288.8
-     - +285.7
+     - +242.9
      - +113.1
-     - +111.4
+     - +112.0
      - 125.5 to 191.8
-     - 122.1 to 187.9
+     - 123.0 to 232.9
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
      - +1267.7
-     - +1329.4
+     - +1309.9
      - +81.0
-     - +74.6
+     - +68.2
      - 99.8 to 286.3
-     - 116.9 to 219.9
+     - 96.5 to 214.3
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
      - +4819.1
-     - +4671.0
+     - +4614.4
      - +36.4
-     - +72.7
+     - +88.1
      - 77.4 to 318.4
-     - 115.1 to 458.3
+     - 123.5 to 505.6
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
      - +4945.6
-     - +5011.9
+     - +4999.5
      - +177.3
-     - +119.4
+     - +124.1
      - 185.6 to 254.4
-     - 126.7 to 189.0
+     - 131.2 to 198.9
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
      - +202.8
-     - +212.9
+     - +249.7
      - +72.7
-     - +71.2
+     - +41.5
      - 138.2 to 156.6
-     - 141.2 to 159.9
+     - 112.7 to 127.7
 
 .. list-table:: Ports at FF, functional mode (ps)
    :header-rows: 1
@@ -305,61 +309,61 @@ both.
      - Clock
      - Budget
      - Setup slack, 1.2
-     - Setup slack, 2.0
+     - Setup slack, 2.1
      - Hold slack, 1.2
-     - Hold slack, 2.0
+     - Hold slack, 2.1
      - Path delay, 1.2
-     - Path delay, 2.0
+     - Path delay, 2.1
    * - PHY
      - 80 of 80
      - clk_lane
      - 330 ps output delay
      - +392.9
-     - +387.0
+     - +373.2
      - +48.3
-     - +49.0
+     - +49.5
      - 59.8 to 87.1
-     - 58.6 to 85.9
+     - 58.6 to 103.4
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
      - +1443.2
-     - +1459.6
+     - +1451.6
      - +32.0
-     - +21.1
+     - +24.0
      - 49.2 to 127.3
-     - 60.2 to 99.9
+     - 47.7 to 102.8
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
      - +5004.9
-     - +4944.5
+     - +4913.4
      - +12.7
-     - +30.0
+     - +34.6
      - 37.5 to 163.4
-     - 56.7 to 212.9
+     - 60.8 to 245.0
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
      - +5080.6
-     - +5111.6
+     - +5105.9
      - +80.1
-     - +53.0
+     - +55.4
      - 88.5 to 119.4
-     - 60.4 to 87.0
+     - 62.6 to 92.5
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
      - +321.5
-     - +320.7
+     - +334.3
      - +24.8
-     - +22.9
+     - +13.1
      - 63.5 to 69.3
-     - 65.0 to 71.1
+     - 51.9 to 56.7
 
 The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
 pin within these times of the clock edge at the block's clock pin:
@@ -380,11 +384,11 @@ pin within these times of the clock edge at the block's clock pin:
      - 204.2
      - 259.9
    * - PHY
-     - 2.0
-     - 379.8
-     - 499.7
-     - 208.6
-     - 269.1
+     - 2.1
+     - 366.1
+     - 527.3
+     - 201.0
+     - 273.6
    * - APB outputs
      - 1.2
      - 349.9
@@ -392,11 +396,11 @@ pin within these times of the clock edge at the block's clock pin:
      - 177.4
      - 223.3
    * - APB outputs
-     - 2.0
-     - 423.9
-     - 527.5
-     - 222.0
-     - 272.4
+     - 2.1
+     - 429.3
+     - 540.6
+     - 224.4
+     - 277.9
 
 .. list-table:: Clock arrival at the registers (ps from the clock pin)
    :header-rows: 1
@@ -416,12 +420,12 @@ pin within these times of the clock edge at the block's clock pin:
      - 167.0 / 174.3 / 190.4
      - 174.5
    * - clk_lane
-     - 2.0
-     - 252
-     - 293.7 / 307.2 / 321.8
-     - 307.1
-     - 159.4 / 177.8 / 188.7
-     - 177.7
+     - 2.1
+     - 254
+     - 272.2 / 291.8 / 314.7
+     - 291.8
+     - 141.2 / 168.6 / 184.3
+     - 168.5
    * - clk_smp
      - 1.2
      - 1159
@@ -430,12 +434,12 @@ pin within these times of the clock edge at the block's clock pin:
      - 189.3 / 205.8 / 241.0
      - 205.2
    * - clk_smp
-     - 2.0
-     - 1159
-     - 312.3 / 347.7 / 376.7
-     - 347.7
-     - 171.3 / 200.3 / 221.1
-     - 200.3
+     - 2.1
+     - 1169
+     - 305.1 / 330.6 / 361.3
+     - 330.4
+     - 175.3 / 191.3 / 217.6
+     - 191.3
    * - pclk
      - 1.2
      - 83
@@ -444,18 +448,18 @@ pin within these times of the clock edge at the block's clock pin:
      - 102.1 / 103.9 / 104.9
      - 103.9
    * - pclk
-     - 2.0
+     - 2.1
      - 83
-     - 337.2 / 339.5 / 341.4
-     - 339.5
-     - 181.9 / 184.0 / 185.6
-     - 184.0
+     - 338.0 / 340.1 / 341.9
+     - 340.1
+     - 182.1 / 183.9 / 185.6
+     - 183.9
 
-The pclk branch of 2.0 arrives 148 ps later than 1.2's at SS. Its scan clock mux is followed by
-eight delay cells, which balance it in shift mode to the mean clock arrival over every register,
-since the shift budgets of the APB ports count from that mean (run 19). Against the 10 ns pclk
-period and the 4.5 ns APB budgets this costs little, but a top that balances pclk to the block
-takes 339.5 ps at SS as its reference.
+The pclk branch of 2.0 and 2.1 arrives about 148 ps later than 1.2's at SS. Its scan clock mux is
+followed by eight delay cells, which balance it in shift mode to the mean clock arrival over every
+register, since the shift budgets of the APB ports count from that mean (run 19). Against the 10 ns
+pclk period and the 4.5 ns APB budgets this costs little, but a top that balances pclk to 2.1
+takes 340.1 ps at SS as its reference.
 
 Reset and align strobe
 ----------------------
@@ -536,8 +540,9 @@ starts again only through ``rst_n``.
 The chains are stitched after global placement (``flow/scripts/scan_stitch.tcl``), one clock gate's
 registers at a time and by location within them, and
 ``scripts/scan_shift_sim.sh`` shifts a pattern through all 16 on the stitched netlist
-(``SCAN PASS: 16 chains, 4224 bits checked``). Release 2.0 has the same chains, with the same
-lengths and inversions (run 21), and passes the same shift simulation on its final database.
+(``SCAN PASS: 16 chains, 4224 bits checked``). Release 2.1 has 16 chains by the same rules and
+passes the same shift simulation on its final database (``SCAN PASS: 16 chains, 4214 bits
+checked``, run 24).
 
 Supply, IR drop and power
 -------------------------
@@ -546,12 +551,12 @@ The block has one supply, VDD with VSS, at 0.7 V nominal. Each net has 14 M7 str
 0.544 um wide and running from y = 2.151 to 97.479 um, at a pitch of 10.8 um, with VSS first at
 x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
 
-.. list-table:: Supply and power, run 12 (release 1.0) and run 21 (release 2.0)
+.. list-table:: Supply and power, run 12 (release 1.0) and run 24 (release 2.1)
    :header-rows: 1
 
    * - Item
      - 1.0
-     - 2.0
+     - 2.1
      - Source
    * - Static IR drop, VDD and VSS
      - 1.17% (8.2 mV), worst at a FIFO macro (estimate)
@@ -559,7 +564,7 @@ x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
      - sign-off command, fed at every M7 strap, 1.5 mW per SRAM
    * - Power at full load, total
      - 39.3 mW at TT (estimate)
-     - 38.1 mW at TT (estimate)
+     - 38.4 mW at TT (estimate)
      - sign-off command on the bench's workload
    * - of which the SRAMs
      - 25.9 mW (estimate, typical-only model)
@@ -567,13 +572,13 @@ x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
      - as above
    * - of which standard cells
      - 13.4 mW (clock 2.2, registers 3.6, logic 7.6)
-     - 12.3 mW (clock 1.6, registers 3.4, logic 7.3)
+     - 12.5 mW (clock 2.0, registers 3.4, logic 7.1)
      - as above
    * - Standard cells, full load and idle
      - SS 20.63 and 2.98 mW (14.45%), TT 25.58 and 3.28 mW (12.81%), FF 33.71 and 4.25 mW
        (12.61%), ``scripts/idle_power.sh``
-     - SS 18.95 and 2.45 mW (12.92%), TT 23.95 and 2.91 mW (12.16%), FF 31.72 and 3.80 mW
-       (11.98%), ``scripts/power/idle_power.sh``
+     - SS 18.98 and 2.51 mW (13.22%), TT 24.00 and 2.98 mW (12.43%), FF 31.85 and 3.89 mW
+       (12.23%), ``scripts/power/idle_power.sh``
      - the idle script on the bench's RTL activity
 
 The two standard-cell figures at full load come from different activity and are not to be added.

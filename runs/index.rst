@@ -244,3 +244,23 @@ together, taps included from the floorplan on.
      - 0
      - 8,739.7 um2
      - ``22-1.x-rebuild-at-2.0.rst``
+   * - 23 first 2.1 build (``make signoff``)
+     - 098dc37
+     - GDS, sign-off command (clocks failed), project checks (idle share failed)
+     - +21.1 (clk_fec)
+     - 0
+     - +3.7 (FF, shift)
+     - 0
+     - 0
+     - 8,600 um2, 43,605 cells
+     - ``23-first-2.1-build.rst``
+   * - 24 release 2.1 (``make signoff``)
+     - 65a66c3
+     - GDS, sign-off command (one hold endpoint and one clock pin failed), project checks (all pass)
+     - +26.3 (clk_fec)
+     - 0
+     - -6.8 (SS, shift)
+     - 0
+     - 0
+     - 8,640 um2, 43,733 cells
+     - ``24-release-2.1.rst``

@@ -8,38 +8,67 @@ controls it. It is one flat block in ASAP7 with eight `fakeregfile_64x64` macros
 `clk_lane` (833.3 ps) and the `clk_fec` and `clk_smp` clocks that its root gates divide from it,
 with `pclk` for APB and `scan_clk` for scan.
 
-![Routed royston-ser, release 2.0](doc/figures/royston_ser_2.0_routed.png)
+![Routed royston-ser, release 2.1](doc/figures/royston_ser_2.1_routed.png)
 
-The routed design of release 2.0 (run 21, `make picture-2.0`, which runs `scripts/layout_picture.py`
+The routed design of release 2.1 (run 24, `make picture-2.1`, which runs `scripts/layout_picture.py`
 on its DEF): the FIFO macros in grey along the north edge with the aligner and group logic (blue)
 around them, the frame builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B
 (orange) in their regions, and the five lanes (purple) along the south edge. Clock and reset logic
 is black, APB brown, and clock and hold buffers light grey. The free spare cells are yellow, drawn
-larger than they are so that they show at this scale. `doc/figures/royston_ser_routed.png` is
-release 1.2 (run 14) and `doc/figures/royston_ser_placed.png` the placed design of commit 173ebce.
+larger than they are so that they show at this scale. `doc/figures/royston_ser_2.0_routed.png` is
+release 2.0 (run 21), `doc/figures/royston_ser_routed.png` release 1.2 (run 14) and
+`doc/figures/royston_ser_placed.png` the placed design of commit 173ebce.
 
-Release 2.0 is the 1.2 function implemented again for power, in the 1.2 footprint, so that the
-handle ASIC's top level takes it as a drop-in. Run 21 (`runs/21-release-2.0.rst`) is its release
-run: one `make signoff THREADS=12 RECORD=1` in a clean clone of commit ac43a3d on a new machine
-built it from synthesis to GDS and gave SIGNOFF PASS (27 checks passed), with every project script
-passing. `signoff run signoff/royston_ser_20.toml --release` on the same build, from commit f985cf2
-(which adds run 21's figures to `runs/signoff.csv`), gave SIGNOFF PASS with the lock compared (29
-checks passed, `lock` and `record` among them). Idle standard-cell power at SS is 2.448 mW and
-12.92% of full load (1.2: 3.02 mW and 14.62%), and standard-cell power on the workload at TT is
-12.26 mW (1.2: 13.40 mW). The later commits add the release's records and documents and a Makefile
-target for the 2.0 picture, and take the two met 2.0 rows out of `signoff/pending`. None of them
-changes a source, a setting or a script that the build runs.
+Release 2.1 is release 2.0 with three defects of its RTL repaired, built again in the same
+footprint. It is not signed off. Run 24 (`runs/24-release-2.1.rst`) is its release run: one `make
+signoff THREADS=12 RECORD=1` in a clean clone of commit 65a66c3 built it from synthesis to GDS, and
+the sign-off command passed 25 checks and failed two on one item each. Shift-mode hold misses by
+6.8 ps at SS (1.9 ps at TT) on one scan input port path, and one register clock pin has 71.5 ps of
+slew at TT against 60. Both items stand in `signoff/pending`, which makes the verdict SIGNOFF OPEN.
+Every project script passed on the same build, among them the clock report at SS and FF, the idle
+share (13.22% at SS), the footprint against 1.2's pins, the power report and the bench at 21
+channels. The later commits add run 24's records and documents and change no source, setting or
+script that the build runs.
 
-Release 1.2 is commit 6607bed (run 15, SIGNOFF PASS, and SIGNOFF PASS from `signoff run
---release`), release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit ae633a8
-(run 12, both passes). The frozen sources are unchanged since 1.0. The RTL and test changes of 1.1
-and 1.2 are patches that make applies to copies, and 2.0's clock gates are a third patch, so at the
-current commit `make signoff-1.2 THREADS=12` rebuilds 1.0, 1.1 and 1.2 and signs off 1.2, and
-`make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. Run 22
-(`runs/22-1.x-rebuild-at-2.0.rst`) did so in a clean clone of f985cf2: the 1.0 database passed its
-check against run 12, the 1.1 layout equalled run 13's fingerprints, the 1.2 layout equalled run
-14's in all 40 fingerprints, and 1.2 gave SIGNOFF PASS with run 15's figures. To rebuild a release
-at its own commit, check it out and run `make signoff THREADS=12`.
+Release 2.0 (run 21, commit ac43a3d, SIGNOFF PASS and SIGNOFF PASS from `signoff run --release`
+at f985cf2) is the signed-off release that 2.1 would replace. Release 1.2 is commit 6607bed (run
+15, both passes), release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit
+ae633a8 (run 12, both passes). The frozen sources are unchanged since 1.0. The RTL and test changes
+of 1.1 and 1.2 are patches that make applies to copies, 2.0's clock gates are a third and 2.1's
+repairs a fourth. `make signoff-2.0` and `make signoff-1.2 THREADS=12` (with `signoff-1.1` and
+`signoff-1.0`) run at commit 0457a1c, where run 22 rebuilt 1.0, 1.1 and 1.2 equal to their released
+layouts and signed off 1.2 with run 15's figures (`runs/22-1.x-rebuild-at-2.0.rst`). To rebuild a
+release at its own commit, check it out and run `make signoff THREADS=12`.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with three defects repaired, built again from synthesis in the same
+footprint. The changes to the RTL, the bench, the model and the four-state check are
+`fixes/2.1.patch`, applied after the 2.0 patches, so the frozen sources, the locked bench and the
+released patches are unchanged.
+
+- First release. The aligner's start rule counts time: the first release comes once the earliest
+  enabled group's sample 5 has ended, whether or not it was accepted, or once every enabled group
+  holds its sample 0. Lost samples can't hold it back, so a silent group and groups that lose
+  samples 5 to 7 no longer stall alignment, and a group that loses its sample 5 is not held out.
+- Encoder branch restart. The clk_lane branch flags the first encoder-branch edge after its gate
+  has been closed, and the frame builder starts no slot on it, since its copy of the slot position
+  is as old as the stop. The word FIFO no longer overflows when an encoder reset ends while the FEC
+  is paused.
+- Divided domains under `rst_n`. Each divided domain takes `rst_n` through a reset synchronizer on
+  its own clock, so it is in reset from its first edge after the release. `STATUS` bits 4:2 read 0
+  while the core is in reset, and the RTL's assertions hold in reset and in shift mode.
+- Clock slew. Each SRAM's clock buffer stands beside its clock pins, and the leaves of the trees
+  drive up to 16 sinks on BUFx12f (`flow/royston_ser/setup_2.1.tcl`), and a register that the tree
+  builder leaves on an inner net of its tree moves to a leaf, because 2.0's tree settings left 15
+  clock pins over the 60 ps that sign-off allows at TT on the 2.1 netlist (run 23). One pin is left
+  over it in run 24.
+
+The tests widen existing bench runs (`test=groups`, `test=resets_paused`, `test=resets` and
+`test=apb`) and the four-state check, and `scripts/bench_channels.sh 21` runs every bench run at
+21 channels, since the sign-off bench does not override parameters. On the 2.0 RTL those four
+runs fail at 24 and at 21 channels and the four-state check fails. On 2.1 all pass
+(`runs/23-first-2.1-build.rst`).
 
 ## Release 2.0
 
@@ -192,44 +221,46 @@ What changed from 1.0, and why:
 
 ## Targets
 
-The 2.0 figures are from run 21 (`runs/21-release-2.0.rst`), the release 2.0 database: one `make
-signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit ac43a3d. The
-1.2 figures are from run 15 (`runs/15-release-1.2.rst`). Timing is from the sign-off command on
+The 2.1 figures are from run 24 (`runs/24-release-2.1.rst`), the release 2.1 database: one `make
+signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit 65a66c3. The
+2.0 figures are from run 21 (`runs/21-release-2.0.rst`), on commit ac43a3d. 1.2's are in the
+Release 2.0 section and `runs/15-release-1.2.rst`. Timing is from the sign-off command on
 extracted parasitics with 5% derates and the specification's uncertainties.
 
-| Target | Limit | 1.2 (run 15) | 2.0 (run 21) | Source | Status (2.0) |
+| Target | Limit | 2.0 (run 21) | 2.1 (run 24) | Source | Status (2.1) |
 |---|---|---|---|---|---|
 | Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | 8.000 | sign-off bench | met |
-| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | the same | sign-off bench, gatesim | met |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) | 93.3% / 100% (28 of 30, 20 of 20) | sign-off mutants | met |
-| Coverage, lines and branches | 90% | 100% / 99.6% | 100% / 98.4% | sign-off coverage | met |
-| Setup, SS / TT / FF | no violation | func +22.0 / +262.7 / +321.5 ps; shift +6149 / +6311 / +6402 ps | func +21.3 / +269.6 / +320.7 ps; shift +6168 / +6337 / +6429 ps | sign-off slack | met |
-| Hold, SS / TT / FF | no violation | func +11.8 / +13.5 / +3.2 ps; shift +23.4 / +19.0 / +3.2 ps | func +27.4 / +15.3 / +5.1 ps; shift +15.7 / +10.9 / +5.1 ps | sign-off slack | met, +5.1 ps at FF |
-| Slew, capacitance | Liberty limits | 13 of 13 items pass | 13 of 13 items pass (worst slew 299.7 ps of 320 at SS) | sign-off electrical | met |
-| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | clk_lane 339.9, clk_fec 406.3, clk_smp 411.7 ps | 321.8, 400.8, 376.7 ps | `scripts/clock_report.tcl` | met |
-| Insertion delay at FF | as above | 190.4, 246.1, 241.5 ps | 188.7, 238.7, 221.1 ps | `scripts/clock_report.tcl` | met |
-| Skew within each domain, SS / FF | 80 ps | clk_lane 27.1 / 23.4, clk_fec 68.9 / 66.5, clk_smp 65.5 / 52.2 ps | clk_lane 28.1 / 29.3, clk_fec 68.0 / 57.6, clk_smp 65.1 / 50.4 ps | `scripts/clock_report.tcl` | met |
-| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 78.1 / 61.4, clk_lane to clk_fec 62.6 / 44.4, clk_fec to clk_lane 55.5 / 37.7, clk_smp to clk_lane 51.3 / 29.2, clk_smp to clk_fec 45.1 / 32.9 ps | clk_lane to clk_smp 64.5 / 42.8, clk_lane to clk_fec 69.1 / 43.5, clk_fec to clk_lane 65.6 / 36.5, clk_smp to clk_lane 67.7 / 42.7, clk_smp to clk_fec 41.5 / 29.5 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 10.9 ps at SS |
+| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim), and 12 of 12 at 21 channels (`scripts/bench_channels.sh`) | sign-off bench, gatesim | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 93.3% / 100% (28 of 30, 20 of 20) | sign-off mutants | met |
+| Coverage, lines and branches | 90% | 100% / 98.4% | 100% / 100% | sign-off coverage | met |
+| Setup, SS / TT / FF | no violation | func +21.3 / +269.6 / +320.7 ps; shift +6168 / +6337 / +6429 ps | func +26.3 / +286.5 / +334.3 ps; shift +6120 / +6300 / +6399 ps | sign-off slack | met |
+| Hold, SS / TT / FF | no violation | func +27.4 / +15.3 / +5.1 ps; shift +15.7 / +10.9 / +5.1 ps | func +34.3 / +17.1 / +6.5 ps; shift -6.8 / -1.9 / +4.3 ps (one endpoint, `scan_in[9]` to a lane 2 scrambler register) | sign-off slack | open: shift at SS and TT |
+| Slew, capacitance | Liberty limits | 13 of 13 items pass (worst slew 299.7 ps of 320 at SS) | 13 of 13 items pass | sign-off electrical | met |
+| Clock slew at register and macro clock pins, TT | at most 60 ps | under 60 ps (the clocks check passed) | 71.5 ps at one encoder A parity register, every other pin under 60 ps | sign-off clocks | open |
+| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | 321.8, 400.8, 376.7 ps | 314.7, 401.9, 361.3 ps | `scripts/clock_report.tcl` | met |
+| Insertion delay at FF | as above | 188.7, 238.7, 221.1 ps | 184.3, 256.6, 217.6 ps | `scripts/clock_report.tcl` | met |
+| Skew within each domain, SS / FF | 80 ps | clk_lane 28.1 / 29.3, clk_fec 68.0 / 57.6, clk_smp 65.1 / 50.4 ps | clk_lane 42.4 / 43.1, clk_fec 69.9 / 78.5, clk_smp 56.2 / 42.4 ps | `scripts/clock_report.tcl` | met, by 1.5 ps for clk_fec at FF |
+| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 64.5 / 42.8, clk_lane to clk_fec 69.1 / 43.5, clk_fec to clk_lane 65.6 / 36.5, clk_smp to clk_lane 67.7 / 42.7, clk_smp to clk_fec 41.5 / 29.5 ps (no path from clk_fec to clk_smp) | clk_lane to clk_smp 60.1 / 40.7, clk_lane to clk_fec 68.3 / 39.0, clk_fec to clk_lane 68.8 / 38.6, clk_smp to clk_lane 46.7 / 23.2, clk_smp to clk_fec 45.1 / 33.5 ps | `scripts/clock_report.tcl` | met, by 11.2 ps at SS |
 | Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | the same | `scripts/check_clock_edges.sh` | met |
-| Idle standard-cell power | at most 15% of full load | 14.62% at SS (3.02 of 20.68 mW), 12.98% at TT, 12.79% at FF (1.x script) | 12.92% at SS (2.448 of 18.954 mW), 12.16% at TT, 11.98% at FF (2.0 script) | `scripts/idle_power.sh`, `scripts/power/idle_power.sh` | met, by 2.08 points |
-| SLVT share | at most 28% of cells | 0.2% (78 of 44,865 cells) | 0.1% (38 of 43,660 cells) | `scripts/check_slvt.py` | met |
-| Static IR drop | at most 2% per rail | 1.17% (8.2 mV), with 1.5 mW per SRAM (estimate) | 1.17% (8.2 mV) | sign-off ir | met |
-| Power on the workload (TT) | none | 39.3 mW, of which 25.9 mW the macros (estimate, typical-only model) | 38.15 mW, of which 25.89 mW the macros | sign-off power | reported |
+| Idle standard-cell power | at most 15% of full load | 12.92% at SS (2.448 of 18.954 mW), 12.16% at TT, 11.98% at FF (2.0 script) | 13.22% at SS (2.509 of 18.983 mW), 12.43% at TT, 12.23% at FF (2.0 script) | `scripts/idle_power.sh`, `scripts/power/idle_power.sh` | met, by 1.78 points |
+| SLVT share | at most 28% of cells | 0.1% (38 of 43,660 cells) | 0.1% (34 of 43,733 cells) | `scripts/check_slvt.py` | met |
+| Static IR drop | at most 2% per rail | 1.17% (8.2 mV) | 1.17% (8.2 mV) | sign-off ir | met |
+| Power on the workload (TT) | none | 38.15 mW, of which 25.89 mW the macros | 38.38 mW, of which 25.89 mW the macros | sign-off power | reported |
 | DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | the same | sign-off | met |
-| Footprint | 1.2's die and pins | the reference | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `scripts/check_footprint.py` | met |
-| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.04%), 10 in use by 1.2; farthest register 30.6 um from a free spare of its type | 462 cells (1.07%), none in use; farthest register 19.3 um | `eco/spare_report.tcl` | met |
-| Netlist against RTL, equivalence | proved equal | pass, against the 1.2 RTL and its resynthesis | pass against the 2.0 RTL (5,694 of 6,295 register next states proved, the other 601, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist (all proved) | sign-off rtl, equiv | met |
-| Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | the same | sign-off | met |
-| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` on the final database | the same | `scripts/scan_shift_sim.sh` | met |
-| Four-state reset check | no unknown control output | `X-CHECK PASS` | the same | `scripts/xcheck.sh` | met |
-| Size | about 48,000 placed instances | 44,865 placed, 462 of them spares (39,331 synthesized) | 43,660 placed, 462 of them spares (39,431 synthesized) | sign-off placement, size | 9.0% under |
-| Starting utilization | 53% | 52.9% at the floorplan (60.6% after the ECO) | 52.9% at the floorplan (59.7% routed) | `scripts/check_floorplan.py` | met |
+| Footprint | 1.2's die and pins | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `scripts/check_footprint.py` | met |
+| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.07%), none in use; farthest register 19.3 um | 462 cells, none in use; farthest register 18.5 um | `eco/spare_report.tcl` | met |
+| Netlist against RTL, equivalence | proved equal | pass against the 2.0 RTL (5,694 of 6,295 register next states proved, the other 601, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist (all proved) | pass against the 2.1 RTL (936 of 20,195 compare points, lane CRC bits among them, in 20,000 random cycles) and against its synthesized netlist | sign-off rtl, equiv | met |
+| Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | 11 crossing entries (the three new reset synchronizers among them), otherwise the same | sign-off | met |
+| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` | `SCAN PASS: 16 chains, 4214 bits checked` | `scripts/scan_shift_sim.sh` | met |
+| Four-state reset check | no unknown control output | `X-CHECK PASS` | `X-CHECK PASS`, with a `STATUS` read right after `presetn` with `rst_n` low | `scripts/xcheck.sh` | met |
+| Size | about 48,000 placed instances | 43,660 placed, 462 of them spares (39,431 synthesized) | 43,733 placed, 462 of them spares (39,504 synthesized) | sign-off placement, size | 8.9% under |
+| Starting utilization | 53% | 52.9% at the floorplan (59.7% routed) | 53.0% at the floorplan (CI at commit 65a66c3, the same netlist) | `scripts/check_floorplan.py` | met |
 | Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | the same | sign-off goals | met |
-| Encoder region density | about 50% | 55% | 55% | floorplan log | open |
+| Encoder region density | about 50% | 55% | 55% (floorplan log of CI at commit 65a66c3) | floorplan log | open |
 
-CHANNELS_PER_GROUP is 24, the top of its range. In 2.0 hold repair adds 2,350 buffers (3,373 in
-1.x, 9,246 in run 10), so release 2.0 holds 43,660 placed instances, 462 of them spares, 9.0% under
-the planned 48,000. Nothing was added or removed to reach a size.
+CHANNELS_PER_GROUP is 24, the top of its range. In 2.1 hold repair adds 2,209 buffers (2,350 in
+2.0, 3,373 in 1.x, 9,246 in run 10), so release 2.1 holds 43,733 placed instances, 462 of them
+spares, 8.9% under the planned 48,000. Nothing was added or removed to reach a size.
 
 ## RTL freeze and outline
 
@@ -242,20 +273,41 @@ utilization gave at freeze is fixed in the floorplan script and held by the floo
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the reference model and its cases,
-the RTL, the bench with all twelve runs passing on RTL and netlists, mutants and coverage, the
-constraints for both modes, the flow to GDS with its routed repair stage and its own checks, the
-hand-off views (`make views`, with setup and hold arcs for the group inputs), the integration notes
-with the interface timing as met, and CI. Release 2.0 is signed off: run 21 gave SIGNOFF PASS from
-one `make signoff` in a clean clone and from `signoff run --release`, and its three power targets
-are met by the project's power report. Setup, hold, slew and every clock target are met at SS and
-FF in both modes, with the margins of 1.2 held or widened. Releases 1.2, 1.1 and 1.0 were signed
-off at their own commits (runs 15, 13 and 12).
+the RTL, the bench with all twelve runs passing on RTL and netlists and at 21 channels, mutants and
+coverage, the constraints for both modes, the flow to GDS with its routed repair stage and its own
+checks, the hand-off views (`make views`, with setup and hold arcs for the group inputs), the
+integration notes with the interface timing as met, and CI. The three release 2.0 defects are
+repaired in the 2.1 RTL, and their tests fail on 2.0 and pass on 2.1 at 24 and 21 channels.
+Release 2.0 is signed off (run 21), and so were releases 1.2, 1.1 and 1.0 at their own commits
+(runs 15, 13 and 12).
 
-Run 18's misses are closed: the clock crossings by the branch offsets and routed skew swaps of run
-19 (69.1 ps at worst against 94.6 ps), the APB outputs' shift hold by balancing pclk to the mean
-over every register, the extra shift hold buffers by reading each mode's constraints on the
-stage's parasitics (418 against 1,629), and run 20's one short shift path by the clock cell pass
-of the routed repair. The 1.x releases still rebuild at a 2.0 commit, equal to the released
+Open in release 2.1, which is not signed off:
+
+- Shift-mode hold at SS is -6.8 ps (-1.9 ps at TT) at one of 13,049 endpoints, from `scan_in[9]`
+  to the scan input of `g_lane[2].u_lane_tx/scrambler[34]_reg`. The routed repair's skew pass swapped
+  that register's leaf buffer to RVT, and the repair checks shift hold at FF only, where the path
+  holds at +4.3 ps. The next build needs the skew pass to keep shift hold at SS.
+- Clock slew at TT is 71.5 ps against 60 at one register clock pin (an encoder A parity register),
+  which the tree stage read at 45.4 ps at SS and routing lengthened. No stage after routing checks
+  clock slew at TT. The 2.1 clock settings took the pins over the limit from 15 (run 23) to this
+  one.
+- Both items stand in `signoff/pending`, so `signoff run signoff/royston_ser_21.toml` gives SIGNOFF
+  OPEN and `--release` fails. Hand-off views of 2.1 are built and checked, but the block to hand
+  off remains 2.0 until a 2.1 build passes.
+- clk_fec skew within its domain at FF is 78.5 ps against 80, and idle share at SS rose from
+  12.92% to 13.22% with the larger clock tree leaves.
+- A power-up state in which the core reset synchronizer's flops start released can fire the clk_rst
+  assertion `smp_on_fec` at the first clk_lane edge, before the reset has acted, in a two-state
+  simulation with random initial values (seen with Verilator's random reset at two of five seeds).
+  The sign-off bench starts from zeros and the four-state check holds X there, so neither shows it.
+- The two mutant survivors of the 2.0 draw remain: bit 29 of `REALIGNS` stuck at 0 in the counter
+  read multiplexer, and the FIFO write strobe in shift mode.
+
+In 2.0, run 18's misses were closed: the clock crossings by the branch offsets and routed skew
+swaps of run 19 (69.1 ps at worst against 94.6 ps), the APB outputs' shift hold by balancing pclk
+to the mean over every register, the extra shift hold buffers by reading each mode's constraints
+on the stage's parasitics (418 against 1,629), and run 20's one short shift path by the clock cell
+pass of the routed repair. The 1.x releases rebuild at commit 0457a1c, equal to the released
 layouts (run 22).
 
 Open in release 2.0, or met with little margin:
@@ -271,7 +323,7 @@ Open in release 2.0, or met with little margin:
 - The idle figures come from the 2.0 copy of the idle script, which holds tie cells constant. The
   power report judges each figure against its target scaled by that correction, and the 1.x
   script's reading of 1.2 stands beside it in the tables above.
-- A new mutant of the 2.0 draw survives: bit 29 of `REALIGNS` stuck at 0 in the counter read
+- A mutant of the 2.0 draw survives: bit 29 of `REALIGNS` stuck at 0 in the counter read
   multiplexer (`csr_read_port.sv`). The bench would need a `REALIGNS` read with bit 29 set, which
   takes 2^29 realigns or a forced count, and the bench is locked for this release. The FIFO write
   strobe in shift mode survives as in 1.x.
@@ -319,10 +371,6 @@ Open in release 1.2, or met with little margin:
   the bit until `STATUS` bit 10 reads 1. The model places the next metaframe's prefill three cycles
   later than the RTL (lane word 2042 against 2039), so it checks both candidate metaframes for every
   release.
-- A stalled first release. If every active group loses its samples 5 to 7 while another enabled
-  group stays silent, nothing is released until the next restart. The specification states the
-  start rule as it is, and the bench tests it, but a start by time rather than by held samples would
-  remove the stall.
 - One of the thirty mutants of the 1.2 draw survives, the FIFO write strobe in shift mode, which
   `runs/11-bench-mutants-and-resets.rst` argues no input sequence within the two modes tells apart
   from the design. The first 1.2 draw also left the `STATUS` synchronizer taken one stage early;
@@ -343,6 +391,7 @@ Open in release 1.2, or met with little margin:
 | `scripts/` | the project's own checks and reports, and their fault tests |
 | `eco/` | releases 1.1 and 1.2: the RTL and test patches, the netlist changes, spares, ECO routing, fingerprints and their checks |
 | `power/` | release 2.0's RTL patch, the four clock gates; its flow settings are `flow/royston_ser/setup_2.0.tcl` |
+| `fixes/` | release 2.1's RTL, bench, model and four-state check patch; its flow settings are `flow/royston_ser/setup_2.1.tcl` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | table of runs, their records, and `runs/signoff.csv` |
 
@@ -354,34 +403,38 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs ma
 from Debian if they are missing.
 
 The test command is `make ci`, which `.ci/run` runs. Its bench, model and flow through placement
-run on the 2.0 sources. To build release 2.0 and sign it off from a clean checkout, run `make
-signoff THREADS=12` (67 minutes on 15 cores in run 21, 38 of them to GDS), and then `signoff run
-signoff/royston_ser_20.toml --release` where the locked limits are at hand. The hand-off views of
-2.0 come from `make views VIEWS_FROM=build/r20/flow FLOW_SETTINGS=flow/royston_ser/setup_2.0.tcl`.
-To rebuild release 1.2 and sign it off, run `make signoff-1.2 THREADS=12` (3 hours 24 minutes on
-15 cores in run 15: the 1.0 database, its check against run 12, the 1.1 ECO, its check against run
-13's layout, the 1.2 ECO and the sign-off), and build its views with `make views
-VIEWS_FROM=build/eco12/flow`. The tools also need GNU patch, which `.ci/run` installs.
+run on the 2.1 sources, and it also runs the bench at 21 channels. To build release 2.1 and sign
+it off from a clean checkout, run `make signoff THREADS=12` (about 83 minutes on 15 cores in run 24, 45 of them to GDS),
+and then `signoff run signoff/royston_ser_21.toml --release` where the locked limits are at hand.
+The hand-off views of 2.1 come from `make views VIEWS_FROM=build/r21/flow
+FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl"`. The scripts and
+patches of the earlier releases stay in the tree, outside the 2.1 build and CI: `make
+signoff-2.0` (release 2.0, run 21) and `make signoff-1.2 THREADS=12` (releases 1.0, 1.1 and 1.2,
+run 22) run at commit 0457a1c, the last commit of release 2.0. The tools also need GNU patch,
+which `.ci/run` installs.
 
 | Target | What it does |
 |---|---|
 | `make model-check` | the reference model's self-check |
 | `make bench` | `signoff run` on lock, design, bench, coverage and mutants |
+| `make bench-21` | every bench run at 21 channels (`scripts/bench_channels.sh`) |
 | `make synth`, `floorplan`, `scan`, `place`, `timing` | the flow stages; each reruns only when its inputs' content changes |
 | `make ci-flow` | the flow through placement with both modes' constraint checks and the floorplan check |
 | `make early` | `signoff run --early` on the placed database |
 | `make selftest` | plants a fault for each own check and requires it to fail |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back-end stages, each saving its database; `eco` is the routed repair (threshold swaps only) |
-| `make signoff` | release 2.0: the 2.0 sources through every stage to GDS in `build/r20`, the whole sign-off command on `signoff/royston_ser_20.toml`, the project's own checks, the footprint against 1.2's pins, the power report and the spare report (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff` | release 2.1: the 2.1 sources through every stage to GDS in `build/r21`, the whole sign-off command on `signoff/royston_ser_21.toml`, the project's own checks, the footprint against 1.2's pins, the power report, the spare report and the bench at 21 channels (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff-2.0` | release 2.0 in `build/r20` on `signoff/royston_ser_20.toml`, with the same checks but the bench at 21 channels |
 | `make signoff-1.2` | rebuilds 1.0, the 1.1 ECO and the 1.2 ECO, and runs the whole sign-off command on `signoff/royston_ser_eco12.toml` and the project's own checks |
+| `make r21-STAGE` | any flow stage target on the 2.1 build |
 | `make r20-STAGE`, `r20-power` | any flow stage target on the 2.0 build (`R20`, `R20_PATCHES` and `R20_SETTINGS` name another, such as the baseline of run 17), and the 2.0 power breakdown at a stage |
 | `make signoff-1.1`, `signoff-1.0` | the same for the 1.1 database on `signoff/royston_ser_eco.toml`, or the 1.0 database on `signoff/royston_ser.toml` |
-| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit and four-state targets check the 2.0 copy in `build/r20/src` (`make bench-1.2` and `bench-1.0` run the bench on the 1.2 copy and the frozen sources) |
+| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit and four-state targets check the 2.1 copy in `build/r21/src` (`make bench-2.0`, `bench-1.2` and `bench-1.0` run the bench on the 2.0 and 1.2 copies and the frozen sources) |
 | `make eco-base-check`, `eco-edit`, `eco-route`, `eco-held-wires`, `eco-final` | the 1.1 ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires and its check, and the routed repair, fillers and GDS |
 | `make eco12-base-check`, `eco12-edit`, `eco12-route`, `eco12-held-wires`, `eco12-final`, `eco12-fingerprints` | the 1.2 ECO stages: the 1.1 layout against run 13's fingerprints, the change by metal, the routing with held wires and its check, the routed repair as a report, fillers and GDS, and the fingerprints of 1.2 with the masks that differ from 1.1 |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
 | `make interface-timing` | budget, slack and port delays per interface at SS and FF |
-| `make picture`, `picture-2.0` | redraw `doc/figures/royston_ser_placed.png` from the placed database, and `doc/figures/royston_ser_2.0_routed.png` from the routed 2.0 database |
+| `make picture`, `picture-2.1`, `picture-2.0` | redraw `doc/figures/royston_ser_placed.png` from the placed database, and `doc/figures/royston_ser_2.1_routed.png` or `royston_ser_2.0_routed.png` from the routed 2.1 or 2.0 database |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 The project's own checks, which `make signoff` runs after the sign-off command:
@@ -401,9 +454,10 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | `eco/held_wires.py` | every wiring statement (segments, vias, patches) of every net outside the ECO unchanged by its routing, but patches on the nets that `eco/patched_nets.txt` or `eco/patched_nets_f1.txt` names (after each routing stage) |
 | `eco/check_base.py` | the rebuilt 1.0 database against run 12's figures (before the 1.1 ECO) |
 | `eco/fingerprint.py` | the placed components and every GDS layer of a layout against committed fingerprints: the rebuilt 1.1 layout against run 13's (before the 1.2 ECO), and the masks that 1.2 changed |
-| `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
+| `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset, and `STATUS` defined right after `presetn` with `rst_n` low |
+| `scripts/bench_channels.sh` | every bench run at another channel count, on a copy of the RTL with that default |
 | `scripts/check_floorplan.py` | outline, utilization, macros, keep-outs, pin sides, layers and chains (in CI) |
 
 Build output goes to `build/`. Only SIGNOFF PASS from a whole `signoff run
-signoff/royston_ser_eco12.toml` counts as release 1.2 signed off, and from a whole `signoff run
-signoff/royston_ser_20.toml` as release 2.0 signed off.
+signoff/royston_ser_21.toml` counts as release 2.1 signed off, from `signoff/royston_ser_20.toml`
+as release 2.0, and from `signoff/royston_ser_eco12.toml` as release 1.2.
