@@ -645,10 +645,14 @@ proc balance_pclk_for_shift {pins} {
 # The tree builder can leave a register on an inner net of its tree, where it
 # sees that net's slew: one lane register read 88 ps at SS (estimate) on a
 # net that fed eight leaf buffers, against the 60 ps that sign-off allows at
-# TT. Each register clock pin over the limit moves to the leaf buffer of its
-# branch within 40 um whose arrival is nearest its own, and moves back unless
-# its slew falls under the limit with its arrival within 15 ps.
-proc repair_clock_pin_slew {pins limit} {
+# TT. The tree builder's clusters can also leave a register far from its
+# leaf, where the placement estimate reads low: in run 24 one encoder
+# register 45 um from its leaf read 45 ps here and 71.5 ps at sign-off (TT).
+# Each register clock pin over the limit or farther than the reach from its
+# driver moves to the leaf buffer of its branch within the reach whose
+# arrival is nearest its own, and moves back unless its slew falls under the
+# limit with its arrival within 15 ps.
+proc repair_clock_pin_slew {pins limit reach} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   estimate_parasitics -placement
   set moved 0
@@ -660,7 +664,14 @@ proc repair_clock_pin_slew {pins limit} {
       set ref [get_property [get_cells -of_objects $pin] ref_name]
       if {![string match SDF* $ref] && ![string match DFF* $ref]} continue
       set slew [get_property $pin slew_max]
-      if {$slew <= $limit} continue
+      lassign [[find_inst [file dirname $name]] getLocation] x y
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set distance 0
+      if {[llength $driver]} {
+        lassign [[find_inst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+      }
+      if {$slew <= $limit && $distance <= $reach} continue
       set iterm [[find_inst [file dirname $name]] findITerm [file tail $name]]
       if {[inner_gate_of $iterm] ne ""} {
         incr left
@@ -669,12 +680,11 @@ proc repair_clock_pin_slew {pins limit} {
       }
       if {$leaves eq ""} { set leaves [branch_leaves $members] }
       set arrival [get_property $pin arrival_max_rise]
-      lassign [[find_inst [file dirname $name]] getLocation] x y
       set best ""
       set best_error 1e9
       dict for {leaf leaf_arrival} $leaves {
         lassign [[find_inst $leaf] getLocation] leaf_x leaf_y
-        if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > 40} continue
+        if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu > $reach} continue
         set error [expr {abs($leaf_arrival + 3 - $arrival)}]
         if {$error < $best_error} {
           set best $leaf
@@ -683,7 +693,7 @@ proc repair_clock_pin_slew {pins limit} {
       }
       if {$best eq ""} {
         incr left
-        puts [format "clock: %s at %.1f ps has no leaf within 40 um" $name $slew]
+        puts [format "clock: %s at %.1f ps and %.1f um has no leaf within %s um" $name $slew $distance $reach]
         continue
       }
       set old_net [get_nets -of_objects $pin]
@@ -702,8 +712,8 @@ proc repair_clock_pin_slew {pins limit} {
         continue
       }
       incr moved
-      puts [format "clock: %s moved to %s, slew %.1f to %.1f ps, arrival %.1f to %.1f ps" \
-        $name $best $slew $now_slew $arrival $now]
+      puts [format "clock: %s moved to %s, slew %.1f to %.1f ps, arrival %.1f to %.1f ps, %.1f um from its old leaf" \
+        $name $best $slew $now_slew $arrival $now $distance]
     }
   }
   puts "clock: $moved register clock pins moved for slew, $left left over $limit ps"

@@ -99,6 +99,14 @@ set eco_clock_skew_target ""
 # to slow has the clock cells ahead of it swapped faster (2.0 only)
 set eco_hold_clock_cells 0
 
+# Extra hold (ps) on the scan input paths in the shift-mode repair at global
+# route, for the slow corner, where no stage repairs shift mode (2.1 only)
+set scan_in_hold_extra 0
+
+# Slew (ps at SS, extracted) that a clock skew swap may leave at the clock
+# pins behind the swapped cell, or empty for no bound (2.1 only)
+set eco_clock_slew_ceiling ""
+
 # A later release's settings, read over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   foreach settings $::env(FLOW_SETTINGS) { source $settings }

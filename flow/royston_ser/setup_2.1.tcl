@@ -17,3 +17,22 @@ set macro_clock_at_pins 1
 # the tree stage's SS estimate, which read 66 ps where sign-off read 77 ps at
 # TT in run 23.
 set clock_pin_slew_limit 48
+
+# Registers farther than this from their leaf (um) move too, and a moved
+# register goes only to a leaf within it. Run 24's one pin over the limit
+# sat 45 um from its leaf, and no other beyond 40 um read over 40 ps.
+set clock_pin_reach 40
+
+# Shift hold at SS
+# In run 24 scan_in[9] missed hold by 6.8 ps at SS and 1.9 ps at TT at its
+# chain's head in lane 2 (+4.3 at FF), since the routed skew swaps took the
+# lane registers' leaves to RVT, 12 ps later at SS. The global-route repair
+# gives the scan inputs 20 ps more hold at FF, which is about 30 ps at SS.
+set scan_in_hold_extra 20
+
+# Clock pin slew after the skew swaps
+# A skew swap to a slower flavour also weakens the leaf. In run 24 the clk_lane
+# crossing leaf of 38 registers read 66.9 ps at SS and 58.4 ps at TT after
+# its swap to RVT. A slower swap that leaves a pin behind it over 62 ps at SS
+# goes back (the encoder pin at 77.2 ps at SS read 71.5 ps at TT).
+set eco_clock_slew_ceiling 62

@@ -59,7 +59,7 @@ detailed_placement
 estimate_parasitics -placement
 report_branches "after the crossing registers" $clock_pins $reports/cts_branches.txt
 if {[info exists clock_pin_slew_limit]} {
-  repair_clock_pin_slew $clock_pins $clock_pin_slew_limit
+  repair_clock_pin_slew $clock_pins $clock_pin_slew_limit $clock_pin_reach
   detailed_placement
   estimate_parasitics -placement
   report_branches "after the clock pin slew repair" $clock_pins $reports/cts_branches.txt

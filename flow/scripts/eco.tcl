@@ -128,7 +128,7 @@ proc clock_crossing_pairs {domains} {
   return [dict keys $pairs]
 }
 
-proc clock_skew_swaps {target ceilings} {
+proc clock_skew_swaps {target ceilings slew_ceiling} {
   set domains [clock_domain_pins]
   set pairs [clock_crossing_pairs $domains]
   set pin_of {}
@@ -214,6 +214,16 @@ proc clock_skew_swaps {target ceilings} {
       set master [get_property $instance ref_name]
       set swapped [swap_flavour $master [expr {$way eq "faster" ? {_R _L _L _SL} : {_SL _L _L _R}}]]
       replace_cell $instance $swapped
+      # A slower cell drives its pins with a weaker edge (2.1)
+      if {$way eq "slower" && $slew_ceiling ne ""} {
+        set slew [tcl::mathfunc::max {*}[lmap sink [dict get $sinks_of $cell] {get_property [dict get $pin_of $sink] slew_max}]]
+        if {$slew > $slew_ceiling} {
+          replace_cell $instance $master
+          dict set moved $cell kept
+          puts [format "eco: %s kept %s, %s gave %.1f ps of clock pin slew" $cell $master $swapped $slew]
+          continue
+        }
+      }
       dict set moved $cell $way
       incr changed
       incr swaps
@@ -345,7 +355,7 @@ if {$corner eq "SS"} {
   }
 
   if {$eco_clock_skew_target ne ""} {
-    incr swaps [clock_skew_swaps $eco_clock_skew_target $eco_clock_ceilings]
+    incr swaps [clock_skew_swaps $eco_clock_skew_target $eco_clock_ceilings $eco_clock_slew_ceiling]
   }
 
   set_max_transition $eco_slew_limit [current_design]

@@ -40,6 +40,15 @@ source $platform/fastroute.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 if {$constraints_after_parasitics} { read_mode_constraints }
+
+# Scan inputs at the slow corner
+# A scan input's hold check launches at the mean clock arrival and captures
+# at its chain's head, and at SS the head's branch lies further behind that
+# mean than at FF. This repair is at FF, so the scan inputs are given extra
+# hold here, through a lower minimum input delay in this session only.
+if {$mode eq "shift" && $scan_in_hold_extra > 0} {
+  set_input_delay {*}$scan_outside -min [expr {-$scan_in_hold_extra}] [get_ports {scan_in[*]}]
+}
 report_clock_timing $reports/grt_hold_${mode}_before.txt "global route, before hold repair ($mode, FF)"
 
 repair_timing -hold -hold_margin 12
