@@ -481,6 +481,55 @@ proc advance_inner_gates {pins} {
   puts "clock: $raised inner gates moved up"
 }
 
+# Early inner gates (2.1)
+# A gate whose registers arrive well ahead of its branch's mean gets delay
+# cells on its output, one at a time, while the lead stays over half a
+# cell's step. Its gate and its registers' leaves keep their places.
+proc retard_inner_gates {pins lead} {
+  global clock_delay_cell
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  estimate_parasitics -placement
+  set direct {}
+  set gated {}
+  set gate_branch {}
+  dict for {branch members} $pins {
+    foreach pin $members {
+      set name [get_full_name $pin]
+      set gate [inner_gate_of [[find_inst [file dirname $name]] findITerm [file tail $name]]]
+      if {$gate eq ""} {
+        dict lappend direct $branch $pin
+      } else {
+        dict lappend gated [inst_name $gate] $pin
+        dict set gate_branch [inst_name $gate] $branch
+      }
+    }
+  }
+  set added 0
+  dict for {name gate_pins} $gated {
+    set branch [dict get $gate_branch $name]
+    if {![dict exists $direct $branch]} continue
+    set branch_mean [mean [pin_arrivals [dict get $direct $branch]]]
+    set early [expr {$branch_mean - [mean [pin_arrivals $gate_pins]]}]
+    if {$early <= $lead} continue
+    set first $early
+    set step $early
+    lassign [[find_inst $name] getLocation] x y
+    for {set cells 0} {$cells < 3 && $early > $step / 2} {incr cells} {
+      insert_buffer -buffer_cell $clock_delay_cell -net [get_nets -of_objects [get_pins $name/GCLK]] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clock_gate_delay_$added -net_name clock_gate_delay_$added
+      incr added
+      estimate_parasitics -placement
+      set now [expr {$branch_mean - [mean [pin_arrivals $gate_pins]]}]
+      set step [expr {$early - $now}]
+      set early $now
+    }
+    puts [format "clock: %s, %d delay cells, its registers %.1f ps ahead of the %s mean, now %.1f" \
+      $name $cells $first $branch $early]
+  }
+  puts "clock: $added delay cells behind early inner gates"
+}
+
 # clk_fec crossing registers (2.0)
 # u_clk_rst holds the domain reset registers of both clk_fec branches beside
 # the root, and the branches hold the capture registers of the clk_lane to

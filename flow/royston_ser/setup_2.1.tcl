@@ -34,5 +34,15 @@ set scan_in_hold_extra 20
 # A skew swap to a slower flavour also weakens the leaf. In run 24 the clk_lane
 # crossing leaf of 38 registers read 66.9 ps at SS and 58.4 ps at TT after
 # its swap to RVT. A slower swap that leaves a pin behind it over 62 ps at SS
-# goes back (the encoder pin at 77.2 ps at SS read 71.5 ps at TT).
+# goes back, and the driver of any clock pin still over 62 ps goes one
+# flavour faster (the encoder pin at 77.2 ps at SS read 71.5 ps at TT). In
+# run 25 that leaf stayed on LVT and read 61.1 ps at TT.
 set eco_clock_slew_ceiling 62
+
+# Early inner gates
+# The frame builder's counter gate drives a two-level tree, and its 64
+# registers arrived 40 ps ahead of the encoder branch's mean at the tree
+# stage in run 25. The routed skew swaps took them to RVT and met 69.8 ps
+# within clk_fec at SS, but FF read 86.2 ps. A gate whose registers lead
+# their branch's mean by more than this (ps) gets delay cells on its output.
+set inner_gate_lead 25

@@ -46,6 +46,7 @@ set clock_pins [branch_clock_pins]
 estimate_parasitics -placement
 report_branches "after the tree builder (ps, SS)" $clock_pins $reports/cts_branches.txt
 advance_inner_gates $clock_pins
+if {[info exists inner_gate_lead]} { retard_inner_gates $clock_pins $inner_gate_lead }
 if {$advance_root_registers} { advance_root_registers $clock_pins }
 detailed_placement
 estimate_parasitics -placement

@@ -358,6 +358,31 @@ if {$corner eq "SS"} {
     incr swaps [clock_skew_swaps $eco_clock_skew_target $eco_clock_ceilings $eco_clock_slew_ceiling]
   }
 
+  # Clock pin slew (2.1)
+  # The buffer that drives a register or macro clock pin over the ceiling
+  # goes one flavour faster, once. A leaf that the tree stage loaded with
+  # crossing registers has no other leaf near them to take some.
+  if {$eco_clock_slew_ceiling ne ""} {
+    set drivers {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */u_macro/*clk]] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $eco_clock_slew_ceiling} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {![llength $driver]} continue
+      set cell [get_cells -of_objects $driver]
+      if {[string match BUF* [get_property $cell ref_name]]} { dict set drivers [get_full_name $cell] $slew }
+    }
+    dict for {name slew} $drivers {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set faster [swap_flavour $master {_R _L _L _SL}]
+      if {$faster eq ""} continue
+      replace_cell $cell $faster
+      incr swaps
+      puts [format "eco: %s %s to %s for %.1f ps of clock pin slew" $name $master $faster $slew]
+    }
+  }
+
   set_max_transition $eco_slew_limit [current_design]
   for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0

@@ -59,10 +59,14 @@ released patches are unchanged.
   its own clock, so it is in reset from its first edge after the release. `STATUS` bits 4:2 read 0
   while the core is in reset, and the RTL's assertions hold in reset and in shift mode.
 - Clock slew. Each SRAM's clock buffer stands beside its clock pins, and the leaves of the trees
-  drive up to 16 sinks on BUFx12f (`flow/royston_ser/setup_2.1.tcl`), and a register that the tree
-  builder leaves on an inner net of its tree moves to a leaf, because 2.0's tree settings left 15
-  clock pins over the 60 ps that sign-off allows at TT on the 2.1 netlist (run 23). One pin is left
-  over it in run 24.
+  drive up to 16 sinks on BUFx12f (`flow/royston_ser/setup_2.1.tcl`), because 2.0's tree settings
+  left 15 clock pins over the 60 ps that sign-off allows at TT on the 2.1 netlist. A register that
+  the tree builder leaves on an inner net of its tree, or more than 40 um from its leaf, moves to a
+  leaf within 40 um, and a routed skew swap to a slower flavour goes back if it leaves a clock pin
+  over 62 ps at SS.
+- Shift hold of the scan inputs. The shift-mode hold repair at global route gives the scan input
+  paths 20 ps of extra hold at FF, since at SS a chain's head lies further behind the mean clock
+  arrival that the scan inputs are timed from, and no stage repairs shift mode at SS.
 
 The tests widen existing bench runs (`test=groups`, `test=resets_paused`, `test=resets` and
 `test=apb`) and the four-state check, and `scripts/bench_channels.sh 21` runs every bench run at
