@@ -264,3 +264,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,640 um2, 43,733 cells
      - ``24-release-2.1.rst``
+   * - 25 2.1 shift hold and clock slew fixes (``make signoff``)
+     - dddda94
+     - GDS, sign-off command (seven clock pins at TT failed), project checks (clk_fec skew at FF failed)
+     - +27.7 (func)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,647 um2, 43,836 cells
+     - ``25-2.1-shift-hold-and-clock-slew.rst``

@@ -31,6 +31,22 @@ royston_ser-20,setup_slack_ns,0.021329
 royston_ser-20,synth_cells,39431
 royston_ser-20,timed_endpoints,26332
 royston_ser-20,wire_length_um,374504
+royston_ser-21,bench_frame_interval_smp,8
+royston_ser-21,bench_idle_from_ns,17174.6
+royston_ser-21,bench_idle_to_ns,24006.7
+royston_ser-21,cell_area_um2,6777.38
+royston_ser-21,core_area_um2,14534.4
+royston_ser-21,die_area_um2,15623.6
+royston_ser-21,excepted_endpoints,202
+royston_ser-21,exceptions,8
+royston_ser-21,hold_slack_ns,0.006019
+royston_ser-21,max_delays_ns,0.833
+royston_ser-21,period_ns,0.83334
+royston_ser-21,power_mw,38.4039
+royston_ser-21,setup_slack_ns,0.021826
+royston_ser-21,synth_cells,39504
+royston_ser-21,timed_endpoints,26384
+royston_ser-21,wire_length_um,361331
 royston_ser-eco,bench_frame_interval_smp,8
 royston_ser-eco,bench_idle_from_ns,17174.6
 royston_ser-eco,bench_idle_to_ns,24006.7
@@ -63,19 +79,3 @@ royston_ser-eco12,setup_slack_ns,0.021989
 royston_ser-eco12,synth_cells,39331
 royston_ser-eco12,timed_endpoints,26324
 royston_ser-eco12,wire_length_um,381114
-royston_ser-21,bench_frame_interval_smp,8
-royston_ser-21,bench_idle_from_ns,17174.6
-royston_ser-21,bench_idle_to_ns,24006.7
-royston_ser-21,cell_area_um2,6767.26
-royston_ser-21,core_area_um2,14534.4
-royston_ser-21,die_area_um2,15623.6
-royston_ser-21,excepted_endpoints,202
-royston_ser-21,exceptions,8
-royston_ser-21,hold_slack_ns,-0.006834
-royston_ser-21,max_delays_ns,0.833
-royston_ser-21,period_ns,0.83334
-royston_ser-21,power_mw,38.3848
-royston_ser-21,setup_slack_ns,0.026259
-royston_ser-21,synth_cells,39504
-royston_ser-21,timed_endpoints,26384
-royston_ser-21,wire_length_um,360746

@@ -62,8 +62,11 @@ released patches are unchanged.
   drive up to 16 sinks on BUFx12f (`flow/royston_ser/setup_2.1.tcl`), because 2.0's tree settings
   left 15 clock pins over the 60 ps that sign-off allows at TT on the 2.1 netlist. A register that
   the tree builder leaves on an inner net of its tree, or more than 40 um from its leaf, moves to a
-  leaf within 40 um, and a routed skew swap to a slower flavour goes back if it leaves a clock pin
-  over 62 ps at SS.
+  leaf within 40 um. A routed skew swap to a slower flavour goes back if it leaves a clock pin
+  over 62 ps at SS, and the driver of a clock pin still over 62 ps goes one flavour faster.
+- Clock skew. An inner clock gate whose registers arrive more than 25 ps ahead of their branch's
+  mean at the tree stage gets a delay cell on its output. The frame builder's counter gate, 40 ps
+  ahead, had set clk_fec's skew at FF.
 - Shift hold of the scan inputs. The shift-mode hold repair at global route gives the scan input
   paths 20 ps of extra hold at FF, since at SS a chain's head lies further behind the mean clock
   arrival that the scan inputs are timed from, and no stage repairs shift mode at SS.
