@@ -6,12 +6,12 @@ signal pins on the block's edges (M5 on the north and south edges, M4 on the eas
 its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. The ports and their
 timing are in the interface document.
 
-The figures below are of release 2.1 (run 24), release 2.0 with three RTL defects repaired and
+The figures below are of release 2.1 (run 26), release 2.0 with three RTL defects repaired and
 built again in the same footprint: the same outline, pins, port budgets and macro places as 1.2
-and 2.0, with a new layout and clock tree. Release 2.1 is not yet signed off (two sign-off items
-are open, see the README), so 2.0 (run 21, commit 0457a1c) remains the block to hand off, and its
-figures are in these notes at that commit. A top that balances its clocks to the block must take
-the budget references of the release it uses from the tables below. The port and supply tables
+and 2.0, with a new layout and clock tree. Release 2.1 is signed off and is the block to hand off.
+2.0's figures (run 21) are in these notes at commit 0457a1c. A top that balances its clocks to the
+block must take the budget references of 2.1 from the tables below, since they moved with the new
+tree. The port and supply tables
 give 1.2 beside 2.1. 1.2's port tables are from run 14
 (the F1 fix as a metal-only ECO on the 1.1 layout), which run 15, the release run of 1.2, repeated.
 Other figures, where no run is named, are from run 12 (release 1.0) and hold for every release.
@@ -24,7 +24,7 @@ else. The folder is emptied first, so every view is written again. ``VIEWS_FROM`
 folder that holds a ``9_final.odb`` (the flow's build folder by default), and ``VIEWS`` another
 output folder. The 2.1 views come from ``make views VIEWS_FROM=build/r21/flow
 FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl"``, and every check
-below passed on run 24's database.
+below passed on run 26's database.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,10 @@ clock's mean arrival. The top must place its launching and capturing clocks at t
 which is the "budget reference" of the clock tables below, measured from the clock pin.
 
 The PHY captures ``lane_data`` on the ``clk_lane`` edge after the one that launched it, and needs it
-330 ps before that edge at the reference. In 2.1 the data changes at the pin between 366 and 527 ps
-after the ``clk_lane`` edge at the block's pin at SS, and between 201 and 274 ps at FF (1.2: 391 to
+330 ps before that edge at the reference. In 2.1 the data changes at the pin between 368 and 515 ps
+after the ``clk_lane`` edge at the block's pin at SS, and between 201 and 271 ps at FF (1.2: 391 to
 511 and 204 to 260 ps). Beyond the 330 ps that the budget leaves the PHY, its capture clock may
-therefore arrive up to 242 ps (the SS setup slack) before the reference, and up to 49 ps (the FF
+therefore arrive up to 250 ps (the SS setup slack) before the reference, and up to 51 ps (the FF
 hold slack) less its own hold time after it.
 
 The digitizer launches its rows on its own clk_smp, which rises on the ``clk_lane`` edges that the
@@ -119,10 +119,10 @@ edge after the launch and checks hold on the launch edge itself. With the digiti
 ``make views`` checks the models this way in a plain ``sta``. A wrapper carries each budget with the
 block's reference arrival added, the specification's uncertainties, a 5% derate and the
 multicycle above. The slacks at the top of the model agree with the block's own within 30 ps,
-which the check requires. The differences (up to 23 ps at SS) come from the derate, which a timer
+which the check requires. The differences (up to 22 ps at SS) come from the derate, which a timer
 applies to the model's delay arcs but not to its setup and hold arcs.
 
-.. list-table:: Worst port slack, block against model (ps), run 24 (release 2.1)
+.. list-table:: Worst port slack, block against model (ps), run 26 (release 2.1)
    :header-rows: 1
 
    * - Ports
@@ -133,45 +133,45 @@ applies to the model's delay arcs but not to its setup and hold arcs.
      - Model, FF
    * - ``grp_*``
      - setup
-     - +1309.9
-     - +1317.7
-     - +1453.5
-     - +1458.5
+     - +1312.9
+     - +1324.4
+     - +1457.0
+     - +1463.6
    * - ``grp_*``
      - hold
-     - +68.2
-     - +64.0
-     - +22.5
-     - +22.8
+     - +68.0
+     - +61.7
+     - +19.9
+     - +20.6
    * - ``lane_data``
      - setup
-     - +242.9
-     - +261.0
-     - +374.0
-     - +382.7
+     - +250.9
+     - +268.9
+     - +374.1
+     - +382.8
    * - ``lane_data``
      - hold
-     - +112.0
-     - +118.6
-     - +49.0
-     - +52.9
+     - +118.1
+     - +125.2
+     - +51.5
+     - +55.1
    * - ``align_strobe``
      - setup
-     - +249.7
-     - +272.1
-     - +333.6
-     - +345.2
+     - +242.7
+     - +265.0
+     - +332.8
+     - +344.4
    * - ``align_strobe``
      - hold
-     - +41.5
-     - +59.1
-     - +13.6
-     - +22.9
+     - +50.4
+     - +66.9
+     - +15.7
+     - +24.7
 
 The block's figures here are timed with the written SDC, which keeps the reference registers
 chosen at SS, on the views' own extraction. The interface tables below choose the references at
-each corner on the sign-off command's SPEF, so at FF 2.1's hold at the group inputs reads +22.5 ps
-here and +24.0 ps there.
+each corner on the sign-off command's SPEF, so at FF 2.1's hold at the group inputs reads +19.9 ps
+here and +23.3 ps there.
 
 .. list-table:: Worst port slack, block against model (ps), run 15 (release 1.2)
    :header-rows: 1
@@ -234,7 +234,7 @@ corner a session, in functional mode with the sign-off derates and uncertainties
 tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
 path delay runs from the launching register's clock pin to the output port, or from the input port
 to the capturing register's data pin. The tables below give 1.2 (run 14's database) beside 2.1
-(run 24's), each on the sign-off command's extraction of it. The ports and budgets are the same in
+(run 26's), each on the sign-off command's extraction of it. The ports and budgets are the same in
 both.
 
 .. list-table:: Ports at SS, functional mode (ps)
@@ -255,51 +255,51 @@ both.
      - clk_lane
      - 330 ps output delay
      - +288.8
-     - +242.9
+     - +250.9
      - +113.1
-     - +112.0
+     - +118.1
      - 125.5 to 191.8
-     - 123.0 to 232.9
+     - 128.1 to 221.5
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
      - +1267.7
-     - +1309.9
+     - +1312.9
      - +81.0
-     - +68.2
+     - +68.0
      - 99.8 to 286.3
-     - 96.5 to 214.3
+     - 96.3 to 218.7
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
      - +4819.1
-     - +4614.4
+     - +4608.1
      - +36.4
-     - +88.1
+     - +84.5
      - 77.4 to 318.4
-     - 123.5 to 505.6
+     - 121.9 to 511.9
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
      - +4945.6
-     - +4999.5
+     - +4997.3
      - +177.3
-     - +124.1
+     - +124.2
      - 185.6 to 254.4
-     - 131.2 to 198.9
+     - 131.3 to 201.2
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
      - +202.8
-     - +249.7
+     - +242.7
      - +72.7
-     - +41.5
+     - +50.4
      - 138.2 to 156.6
-     - 112.7 to 127.7
+     - 111.9 to 126.7
 
 .. list-table:: Ports at FF, functional mode (ps)
    :header-rows: 1
@@ -319,51 +319,51 @@ both.
      - clk_lane
      - 330 ps output delay
      - +392.9
-     - +373.2
+     - +374.6
      - +48.3
-     - +49.5
+     - +51.3
      - 59.8 to 87.1
-     - 58.6 to 103.4
+     - 61.1 to 99.7
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
      - +1443.2
-     - +1451.6
+     - +1453.1
      - +32.0
-     - +24.0
+     - +23.3
      - 49.2 to 127.3
-     - 47.7 to 102.8
+     - 47.6 to 99.4
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
      - +5004.9
-     - +4913.4
+     - +4911.0
      - +12.7
-     - +34.6
+     - +34.5
      - 37.5 to 163.4
-     - 60.8 to 245.0
+     - 61.4 to 247.6
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
      - +5080.6
-     - +5105.9
+     - +5105.0
      - +80.1
-     - +55.4
+     - +55.7
      - 88.5 to 119.4
-     - 62.6 to 92.5
+     - 63.0 to 93.6
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
      - +321.5
-     - +334.3
+     - +332.3
      - +24.8
-     - +13.1
+     - +15.9
      - 63.5 to 69.3
-     - 51.9 to 56.7
+     - 51.5 to 56.2
 
 The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
 pin within these times of the clock edge at the block's clock pin:
@@ -385,10 +385,10 @@ pin within these times of the clock edge at the block's clock pin:
      - 259.9
    * - PHY
      - 2.1
-     - 366.1
-     - 527.3
-     - 201.0
-     - 273.6
+     - 367.9
+     - 514.7
+     - 201.1
+     - 270.9
    * - APB outputs
      - 1.2
      - 349.9
@@ -397,10 +397,10 @@ pin within these times of the clock edge at the block's clock pin:
      - 223.3
    * - APB outputs
      - 2.1
-     - 429.3
-     - 540.6
-     - 224.4
-     - 277.9
+     - 429.0
+     - 542.7
+     - 224.5
+     - 278.7
 
 .. list-table:: Clock arrival at the registers (ps from the clock pin)
    :header-rows: 1
@@ -422,10 +422,10 @@ pin within these times of the clock edge at the block's clock pin:
    * - clk_lane
      - 2.1
      - 254
-     - 272.2 / 291.8 / 314.7
-     - 291.8
-     - 141.2 / 168.6 / 184.3
-     - 168.5
+     - 272.5 / 287.7 / 302.3
+     - 287.2
+     - 141.4 / 167.1 / 180.2
+     - 167.1
    * - clk_smp
      - 1.2
      - 1159
@@ -436,10 +436,10 @@ pin within these times of the clock edge at the block's clock pin:
    * - clk_smp
      - 2.1
      - 1169
-     - 305.1 / 330.6 / 361.3
-     - 330.4
-     - 175.3 / 191.3 / 217.6
-     - 191.3
+     - 301.9 / 328.5 / 362.9
+     - 328.6
+     - 173.3 / 190.2 / 220.0
+     - 190.2
    * - pclk
      - 1.2
      - 83
@@ -450,16 +450,16 @@ pin within these times of the clock edge at the block's clock pin:
    * - pclk
      - 2.1
      - 83
-     - 338.0 / 340.1 / 341.9
-     - 340.1
-     - 182.1 / 183.9 / 185.6
-     - 183.9
+     - 338.1 / 340.0 / 341.7
+     - 340.0
+     - 182.2 / 183.8 / 185.3
+     - 183.7
 
 The pclk branch of 2.0 and 2.1 arrives about 148 ps later than 1.2's at SS. Its scan clock mux is
 followed by eight delay cells, which balance it in shift mode to the mean clock arrival over every
 register, since the shift budgets of the APB ports count from that mean (run 19). Against the 10 ns
 pclk period and the 4.5 ns APB budgets this costs little, but a top that balances pclk to 2.1
-takes 340.1 ps at SS as its reference.
+takes 340.0 ps at SS as its reference.
 
 Reset and align strobe
 ----------------------
@@ -542,7 +542,7 @@ registers at a time and by location within them, and
 ``scripts/scan_shift_sim.sh`` shifts a pattern through all 16 on the stitched netlist
 (``SCAN PASS: 16 chains, 4224 bits checked``). Release 2.1 has 16 chains by the same rules and
 passes the same shift simulation on its final database (``SCAN PASS: 16 chains, 4214 bits
-checked``, run 24).
+checked``, run 26).
 
 Supply, IR drop and power
 -------------------------
@@ -551,7 +551,7 @@ The block has one supply, VDD with VSS, at 0.7 V nominal. Each net has 14 M7 str
 0.544 um wide and running from y = 2.151 to 97.479 um, at a pitch of 10.8 um, with VSS first at
 x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
 
-.. list-table:: Supply and power, run 12 (release 1.0) and run 24 (release 2.1)
+.. list-table:: Supply and power, run 12 (release 1.0) and run 26 (release 2.1)
    :header-rows: 1
 
    * - Item
@@ -577,8 +577,8 @@ x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
    * - Standard cells, full load and idle
      - SS 20.63 and 2.98 mW (14.45%), TT 25.58 and 3.28 mW (12.81%), FF 33.71 and 4.25 mW
        (12.61%), ``scripts/idle_power.sh``
-     - SS 18.98 and 2.51 mW (13.22%), TT 24.00 and 2.98 mW (12.43%), FF 31.85 and 3.89 mW
-       (12.23%), ``scripts/power/idle_power.sh``
+     - SS 19.01 and 2.52 mW (13.27%), TT 24.03 and 3.00 mW (12.48%), FF 31.88 and 3.92 mW
+       (12.28%), ``scripts/power/idle_power.sh``
      - the idle script on the bench's RTL activity
 
 The two standard-cell figures at full load come from different activity and are not to be added.

@@ -274,3 +274,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,647 um2, 43,836 cells
      - ``25-2.1-shift-hold-and-clock-slew.rst``
+   * - 26 release 2.1 (``make signoff``)
+     - 0dd0525
+     - GDS, sign-off command (only the four stale pending rows failed), project checks (all pass); then ``--release`` at a31c389
+     - +21.8 (clk_fec)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,650 um2, 43,874 cells
+     - ``26-release-2.1.rst``

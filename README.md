@@ -10,7 +10,7 @@ with `pclk` for APB and `scan_clk` for scan.
 
 ![Routed royston-ser, release 2.1](doc/figures/royston_ser_2.1_routed.png)
 
-The routed design of release 2.1 (run 24, `make picture-2.1`, which runs `scripts/layout_picture.py`
+The routed design of release 2.1 (run 26, `make picture-2.1`, which runs `scripts/layout_picture.py`
 on its DEF): the FIFO macros in grey along the north edge with the aligner and group logic (blue)
 around them, the frame builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B
 (orange) in their regions, and the five lanes (purple) along the south edge. Clock and reset logic
@@ -20,18 +20,16 @@ release 2.0 (run 21), `doc/figures/royston_ser_routed.png` release 1.2 (run 14) 
 `doc/figures/royston_ser_placed.png` the placed design of commit 173ebce.
 
 Release 2.1 is release 2.0 with three defects of its RTL repaired, built again in the same
-footprint. It is not signed off. Run 24 (`runs/24-release-2.1.rst`) is its release run: one `make
-signoff THREADS=12 RECORD=1` in a clean clone of commit 65a66c3 built it from synthesis to GDS, and
-the sign-off command passed 25 checks and failed two on one item each. Shift-mode hold misses by
-6.8 ps at SS (1.9 ps at TT) on one scan input port path, and one register clock pin has 71.5 ps of
-slew at TT against 60. Both items stand in `signoff/pending`, which makes the verdict SIGNOFF OPEN.
-Every project script passed on the same build, among them the clock report at SS and FF, the idle
-share (13.22% at SS), the footprint against 1.2's pins, the power report and the bench at 21
-channels. The later commits add run 24's records and documents and change no source, setting or
-script that the build runs.
+footprint, and it is signed off. Run 26 (`runs/26-release-2.1.rst`) is its release run: one `make
+signoff THREADS=12 RECORD=1` in a clean clone of commit 0dd0525 built it from synthesis to GDS,
+and every project script passed on it. The sign-off command then failed only on four rows of
+`signoff/pending` that had nothing left under them. With the rows removed (commit a31c389),
+`signoff run signoff/royston_ser_21.toml --release` on the same build gave SIGNOFF PASS. The later
+commits add run 26's records and documents and change no source, setting or script that the build
+runs.
 
 Release 2.0 (run 21, commit ac43a3d, SIGNOFF PASS and SIGNOFF PASS from `signoff run --release`
-at f985cf2) is the signed-off release that 2.1 would replace. Release 1.2 is commit 6607bed (run
+at f985cf2) is the release that 2.1 replaces. Release 1.2 is commit 6607bed (run
 15, both passes), release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit
 ae633a8 (run 12, both passes). The frozen sources are unchanged since 1.0. The RTL and test changes
 of 1.1 and 1.2 are patches that make applies to copies, 2.0's clock gates are a third and 2.1's
@@ -228,46 +226,46 @@ What changed from 1.0, and why:
 
 ## Targets
 
-The 2.1 figures are from run 24 (`runs/24-release-2.1.rst`), the release 2.1 database: one `make
-signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit 65a66c3. The
+The 2.1 figures are from run 26 (`runs/26-release-2.1.rst`), the release 2.1 database: one `make
+signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit 0dd0525. The
 2.0 figures are from run 21 (`runs/21-release-2.0.rst`), on commit ac43a3d. 1.2's are in the
 Release 2.0 section and `runs/15-release-1.2.rst`. Timing is from the sign-off command on
 extracted parasitics with 5% derates and the specification's uncertainties.
 
-| Target | Limit | 2.0 (run 21) | 2.1 (run 24) | Source | Status (2.1) |
+| Target | Limit | 2.0 (run 21) | 2.1 (run 26) | Source | Status (2.1) |
 |---|---|---|---|---|---|
 | Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | 8.000 | sign-off bench | met |
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim), and 12 of 12 at 21 channels (`scripts/bench_channels.sh`) | sign-off bench, gatesim | met |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 93.3% / 100% (28 of 30, 20 of 20) | sign-off mutants | met |
 | Coverage, lines and branches | 90% | 100% / 98.4% | 100% / 100% | sign-off coverage | met |
-| Setup, SS / TT / FF | no violation | func +21.3 / +269.6 / +320.7 ps; shift +6168 / +6337 / +6429 ps | func +26.3 / +286.5 / +334.3 ps; shift +6120 / +6300 / +6399 ps | sign-off slack | met |
-| Hold, SS / TT / FF | no violation | func +27.4 / +15.3 / +5.1 ps; shift +15.7 / +10.9 / +5.1 ps | func +34.3 / +17.1 / +6.5 ps; shift -6.8 / -1.9 / +4.3 ps (one endpoint, `scan_in[9]` to a lane 2 scrambler register) | sign-off slack | open: shift at SS and TT |
+| Setup, SS / TT / FF | no violation | func +21.3 / +269.6 / +320.7 ps; shift +6168 / +6337 / +6429 ps | func +21.8 / +248.3 / +332.3 ps; shift +6118 / +6300 / +6400 ps | sign-off slack | met |
+| Hold, SS / TT / FF | no violation | func +27.4 / +15.3 / +5.1 ps; shift +15.7 / +10.9 / +5.1 ps | func +43.6 / +19.8 / +6.0 ps; shift +20.4 / +14.5 / +6.0 ps | sign-off slack | met, by 6.0 ps at FF |
 | Slew, capacitance | Liberty limits | 13 of 13 items pass (worst slew 299.7 ps of 320 at SS) | 13 of 13 items pass | sign-off electrical | met |
-| Clock slew at register and macro clock pins, TT | at most 60 ps | under 60 ps (the clocks check passed) | 71.5 ps at one encoder A parity register, every other pin under 60 ps | sign-off clocks | open |
-| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | 321.8, 400.8, 376.7 ps | 314.7, 401.9, 361.3 ps | `scripts/clock_report.tcl` | met |
-| Insertion delay at FF | as above | 188.7, 238.7, 221.1 ps | 184.3, 256.6, 217.6 ps | `scripts/clock_report.tcl` | met |
-| Skew within each domain, SS / FF | 80 ps | clk_lane 28.1 / 29.3, clk_fec 68.0 / 57.6, clk_smp 65.1 / 50.4 ps | clk_lane 42.4 / 43.1, clk_fec 69.9 / 78.5, clk_smp 56.2 / 42.4 ps | `scripts/clock_report.tcl` | met, by 1.5 ps for clk_fec at FF |
-| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 64.5 / 42.8, clk_lane to clk_fec 69.1 / 43.5, clk_fec to clk_lane 65.6 / 36.5, clk_smp to clk_lane 67.7 / 42.7, clk_smp to clk_fec 41.5 / 29.5 ps (no path from clk_fec to clk_smp) | clk_lane to clk_smp 60.1 / 40.7, clk_lane to clk_fec 68.3 / 39.0, clk_fec to clk_lane 68.8 / 38.6, clk_smp to clk_lane 46.7 / 23.2, clk_smp to clk_fec 45.1 / 33.5 ps | `scripts/clock_report.tcl` | met, by 11.2 ps at SS |
+| Clock slew at register and macro clock pins, TT | at most 60 ps | under 60 ps (the clocks check passed) | 56.1 ps at worst | sign-off clocks | met |
+| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | 321.8, 400.8, 376.7 ps | 302.3, 393.7, 362.9 ps | `scripts/clock_report.tcl` | met |
+| Insertion delay at FF | as above | 188.7, 238.7, 221.1 ps | 180.2, 250.1, 220.0 ps | `scripts/clock_report.tcl` | met |
+| Skew within each domain, SS / FF | 80 ps | clk_lane 28.1 / 29.3, clk_fec 68.0 / 57.6, clk_smp 65.1 / 50.4 ps | clk_lane 29.8 / 38.8, clk_fec 66.9 / 72.1, clk_smp 61.0 / 46.7 ps | `scripts/clock_report.tcl` | met, by 7.9 ps for clk_fec at FF |
+| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 64.5 / 42.8, clk_lane to clk_fec 69.1 / 43.5, clk_fec to clk_lane 65.6 / 36.5, clk_smp to clk_lane 67.7 / 42.7, clk_smp to clk_fec 41.5 / 29.5 ps (no path from clk_fec to clk_smp) | clk_lane to clk_smp 62.6 / 41.8, clk_lane to clk_fec 69.4 / 42.8, clk_fec to clk_lane 69.4 / 39.8, clk_smp to clk_lane 47.0 / 24.0, clk_smp to clk_fec 48.8 / 39.4 ps | `scripts/clock_report.tcl` | met, by 10.6 ps at SS |
 | Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | the same | `scripts/check_clock_edges.sh` | met |
-| Idle standard-cell power | at most 15% of full load | 12.92% at SS (2.448 of 18.954 mW), 12.16% at TT, 11.98% at FF (2.0 script) | 13.22% at SS (2.509 of 18.983 mW), 12.43% at TT, 12.23% at FF (2.0 script) | `scripts/idle_power.sh`, `scripts/power/idle_power.sh` | met, by 1.78 points |
-| SLVT share | at most 28% of cells | 0.1% (38 of 43,660 cells) | 0.1% (34 of 43,733 cells) | `scripts/check_slvt.py` | met |
+| Idle standard-cell power | at most 15% of full load | 12.92% at SS (2.448 of 18.954 mW), 12.16% at TT, 11.98% at FF (2.0 script) | 13.27% at SS (2.523 of 19.006 mW), 12.48% at TT, 12.28% at FF (2.0 script) | `scripts/idle_power.sh`, `scripts/power/idle_power.sh` | met, by 1.73 points |
+| SLVT share | at most 28% of cells | 0.1% (38 of 43,660 cells) | 0.1% (39 of 43,874 cells) | `scripts/check_slvt.py` | met |
 | Static IR drop | at most 2% per rail | 1.17% (8.2 mV) | 1.17% (8.2 mV) | sign-off ir | met |
-| Power on the workload (TT) | none | 38.15 mW, of which 25.89 mW the macros | 38.38 mW, of which 25.89 mW the macros | sign-off power | reported |
+| Power on the workload (TT) | none | 38.15 mW, of which 25.89 mW the macros | 38.40 mW, of which 25.89 mW the macros | sign-off power | reported |
 | DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | the same | sign-off | met |
 | Footprint | 1.2's die and pins | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `scripts/check_footprint.py` | met |
 | Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.07%), none in use; farthest register 19.3 um | 462 cells, none in use; farthest register 18.5 um | `eco/spare_report.tcl` | met |
-| Netlist against RTL, equivalence | proved equal | pass against the 2.0 RTL (5,694 of 6,295 register next states proved, the other 601, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist (all proved) | pass against the 2.1 RTL (936 of 20,195 compare points, lane CRC bits among them, in 20,000 random cycles) and against its synthesized netlist | sign-off rtl, equiv | met |
+| Netlist against RTL, equivalence | proved equal | pass against the 2.0 RTL (5,694 of 6,295 register next states proved, the other 601, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist (all proved) | pass against the 2.1 RTL (5,708 of 6,311 register next states proved, the other 603, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist | sign-off rtl, equiv | met |
 | Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | 11 crossing entries (the three new reset synchronizers among them), otherwise the same | sign-off | met |
 | Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` | `SCAN PASS: 16 chains, 4214 bits checked` | `scripts/scan_shift_sim.sh` | met |
 | Four-state reset check | no unknown control output | `X-CHECK PASS` | `X-CHECK PASS`, with a `STATUS` read right after `presetn` with `rst_n` low | `scripts/xcheck.sh` | met |
-| Size | about 48,000 placed instances | 43,660 placed, 462 of them spares (39,431 synthesized) | 43,733 placed, 462 of them spares (39,504 synthesized) | sign-off placement, size | 8.9% under |
-| Starting utilization | 53% | 52.9% at the floorplan (59.7% routed) | 53.0% at the floorplan (CI at commit 65a66c3, the same netlist) | `scripts/check_floorplan.py` | met |
+| Size | about 48,000 placed instances | 43,660 placed, 462 of them spares (39,431 synthesized) | 43,874 placed, 462 of them spares (39,504 synthesized) | sign-off placement, size | 8.6% under |
+| Starting utilization | 53% | 52.9% at the floorplan (59.7% routed) | 53.0% at the floorplan (CI at commit 65a66c3, the same netlist as run 26) | `scripts/check_floorplan.py` | met |
 | Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | the same | sign-off goals | met |
-| Encoder region density | about 50% | 55% | 55% (floorplan log of CI at commit 65a66c3) | floorplan log | open |
+| Encoder region density | about 50% | 55% | 55% (floorplan log of CI at commit 65a66c3, the same floorplan as run 26) | floorplan log | open |
 
-CHANNELS_PER_GROUP is 24, the top of its range. In 2.1 hold repair adds 2,209 buffers (2,350 in
-2.0, 3,373 in 1.x, 9,246 in run 10), so release 2.1 holds 43,733 placed instances, 462 of them
-spares, 8.9% under the planned 48,000. Nothing was added or removed to reach a size.
+CHANNELS_PER_GROUP is 24, the top of its range. In 2.1 hold repair adds 2,351 buffers (2,350 in
+2.0, 3,373 in 1.x, 9,246 in run 10), so release 2.1 holds 43,874 placed instances, 462 of them
+spares, 8.6% under the planned 48,000. Nothing was added or removed to reach a size.
 
 ## RTL freeze and outline
 
@@ -285,24 +283,21 @@ coverage, the constraints for both modes, the flow to GDS with its routed repair
 checks, the hand-off views (`make views`, with setup and hold arcs for the group inputs), the
 integration notes with the interface timing as met, and CI. The three release 2.0 defects are
 repaired in the 2.1 RTL, and their tests fail on 2.0 and pass on 2.1 at 24 and 21 channels.
-Release 2.0 is signed off (run 21), and so were releases 1.2, 1.1 and 1.0 at their own commits
-(runs 15, 13 and 12).
+Release 2.1 is signed off (run 26, SIGNOFF PASS from `--release` at a31c389), and so were releases
+2.0, 1.2, 1.1 and 1.0 at their own commits (runs 21, 15, 13 and 12).
 
-Open in release 2.1, which is not signed off:
+Open in release 2.1, or met with little margin:
 
-- Shift-mode hold at SS is -6.8 ps (-1.9 ps at TT) at one of 13,049 endpoints, from `scan_in[9]`
-  to the scan input of `g_lane[2].u_lane_tx/scrambler[34]_reg`. The routed repair's skew pass swapped
-  that register's leaf buffer to RVT, and the repair checks shift hold at FF only, where the path
-  holds at +4.3 ps. The next build needs the skew pass to keep shift hold at SS.
-- Clock slew at TT is 71.5 ps against 60 at one register clock pin (an encoder A parity register),
-  which the tree stage read at 45.4 ps at SS and routing lengthened. No stage after routing checks
-  clock slew at TT. The 2.1 clock settings took the pins over the limit from 15 (run 23) to this
-  one.
-- Both items stand in `signoff/pending`, so `signoff run signoff/royston_ser_21.toml` gives SIGNOFF
-  OPEN and `--release` fails. Hand-off views of 2.1 are built and checked, but the block to hand
-  off remains 2.0 until a 2.1 build passes.
-- clk_fec skew within its domain at FF is 78.5 ps against 80, and idle share at SS rose from
-  12.92% to 13.22% with the larger clock tree leaves.
+- Hold at FF is +6.0 ps in both modes, on the clk_smp to clk_fec row hand-off into the frame
+  builder. The routed repair reaches such paths by threshold swaps checked at FF alone.
+- Setup at SS is +21.8 ps, from the training sequencer's word state into a lane word register.
+- The worst crossing skew is 69.4 ps at SS (clk_lane to clk_fec, and clk_fec to clk_lane), and
+  clk_fec's skew is 72.1 ps at FF. Both depend on the routed skew swaps, which work at SS. Before
+  the delay cell behind the frame builder's counter gate, clk_fec read 86.2 ps at FF (run 25).
+- The worst clock pin slew at TT is 56.1 ps against 60, on the leaf that carries 38 clk_lane
+  crossing registers. The routed repair bounds it at 62 ps on its own SS extraction, which is not
+  the sign-off corner, so the margin at TT is not held by any stage.
+- Idle share at SS is 13.27% (2.0: 12.92%, run 24: 13.22%).
 - A power-up state in which the core reset synchronizer's flops start released can fire the clk_rst
   assertion `smp_on_fec` at the first clk_lane edge, before the reset has acted, in a two-state
   simulation with random initial values (seen with Verilator's random reset at two of five seeds).
@@ -411,7 +406,7 @@ from Debian if they are missing.
 
 The test command is `make ci`, which `.ci/run` runs. Its bench, model and flow through placement
 run on the 2.1 sources, and it also runs the bench at 21 channels. To build release 2.1 and sign
-it off from a clean checkout, run `make signoff THREADS=12` (about 83 minutes on 15 cores in run 24, 45 of them to GDS),
+it off from a clean checkout, run `make signoff THREADS=12` (about 74 minutes on 15 cores in run 26, 38 of them to GDS),
 and then `signoff run signoff/royston_ser_21.toml --release` where the locked limits are at hand.
 The hand-off views of 2.1 come from `make views VIEWS_FROM=build/r21/flow
 FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl"`. The scripts and
