@@ -304,6 +304,14 @@ Open in release 2.1, or met with little margin:
   The sign-off bench starts from zeros and the four-state check holds X there, so neither shows it.
 - The two mutant survivors of the 2.0 draw remain: bit 29 of `REALIGNS` stuck at 0 in the counter
   read multiplexer, and the FIFO write strobe in shift mode.
+- The `rtl` check proves 5,708 of 6,311 register next states against the 2.1 RTL and compares the
+  other 603 (the lane CRCs among them) in 64 random runs of 20,000 cycles.
+- The encoder regions run at 55% instead of 50% in the fixed outline, as in 2.0.
+- The locked limits set `cells = 96000`, twice the requirements' 48,000 placed instances. The size
+  check counts 37,020 cells in run 26, and the item stands in `signoff/pending` as the project's
+  own row.
+- Figures that touch the SRAMs (their power, the IR drop, and timing at their pins) rest on the
+  macro's typical-only model and are estimates.
 
 In 2.0, run 18's misses were closed: the clock crossings by the branch offsets and routed skew
 swaps of run 19 (69.1 ps at worst against 94.6 ps), the APB outputs' shift hold by balancing pclk
