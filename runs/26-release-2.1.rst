@@ -25,6 +25,18 @@ Sign-off
             fail pending/slew/shift/TT: nothing fails under the pending row royston_ser-21:clocks:slew/shift/TT: remove the row
     SIGNOFF FAIL royston_ser-21 (not signed off): 25 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/royston_ser_21.toml --release -j 12`` at a31c389, on the same build, with the
+locked limits compared:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 178 s
+    PASS  clocks       19 of 19 items passed, 478 s
+    PASS  rtl          7 of 7 items passed, 1184 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS royston_ser-21: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's scripts on the same build:
 
 ::

@@ -259,9 +259,9 @@ extracted parasitics with 5% derates and the specification's uncertainties.
 | Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` | `SCAN PASS: 16 chains, 4214 bits checked` | `scripts/scan_shift_sim.sh` | met |
 | Four-state reset check | no unknown control output | `X-CHECK PASS` | `X-CHECK PASS`, with a `STATUS` read right after `presetn` with `rst_n` low | `scripts/xcheck.sh` | met |
 | Size | about 48,000 placed instances | 43,660 placed, 462 of them spares (39,431 synthesized) | 43,874 placed, 462 of them spares (39,504 synthesized) | sign-off placement, size | 8.6% under |
-| Starting utilization | 53% | 52.9% at the floorplan (59.7% routed) | 53.0% at the floorplan (CI at commit 65a66c3, the same netlist as run 26) | `scripts/check_floorplan.py` | met |
+| Starting utilization | 53% | 52.9% at the floorplan (59.7% routed) | 53.0% at the floorplan (CI rehearsal at commit 3b5d40b, the 2.1 sources of run 26) | `scripts/check_floorplan.py` | met |
 | Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | the same | sign-off goals | met |
-| Encoder region density | about 50% | 55% | 55% (floorplan log of CI at commit 65a66c3, the same floorplan as run 26) | floorplan log | open |
+| Encoder region density | about 50% | 55% | 55% (floorplan log of the same CI rehearsal) | floorplan log | open |
 
 CHANNELS_PER_GROUP is 24, the top of its range. In 2.1 hold repair adds 2,351 buffers (2,350 in
 2.0, 3,373 in 1.x, 9,246 in run 10), so release 2.1 holds 43,874 placed instances, 462 of them
