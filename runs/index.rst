@@ -284,3 +284,13 @@ together, taps included from the floorplan on.
      - 0
      - 8,650 um2, 43,874 cells
      - ``26-release-2.1.rst``
+   * - 27 release 2.1 rebuilt (``make signoff``)
+     - 948b78c
+     - GDS, sign-off command (SIGNOFF PASS), project checks (all pass); figures equal to run 26
+     - +21.8 (clk_fec)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,650 um2, 43,874 cells
+     - ``27-release-2.1-rebuild.rst``

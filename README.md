@@ -24,9 +24,11 @@ footprint, and it is signed off. Run 26 (`runs/26-release-2.1.rst`) is its relea
 signoff THREADS=12 RECORD=1` in a clean clone of commit 0dd0525 built it from synthesis to GDS,
 and every project script passed on it. The sign-off command then failed only on four rows of
 `signoff/pending` that had nothing left under them. With the rows removed (commit a31c389),
-`signoff run signoff/royston_ser_21.toml --release` on the same build gave SIGNOFF PASS. The later
-commits add run 26's records and documents and change no source, setting or script that the build
-runs.
+`signoff run signoff/royston_ser_21.toml --release` on the same build gave SIGNOFF PASS. Run 27
+(`runs/27-release-2.1-rebuild.rst`), one more `make signoff THREADS=12 RECORD=1` in a clean clone
+of commit 948b78c, gave SIGNOFF PASS from the whole run with every project script passing, and
+figures equal to run 26's. The later commits add records and documents and change no source,
+setting or script that the build runs.
 
 Release 2.0 (run 21, commit ac43a3d, SIGNOFF PASS and SIGNOFF PASS from `signoff run --release`
 at f985cf2) is the release that 2.1 replaces. Release 1.2 is commit 6607bed (run
@@ -283,7 +285,8 @@ coverage, the constraints for both modes, the flow to GDS with its routed repair
 checks, the hand-off views (`make views`, with setup and hold arcs for the group inputs), the
 integration notes with the interface timing as met, and CI. The three release 2.0 defects are
 repaired in the 2.1 RTL, and their tests fail on 2.0 and pass on 2.1 at 24 and 21 channels.
-Release 2.1 is signed off (run 26, SIGNOFF PASS from `--release` at a31c389), and so were releases
+Release 2.1 is signed off (run 26, SIGNOFF PASS from `--release` at a31c389, and run 27, SIGNOFF
+PASS from a clean `make signoff` at 948b78c), and so were releases
 2.0, 1.2, 1.1 and 1.0 at their own commits (runs 21, 15, 13 and 12).
 
 Open in release 2.1, or met with little margin:
