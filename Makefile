@@ -13,12 +13,18 @@ R20_PATCHES ?= eco/r26.patch eco/f1.patch power/clock_gating.patch
 R20_SETTINGS ?= flow/royston_ser/setup_2.0.tcl
 R20_STAMPS := $(R20)/stamps
 r20_make = $(MAKE) BUILD=$(R20)/flow DESIGN_JSON=$(R20)/design.json FLOW_SETTINGS="$(R20_SETTINGS)"
-# The 2.1 build (see Release 2.1 below), the current release
+# The 2.1 build (see Release 2.1 below)
 R21 ?= build/r21
 R21_PATCHES ?= $(R20_PATCHES) fixes/2.1.patch
 R21_SETTINGS ?= $(R20_SETTINGS) flow/royston_ser/setup_2.1.tcl
 R21_STAMPS := $(R21)/stamps
 r21_make = $(MAKE) BUILD=$(R21)/flow DESIGN_JSON=$(R21)/design.json FLOW_SETTINGS="$(R21_SETTINGS)"
+# The 2.2 build (see Release 2.2 below), the current release, with the 2.1 settings
+R22 ?= build/r22
+R22_PATCHES ?= $(R21_PATCHES) fixes/2.2.patch
+R22_SETTINGS ?= $(R21_SETTINGS)
+R22_STAMPS := $(R22)/stamps
+r22_make = $(MAKE) BUILD=$(R22)/flow DESIGN_JSON=$(R22)/design.json FLOW_SETTINGS="$(R22_SETTINGS)"
 FLOW_BUILD = $(BUILD)
 STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -290,17 +296,21 @@ define signoff_run
 	exit $$status
 endef
 
-.PHONY: signoff signoff-2.1 signoff-2.1-checks signoff-2.0 signoff-2.0-checks signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff signoff-2.2 signoff-2.2-checks signoff-2.1 signoff-2.1-checks signoff-2.0 signoff-2.0-checks signoff-1.2 signoff-1.1 signoff-1.0
 IDLE_POWER ?= scripts/idle_power.sh
 spare_report = DATABASE=$(1)/flow/9_final.odb REPORT=$(1)/flow/reports/spares.rst \
 	  $(OPENROAD) -log $(1)/flow/logs/spare_report.log eco/spare_report.tcl
 
-# make signoff signs off release 2.1, and make signoff-2.0 release 2.0. Their
-# checks run inside the release's own make, so that BUILD is its flow
-# folder, and add the footprint against 1.2's pins, the power targets and
-# the spare field to the common ones. Release 2.1 also runs its bench at 21
-# channels.
-signoff: signoff-2.1
+# make signoff signs off release 2.2, make signoff-2.1 release 2.1 and make
+# signoff-2.0 release 2.0. Their checks run inside the release's own make, so
+# that BUILD is its flow folder, and add the footprint against 1.2's pins, the
+# power targets and the spare field to the common ones. Releases 2.1 and 2.2
+# also run their bench at 21 channels, and 2.2 its power-up check.
+signoff: signoff-2.2
+signoff-2.2: $(R22)/design.json
+	$(r22_make) gds
+	$(r22_make) signoff-2.2-checks IDLE_POWER=scripts/power/idle_power.sh R22=$(R22)
+
 signoff-2.1: $(R21)/design.json
 	$(r21_make) gds
 	$(r21_make) signoff-2.1-checks IDLE_POWER=scripts/power/idle_power.sh R21=$(R21)
@@ -321,6 +331,11 @@ r21_checks = $(call release_checks,build/signoff/r21) || status=1; \
 	SOURCE=$(R21)/src scripts/bench_channels.sh 21
 signoff-2.1-checks:
 	$(call signoff_run,signoff/royston_ser_21.toml,$(BUILD),build/signoff/r21,$(R21)/src,$(r21_checks))
+r22_checks = $(call release_checks,build/signoff/r22) || status=1; \
+	SOURCE=$(R22)/src scripts/bench_channels.sh 21 || status=1; \
+	SOURCE=$(R22)/src scripts/power_up.sh
+signoff-2.2-checks:
+	$(call signoff_run,signoff/royston_ser_22.toml,$(BUILD),build/signoff/r22,$(R22)/src,$(r22_checks))
 signoff-2.0-checks:
 	$(call signoff_run,signoff/royston_ser_20.toml,$(BUILD),build/signoff/r20,$(R20)/src,$(call release_checks,build/signoff/r20))
 
@@ -577,6 +592,18 @@ $(R21)/design.json: $(R21_STAMPS)/source
 r21-%: $(R21)/design.json FORCE
 	$(r21_make) $*
 
+# Release 2.2: defect repairs
+# The 2.1 sources with the STATUS lane mode under presetn and rst_n, and the
+# FIFO macro enables and the RTL assertions in reset, built from synthesis
+# with the 2.1 settings.
+$(R22_STAMPS)/source: FORCE
+	$(call eco_stamp,$(R22_PATCHES) $(eco_sources))
+$(R22)/design.json: $(R22_STAMPS)/source
+	$(call release_source,$(R22),$(R22_PATCHES))
+
+r22-%: $(R22)/design.json FORCE
+	$(r22_make) $*
+
 # Power at a stage, with the 2.0 measuring scripts and the breakdown
 R20_STAGE ?= 5_dpl
 .PHONY: r20-power
@@ -585,18 +612,19 @@ r20-power: $(R20)/design.json
 	  CORNERS="SS TT" scripts/power/idle_power.sh
 
 # Verification
-# Each target checks the current release, 2.1, on its copy of the sources;
-# bench-2.0, bench-1.2 and bench-1.0 check the earlier copies and the frozen
-# sources. bench-21 runs every bench run at 21 channels.
-.PHONY: model-check cases rs-unit xcheck bench bench-21 bench-2.0 bench-1.2 bench-1.0 selftest ci picture picture-2.0 picture-2.1
-model-check: $(R21)/design.json
-	python3 $(R21)/src/model/check_model.py
+# Each target checks the current release, 2.2, on its copy of the sources;
+# bench-2.1, bench-2.0, bench-1.2 and bench-1.0 check the earlier copies and
+# the frozen sources. bench-21 runs every bench run at 21 channels, and
+# power-up the random power-up states at 21 and 24 channels.
+.PHONY: model-check cases rs-unit xcheck power-up bench bench-21 bench-2.1 bench-2.0 bench-1.2 bench-1.0 selftest ci picture picture-2.0 picture-2.1 picture-2.2
+model-check: $(R22)/design.json
+	python3 $(R22)/src/model/check_model.py
 
 cases:
 	python3 model/gen_cases.py
 
-unit_sources = $(R21)/src/tests/unit/rs_encoder_tb.sv $(R21)/src/rtl/rs_encoder_pair.sv $(R21)/src/rtl/rs_encoder.sv
-build/rs/unit/rs_encoder_tb: $(R21)/design.json
+unit_sources = $(R22)/src/tests/unit/rs_encoder_tb.sv $(R22)/src/rtl/rs_encoder_pair.sv $(R22)/src/rtl/rs_encoder.sv
+build/rs/unit/rs_encoder_tb: $(R22)/design.json
 	mkdir -p build/rs
 	verilator --binary --timing -j $(THREADS) --top-module rs_encoder_tb -Mdir build/rs/unit \
 	  -o rs_encoder_tb $(unit_sources) > build/rs/unit.log
@@ -604,15 +632,21 @@ build/rs/unit/rs_encoder_tb: $(R21)/design.json
 rs-unit: build/rs/unit/rs_encoder_tb
 	build/rs/unit/rs_encoder_tb +cases=tests/cases/rs_pairs.hex
 
-xcheck: $(R21)/design.json
-	SOURCE=$(R21)/src scripts/xcheck.sh
+xcheck: $(R22)/design.json
+	SOURCE=$(R22)/src scripts/xcheck.sh
+
+power-up: $(R22)/design.json
+	SOURCE=$(R22)/src scripts/power_up.sh
 
 # The bench, its coverage and mutants, by the sign-off command
-bench: $(R21)/design.json
-	signoff run signoff/royston_ser_21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+bench: $(R22)/design.json
+	signoff run signoff/royston_ser_22.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
-bench-21: $(R21)/design.json
-	SOURCE=$(R21)/src scripts/bench_channels.sh 21
+bench-21: $(R22)/design.json
+	SOURCE=$(R22)/src scripts/bench_channels.sh 21
+
+bench-2.1: $(R21)/design.json
+	signoff run signoff/royston_ser_21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_2.1
 
 bench-2.0: $(R20)/design.json
 	signoff run signoff/royston_ser_20.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_2.0
@@ -624,23 +658,24 @@ bench-1.0:
 	signoff run signoff/royston_ser.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench_1.0
 
 selftest: rs-unit
-	$(r21_make) ci-flow
-	SELFTEST_BUILD=$(R21)/flow SELFTEST_SOURCE=$(R21)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
+	$(r22_make) ci-flow
+	SELFTEST_BUILD=$(R22)/flow SELFTEST_SOURCE=$(R22)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
 	  scripts/flow_selftest.sh
 
-# CI: the bench side and the flow side run side by side, both on release 2.1
+# CI: the bench side and the flow side run side by side, both on release 2.2
 ci:
 	mkdir -p build/rs build/signoff
-	$(MAKE) $(R21)/design.json
+	$(MAKE) $(R22)/design.json
 	$(MAKE) model-check
 	$(MAKE) rs-unit
 	$(MAKE) xcheck
+	$(MAKE) power-up
 	$(MAKE) bench-21 THREADS=8
 	$(MAKE) bench THREADS=6 > build/ci_bench.log 2>&1 & bench=$$!; \
-	$(r21_make) ci-flow early EARLY_TOML=signoff/royston_ser_21.toml THREADS=8; flow=$$?; \
+	$(r22_make) ci-flow early EARLY_TOML=signoff/royston_ser_22.toml THREADS=8; flow=$$?; \
 	wait $$bench; bench_status=$$?; cat build/ci_bench.log; \
 	test $$flow -eq 0 && test $$bench_status -eq 0
-	SELFTEST_BUILD=$(R21)/flow SELFTEST_SOURCE=$(R21)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
+	SELFTEST_BUILD=$(R22)/flow SELFTEST_SOURCE=$(R22)/src SELFTEST_IDLE=scripts/power/idle_power.sh \
 	  scripts/flow_selftest.sh
 
 # Layout picture of the placed design (doc/figures, committed with this generator)
@@ -648,7 +683,10 @@ picture: $(BUILD)/5_dpl.odb
 	DATABASE=$< DEF=$(BUILD)/5_dpl.def $(OPENROAD) flow/scripts/write_def.tcl
 	klayout -zz -rd def_file=$(BUILD)/5_dpl.def -rd png=doc/figures/royston_ser_placed.png -r scripts/layout_picture.py
 
-# Layout pictures of the routed 2.1 and 2.0 designs, from the DEF that each GDS was streamed from
+# Layout pictures of the routed 2.2, 2.1 and 2.0 designs, from the DEF that each GDS was streamed from
+picture-2.2: $(R22)/flow/9_final.gds
+	klayout -zz -rd def_file=$(R22)/flow/9_final.def -rd png=doc/figures/royston_ser_2.2_routed.png -r scripts/layout_picture.py
+
 picture-2.1: $(R21)/flow/9_final.gds
 	klayout -zz -rd def_file=$(R21)/flow/9_final.def -rd png=doc/figures/royston_ser_2.1_routed.png -r scripts/layout_picture.py
 

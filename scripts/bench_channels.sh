@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Every bench run of design.json at another channel count, on a copy of the RTL
-# Usage: scripts/bench_channels.sh CHANNELS (SOURCE names the source tree, build/r21/src by default)
+# Usage: scripts/bench_channels.sh CHANNELS (SOURCE names the source tree, build/r22/src by default)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 channels=${1:?usage: bench_channels.sh CHANNELS}
-source_tree=$(realpath "${SOURCE:-build/r21/src}")
+source_tree=$(realpath "${SOURCE:-build/r22/src}")
 out=$(realpath -m "build/bench_channels/c$channels")
 
 give_up() {
