@@ -258,7 +258,7 @@ Register map
 
 All counters are 32 bits wide (or 16 in the group registers) and wrap. A counter is reset with its
 domain. ``STATUS`` bit 4 is set when the aligner chooses its first index after a restart and cleared
-by the next restart. Bits 4:2 read 0 while the core is in reset (bit 8).
+by the next restart. Bits 4:2 read 0 in every read that shows bit 8 (core in reset).
 ``STATUS`` follows the core through two-flop synchronizers, about two pclk cycles behind. A write
 that sets or clears the encoder or lane bit of ``SOFT_RESET`` shows in bit 10 or 11 from the third
 pclk cycle after the write: a read whose setup phase falls in the first or second cycle after the
@@ -340,13 +340,17 @@ right after the ``STATUS`` read that shows the domain out of reset is served.
        the restart rule is met, so ``FRAMES_RELEASED`` and ``GROUPn`` read 0 meanwhile. The first
        counter read after ``STATUS`` bits 8 to 11 read 0 is served.
      - ``test=resets`` (rows and a counter read in flight), ``test=resets_paused``, ``test=apb``
+       (``STATUS`` read back to back across the assertion), ``scripts/power_up.sh``
    * - ``presetn``
      - ``apb_pready`` stays low, so no access is taken. ``CTRL`` and ``SOFT_RESET`` return to their
        reset values on the first pclk edge after ``presetn`` asserts, and the core follows them as it
        follows a write ending on that edge. Lanes and group ports carry on.
      - The domain leaves reset on the second pclk edge after ``presetn`` rises. An access set up in the
        next cycle is taken as usual, and one set up in the cycle before gets one wait state more.
-     - ``test=resets`` (in mid-traffic), ``test=resets_paused``
+       ``STATUS`` follows the core through ``presetn``, so the first read returns every field's
+       current value.
+     - ``test=resets`` (in mid-traffic, ``STATUS`` after pulses of 1 to 20 cycles), ``test=training``
+       (``STATUS`` after pulses in training), ``test=resets_paused``
    * - smp soft reset (``SOFT_RESET`` bit 0)
      - Taken and released at slot boundaries, so the frame in flight is whole. Rows are ignored,
        slots carry fill, and reads of ``FRAMES_RELEASED`` and ``GROUPn`` end with ``apb_pslverr``.

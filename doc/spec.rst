@@ -91,7 +91,10 @@ Alignment
 Each group writes accepted rows into its own 64-entry FIFO, a ``fakeregfile_64x64`` macro. The
 FIFO holds eight samples of eight entries, so a sample's rows always sit at one eighth of the macro
 and the aligner reads them by sample and row. Each entry holds the row's 36 bits and the sample
-number.
+number. The wrapper holds the macro's write and read enables low while the smp domain is in
+reset and in shift mode. The group and aligner registers that drive them still hold their earlier
+values on the first edge of a reset, so without this a power-up state could write and read one
+address on that edge.
 
 A slot timer in the clk_smp domain marks the first cycle of every sample period. It is loaded from
 the slot count of the clk_lane domain, which never stops, after every restart and resume, so slots
@@ -378,6 +381,12 @@ each domain the flops reset synchronously, because ASAP7's scan flops have no as
 divided domain must therefore get its clock during every other reset, so a soft reset or a realign
 opens its domain's gate. The reset synchronizers are the only asynchronous-reset flops, and they are
 kept off the scan chains.
+
+The RTL's assertions are off while their domain is in reset and in shift mode. A two-state
+simulation must start ``rst_n`` high and drive it low at time zero. The reset synchronizers' clear
+acts on its level in the hardware, but a simulator applies it only on an edge, so with ``rst_n``
+low from the start they keep their power-up values until their first clock edge, and the lane
+branch may never start.
 
 .. list-table::
    :header-rows: 1
