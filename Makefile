@@ -19,10 +19,10 @@ R21_PATCHES ?= $(R20_PATCHES) fixes/2.1.patch
 R21_SETTINGS ?= $(R20_SETTINGS) flow/royston_ser/setup_2.1.tcl
 R21_STAMPS := $(R21)/stamps
 r21_make = $(MAKE) BUILD=$(R21)/flow DESIGN_JSON=$(R21)/design.json FLOW_SETTINGS="$(R21_SETTINGS)"
-# The 2.2 build (see Release 2.2 below), the current release, with the 2.1 settings
+# The 2.2 build (see Release 2.2 below), the current release
 R22 ?= build/r22
 R22_PATCHES ?= $(R21_PATCHES) fixes/2.2.patch
-R22_SETTINGS ?= $(R21_SETTINGS)
+R22_SETTINGS ?= $(R21_SETTINGS) flow/royston_ser/setup_2.2.tcl
 R22_STAMPS := $(R22)/stamps
 r22_make = $(MAKE) BUILD=$(R22)/flow DESIGN_JSON=$(R22)/design.json FLOW_SETTINGS="$(R22_SETTINGS)"
 FLOW_BUILD = $(BUILD)
@@ -594,8 +594,8 @@ r21-%: $(R21)/design.json FORCE
 
 # Release 2.2: defect repairs
 # The 2.1 sources with the STATUS lane mode under presetn and rst_n, and the
-# FIFO macro enables and the RTL assertions in reset, built from synthesis
-# with the 2.1 settings.
+# FIFO macro enables in reset, built from synthesis with the 2.1 settings
+# and the 2.2 clock pin setting.
 $(R22_STAMPS)/source: FORCE
 	$(call eco_stamp,$(R22_PATCHES) $(eco_sources))
 $(R22)/design.json: $(R22_STAMPS)/source

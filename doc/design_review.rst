@@ -11,8 +11,8 @@ field) against the released project and the sign-off command's help, before the 
 Row F1 comes from a reading of release 1.1 against the link's code as a console uses it, and rows
 G1 to G3 from a reading of the release 1.2 plan (the F1 fix as a metal-only ECO on the 1.1 layout)
 against the released project, its RTL and bench, and the sign-off command's help. Rows H1 to H4
-come from a reading of the release 2.0 plan, and rows K1 to K3 from simulation of release 2.0 at 21
-to 24 channels. Every row names the test or run that covers it. Bench runs
+come from a reading of the release 2.0 plan, rows K1 to K3 from simulation of release 2.0 at 21
+to 24 channels, and rows L1 and L2 from simulation of release 2.1 at 21 to 24 channels. Every row names the test or run that covers it. Bench runs
 are named as the sign-off command names them, after their plusargs, and the checks by their script or
 make target.
 
@@ -394,3 +394,27 @@ make target.
      - ``test=resets`` (``STATUS`` at power-up and in mid-traffic ``rst_n``), ``test=apb`` (shift
        mode with the assertions on), ``scripts/xcheck.sh`` (a ``STATUS`` read right after
        ``presetn`` with ``rst_n`` low); runs 23 and 24
+   * - L1
+     - A ``STATUS`` read set up in the cycle before or the cycle after the APB domain leaves
+       ``presetn`` in mid-traffic read 0x13, with no lane mode, though the lanes carried on in the
+       metaframes mode. In reads back to back across an ``rst_n`` assertion, one read could show
+       bit 8 with the old lane mode in bits 3:2 (0xf09). The 2.1 repair cleared the lane mode
+       field under ``presetn`` and one pclk edge after bit 8 first read 1.
+     - low
+     - The field runs through ``presetn`` and is masked with the synchronized core-in-reset bit
+       that ``STATUS`` shows as bit 8, as bit 4 is (release 2.2, ``fixes/2.2.patch``).
+     - ``test=resets`` (presetn pulses of 1 to 20 cycles in the metaframes mode, reads set up on
+       either side of the release), ``test=training`` (the same in training), ``test=apb`` (reads
+       back to back across ``rst_n`` at four phases) at 24 channels and, by
+       ``scripts/bench_channels.sh 21``, at 21; run 28
+   * - L2
+     - On the first clk_smp edge after ``rst_n``, with the smp domain in reset, a FIFO macro got a
+       write and a read of one address from group and aligner registers still holding their
+       power-up values, and the macro wrapper's assertion fired (about one random power-up state
+       in 500).
+     - low
+     - The wrapper holds the macro's write and read enables low while the smp domain is in reset,
+       as it does in shift mode. The other RTL assertions were already off in their domain's
+       reset.
+     - ``scripts/power_up.sh`` (6,000 random power-up states and 100 directed ones at each of 24
+       and 21 channels, with the assertions on from time zero); run 28

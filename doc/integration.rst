@@ -466,8 +466,9 @@ Reset and align strobe
 
 ``clk_lane`` must run while ``rst_n`` is asserted, because the clk_lane domain's flops reset
 synchronously. The divided clocks are stopped meanwhile, and the divided domains take the reset
-through synchronizers of their own from their first edge after the release. A start-up goes as
-follows:
+through synchronizers of their own from their first edge after the release. A two-state simulation
+of the RTL must start ``rst_n`` high and drive it low at time zero (specification, Resets). A
+start-up goes as follows:
 
 1. Assert ``rst_n`` and ``presetn`` with ``clk_lane`` and ``pclk`` running, ``scan_mode`` and
    ``scan_en`` low.

@@ -700,7 +700,11 @@ proc balance_pclk_for_shift {pins} {
 # Each register clock pin over the limit or farther than the reach from its
 # driver moves to the leaf buffer of its branch within the reach whose
 # arrival is nearest its own, and moves back unless its slew falls under the
-# limit with its arrival within 15 ps.
+# limit with its arrival within 15 ps. With clock_pin_move_in_span (2.2), a
+# move also stands if the new arrival lies within the span of the branch's
+# other pins: in run 28 a lane register on an inner net read 85 ps here and
+# arrived 21 ps ahead of every other clk_fec pin, and its move to a leaf,
+# 18 ps later, went back.
 proc repair_clock_pin_slew {pins limit reach} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   estimate_parasitics -placement
@@ -708,6 +712,7 @@ proc repair_clock_pin_slew {pins limit reach} {
   set left 0
   dict for {branch members} $pins {
     set leaves ""
+    set span ""
     foreach pin $members {
       set name [get_full_name $pin]
       set ref [get_property [get_cells -of_objects $pin] ref_name]
@@ -751,7 +756,17 @@ proc repair_clock_pin_slew {pins limit reach} {
       estimate_parasitics -placement
       set now_slew [get_property $pin slew_max]
       set now [get_property $pin arrival_max_rise]
-      if {$now_slew > $limit || abs($now - $arrival) > 15} {
+      set in_span 0
+      if {$::clock_pin_move_in_span} {
+        if {$span eq ""} {
+          foreach member $members { lappend span [get_property $member arrival_max_rise] }
+          set span [lsort -real $span]
+        }
+        set others_min [lindex $span [expr {[lindex $span 0] == $arrival ? 1 : 0}]]
+        set others_max [lindex $span [expr {[lindex $span end] == $arrival ? "end-1" : "end"}]]
+        set in_span [expr {$now >= $others_min && $now <= $others_max}]
+      }
+      if {$now_slew > $limit || (abs($now - $arrival) > 15 && !$in_span)} {
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin $old_net $pin
         estimate_parasitics -placement

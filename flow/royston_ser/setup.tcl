@@ -107,6 +107,10 @@ set scan_in_hold_extra 0
 # pins behind the swapped cell, or empty for no bound (2.1 only)
 set eco_clock_slew_ceiling ""
 
+# A clock pin move for slew also stands when its new arrival lies within the
+# span of its branch's other pins (2.2 only)
+set clock_pin_move_in_span 0
+
 # A later release's settings, read over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   foreach settings $::env(FLOW_SETTINGS) { source $settings }
