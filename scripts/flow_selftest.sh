@@ -216,6 +216,19 @@ fi
 # The four-state reset check: a scrambler without its reset
 expect_failure xcheck_unreset "X-CHECK FAIL" scripts/xcheck.sh --fault
 
+# The power-up check: FIFO macro enables no longer held low in reset
+folder="$out/power_up"
+mkdir -p "$folder"
+cp -r "$source_tree/rtl" "$source_tree/design.json" "$folder/"
+sed -i 's/ & ~scan_mode & ~reset;/ \& ~scan_mode;/' "$folder/rtl/align_fifo_ram.sv"
+if cmp -s "$source_tree/rtl/align_fifo_ram.sv" "$folder/rtl/align_fifo_ram.sv"; then
+    echo "FAIL power_up_enables: the macro enable lines were not found"
+    failures=$((failures + 1))
+else
+    expect_failure power_up_enables "assert_one_port_per_address, directed" \
+        env SOURCE="$folder" OUT="$folder/run" scripts/power_up.sh
+fi
+
 # The model's own check: one hex digit changed in a case file
 folder="$out/model"
 mkdir -p "$folder/tests"

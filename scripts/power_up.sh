@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
 # Power-up from random initial states and from a directed FIFO state, at 24 and 21 channels
-# Usage: scripts/power_up.sh [--start-low] (SOURCE names the source tree, build/r22/src by default)
+# Usage: scripts/power_up.sh [--start-low] (SOURCE names the source tree, build/r22/src by default,
+# and OUT the output folder)
 # --start-low runs random states in which rst_n is low from time zero, with no directed states.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 source_tree=$(realpath "${SOURCE:-build/r22/src}")
 bench=$(realpath tests/power_up/power_up_tb.sv)
-out=$(realpath -m build/power_up)
+out=$(realpath -m "${OUT:-build/power_up}")
 start_plusarg=""
 if [ "${1:-}" = "--start-low" ]; then
-    out=$(realpath -m build/power_up_start_low)
+    out=$(realpath -m "${OUT:-build/power_up_start_low}")
     start_plusarg=+start_low
 fi
 
