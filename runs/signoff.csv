@@ -47,6 +47,22 @@ royston_ser-21,setup_slack_ns,0.021826
 royston_ser-21,synth_cells,39504
 royston_ser-21,timed_endpoints,26384
 royston_ser-21,wire_length_um,361331
+royston_ser-22,bench_frame_interval_smp,8
+royston_ser-22,bench_idle_from_ns,17174.6
+royston_ser-22,bench_idle_to_ns,24006.7
+royston_ser-22,cell_area_um2,6740.41
+royston_ser-22,core_area_um2,14534.4
+royston_ser-22,die_area_um2,15623.6
+royston_ser-22,excepted_endpoints,202
+royston_ser-22,exceptions,8
+royston_ser-22,hold_slack_ns,0.005132
+royston_ser-22,max_delays_ns,0.833
+royston_ser-22,period_ns,0.83334
+royston_ser-22,power_mw,38.5339
+royston_ser-22,setup_slack_ns,0.027803
+royston_ser-22,synth_cells,39315
+royston_ser-22,timed_endpoints,26384
+royston_ser-22,wire_length_um,372451
 royston_ser-eco,bench_frame_interval_smp,8
 royston_ser-eco,bench_idle_from_ns,17174.6
 royston_ser-eco,bench_idle_to_ns,24006.7
