@@ -406,7 +406,7 @@ make target.
      - ``test=resets`` (presetn pulses of 1 to 20 cycles in the metaframes mode, reads set up on
        either side of the release), ``test=training`` (the same in training), ``test=apb`` (reads
        back to back across ``rst_n`` at four phases) at 24 channels and, by
-       ``scripts/bench_channels.sh 21``, at 21; run 28
+       ``scripts/bench_channels.sh 21``, at 21; run 29
    * - L2
      - On the first clk_smp edge after ``rst_n``, with the smp domain in reset, a FIFO macro got a
        write and a read of one address from group and aligner registers still holding their
@@ -417,4 +417,4 @@ make target.
        as it does in shift mode. The other RTL assertions were already off in their domain's
        reset.
      - ``scripts/power_up.sh`` (6,000 random power-up states and 100 directed ones at each of 24
-       and 21 channels, with the assertions on from time zero); run 28
+       and 21 channels, with the assertions on from time zero); run 29

@@ -294,3 +294,23 @@ together, taps included from the floorplan on.
      - 0
      - 8,650 um2, 43,874 cells
      - ``27-release-2.1-rebuild.rst``
+   * - 28 first 2.2 builds
+     - 3e11534, 7b23d4f
+     - GDS (first, stopped before sign-off), tree stage (second); clk_fec skew 90.7 ps at SS on the flow's extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``28-first-2.2-builds.rst``
+   * - 29 release 2.2 (``make signoff``)
+     - b5bf107
+     - GDS, sign-off command (SIGNOFF PASS), project checks (all pass), ``--release`` (SIGNOFF PASS)
+     - +27.8 (clk_fec)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 8,613 um2, 43,363 cells
+     - ``29-release-2.2.rst``

@@ -8,37 +8,78 @@ controls it. It is one flat block in ASAP7 with eight `fakeregfile_64x64` macros
 `clk_lane` (833.3 ps) and the `clk_fec` and `clk_smp` clocks that its root gates divide from it,
 with `pclk` for APB and `scan_clk` for scan.
 
-![Routed royston-ser, release 2.1](doc/figures/royston_ser_2.1_routed.png)
+![Routed royston-ser, release 2.2](doc/figures/royston_ser_2.2_routed.png)
 
-The routed design of release 2.1 (run 26, `make picture-2.1`, which runs `scripts/layout_picture.py`
+The routed design of release 2.2 (run 29, `make picture-2.2`, which runs `scripts/layout_picture.py`
 on its DEF): the FIFO macros in grey along the north edge with the aligner and group logic (blue)
 around them, the frame builder (cyan) and word FIFO (green) below, encoder A (red) and encoder B
 (orange) in their regions, and the five lanes (purple) along the south edge. Clock and reset logic
 is black, APB brown, and clock and hold buffers light grey. The free spare cells are yellow, drawn
-larger than they are so that they show at this scale. `doc/figures/royston_ser_2.0_routed.png` is
-release 2.0 (run 21), `doc/figures/royston_ser_routed.png` release 1.2 (run 14) and
-`doc/figures/royston_ser_placed.png` the placed design of commit 173ebce.
+larger than they are so that they show at this scale. `doc/figures/royston_ser_2.1_routed.png` is
+release 2.1 (run 26), `doc/figures/royston_ser_2.0_routed.png` release 2.0 (run 21),
+`doc/figures/royston_ser_routed.png` release 1.2 (run 14) and `doc/figures/royston_ser_placed.png`
+the placed design of commit 173ebce.
 
-Release 2.1 is release 2.0 with three defects of its RTL repaired, built again in the same
-footprint, and it is signed off. Run 26 (`runs/26-release-2.1.rst`) is its release run: one `make
-signoff THREADS=12 RECORD=1` in a clean clone of commit 0dd0525 built it from synthesis to GDS,
-and every project script passed on it. The sign-off command then failed only on four rows of
-`signoff/pending` that had nothing left under them. With the rows removed (commit a31c389),
-`signoff run signoff/royston_ser_21.toml --release` on the same build gave SIGNOFF PASS. Run 27
-(`runs/27-release-2.1-rebuild.rst`), one more `make signoff THREADS=12 RECORD=1` in a clean clone
-of commit 948b78c, gave SIGNOFF PASS from the whole run with every project script passing, and
-figures equal to run 26's. The later commits add records and documents and change no source,
-setting or script that the build runs.
+Release 2.2 is release 2.1 with two defects of its RTL repaired, built again in the same
+footprint, and it is signed off. Run 29 (`runs/29-release-2.2.rst`) is its release run: one `make
+signoff THREADS=12 RECORD=1` in a clean clone of commit b5bf107 built it from synthesis to GDS in 37
+minutes, the sign-off command gave SIGNOFF PASS and every project script passed.
+`signoff run signoff/royston_ser_22.toml --release` on the same build, at commit e88ffcb, gave
+SIGNOFF PASS with the locked limits compared. The later commits add records and documents, and
+give the power-up check an output folder setting and a self-test case; they change no source or
+setting that the build runs. Run 28 (`runs/28-first-2.2-builds.rst`) holds the two trial builds
+before it.
 
-Release 2.0 (run 21, commit ac43a3d, SIGNOFF PASS and SIGNOFF PASS from `signoff run --release`
-at f985cf2) is the release that 2.1 replaces. Release 1.2 is commit 6607bed (run
-15, both passes), release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit
-ae633a8 (run 12, both passes). The frozen sources are unchanged since 1.0. The RTL and test changes
-of 1.1 and 1.2 are patches that make applies to copies, 2.0's clock gates are a third and 2.1's
-repairs a fourth. `make signoff-2.0` and `make signoff-1.2 THREADS=12` (with `signoff-1.1` and
+Release 2.1 (run 26, commit 0dd0525, SIGNOFF PASS from `signoff run --release` at a31c389, and run
+27, SIGNOFF PASS from a clean `make signoff` at 948b78c) is the release that 2.2 replaces. Release
+2.0 is commit ac43a3d (run 21, both passes), release 1.2 is commit 6607bed (run 15, both passes),
+release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit ae633a8 (run 12, both
+passes). The frozen sources are unchanged since 1.0. The RTL and test changes of 1.1 and 1.2 are
+patches that make applies to copies, 2.0's clock gates are a third, 2.1's repairs a fourth and
+2.2's a fifth. `make signoff-2.1` rebuilds 2.1 with its own settings, which the 2.2 changes leave
+as they were. `make signoff-2.0` and `make signoff-1.2 THREADS=12` (with `signoff-1.1` and
 `signoff-1.0`) run at commit 0457a1c, where run 22 rebuilt 1.0, 1.1 and 1.2 equal to their released
 layouts and signed off 1.2 with run 15's figures (`runs/22-1.x-rebuild-at-2.0.rst`). To rebuild a
 release at its own commit, check it out and run `make signoff THREADS=12`.
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with two defects repaired, built again from synthesis in the same
+footprint. The RTL and bench changes are `fixes/2.2.patch`, applied after the 2.1 patches, so the
+frozen sources, the locked bench and the released patches are unchanged.
+
+- `STATUS` lane mode. The lane mode field (bits 3:2) runs through `presetn`, since the lanes carry
+  on, and it is masked with the synchronized core-in-reset bit that `STATUS` shows as bit 8, as the
+  aligned bit is. In 2.1 the first read after `presetn` showed no lane mode, and one read across an
+  `rst_n` assertion could show bit 8 with the old mode.
+- FIFO macros in reset. The macro wrapper holds the write and read enables low while the smp
+  domain is in reset, as it does in shift mode. The group and aligner registers that drive them
+  still hold their power-up values on the first clk_smp edge after `rst_n`, and in 2.1 a power-up
+  state could write and read one address there, which the wrapper's assertion reported. The other
+  RTL assertions were already off while their domain is in reset.
+- Clock pins. A register clock pin that the tree stage moves to a leaf for slew also stays there
+  when its new arrival lies within the span of its branch's other pins
+  (`flow/royston_ser/setup_2.2.tcl`). The 2.2 netlist left one lane scrambler register on an inner
+  net of the clk_fec lane branch, 21 ps ahead of every other pin, and run 28 read 90.7 ps of clk_fec
+  skew with it (`runs/28-first-2.2-builds.rst`).
+
+The tests widen three bench runs and add a power-up check. `test=resets` reads `STATUS` on either
+side of the release of ten `presetn` pulses of 1 to 20 cycles in the metaframes mode, and
+`test=training` does the same in training. `test=apb` reads `STATUS` back to back across `rst_n`
+at four phases and requires bits 4:2 at 0 in every read that shows bit 8. `scripts/power_up.sh`
+builds the RTL in Verilator with its assertions on, and powers it up from 6,000 random two-state
+states and 100 directed ones (every group's write and the aligner's read set to one address on the
+first clk_smp edge) at each of 24 and 21 channels. On the 2.1 sources the three bench runs fail at
+24 and 21 channels and the power-up check fails (14 and 10 random states, and every directed one).
+On 2.2 all pass (run 29).
+
+In a two-state simulation, a reset synchronizer's asynchronous clear acts only on an edge, so the
+power-up check drives `rst_n` low at time zero, as the hardware's level-sensitive clear behaves.
+With `rst_n` low from the start, the synchronizers keep their power-up values until their first
+clock edge, and `scripts/power_up.sh --start-low` fails on 2.2 in 2,602 of 6,000 states at 24
+channels and 2,554 at 21: the lane branch gate never opens in most of them, and assertions of
+every domain fire in the rest. No flow or CI target runs it, and it stays as a listed miss of a
+state that the hardware can't enter.
 
 ## Release 2.1
 
@@ -57,7 +98,8 @@ released patches are unchanged.
   is paused.
 - Divided domains under `rst_n`. Each divided domain takes `rst_n` through a reset synchronizer on
   its own clock, so it is in reset from its first edge after the release. `STATUS` bits 4:2 read 0
-  while the core is in reset, and the RTL's assertions hold in reset and in shift mode.
+  while the core is in reset, and the aligner and word FIFO assertions are off in reset and in shift
+  mode.
 - Clock slew. Each SRAM's clock buffer stands beside its clock pins, and the leaves of the trees
   drive up to 16 sinks on BUFx12f (`flow/royston_ser/setup_2.1.tcl`), because 2.0's tree settings
   left 15 clock pins over the 60 ps that sign-off allows at TT on the 2.1 netlist. A register that
@@ -228,46 +270,48 @@ What changed from 1.0, and why:
 
 ## Targets
 
-The 2.1 figures are from run 26 (`runs/26-release-2.1.rst`), the release 2.1 database: one `make
-signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit 0dd0525. The
-2.0 figures are from run 21 (`runs/21-release-2.0.rst`), on commit ac43a3d. 1.2's are in the
-Release 2.0 section and `runs/15-release-1.2.rst`. Timing is from the sign-off command on
-extracted parasitics with 5% derates and the specification's uncertainties.
+The 2.2 figures are from run 29 (`runs/29-release-2.2.rst`), the release 2.2 database: one `make
+signoff THREADS=12 RECORD=1` from a fresh clone in an empty build folder, on commit b5bf107. The
+2.1 figures are from run 26 (`runs/26-release-2.1.rst`), on commit 0dd0525. 2.0's are in the
+Release 2.0 section and `runs/21-release-2.0.rst`, and 1.2's in `runs/15-release-1.2.rst`. Timing
+is from the sign-off command on extracted parasitics with 5% derates and the specification's
+uncertainties.
 
-| Target | Limit | 2.0 (run 21) | 2.1 (run 26) | Source | Status (2.1) |
+| Target | Limit | 2.1 (run 26) | 2.2 (run 29) | Source | Status (2.2) |
 |---|---|---|---|---|---|
 | Throughput, `bench_frame_interval_smp` | at most 8.0 | 8.000 | 8.000 | sign-off bench | met |
-| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim) | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim), and 12 of 12 at 21 channels (`scripts/bench_channels.sh`) | sign-off bench, gatesim | met |
+| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists from four starts each (gatesim), and 12 of 12 at 21 channels (`scripts/bench_channels.sh`) | the same, with `test=resets`, `test=training` and `test=apb` widened | sign-off bench, gatesim | met |
+| Power-up with the assertions on | no assertion fires | not checked | 6,000 random and 100 directed states at each of 24 and 21 channels, `POWER-UP PASS` | `scripts/power_up.sh` | met |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 93.3% / 100% (28 of 30, 20 of 20) | sign-off mutants | met |
-| Coverage, lines and branches | 90% | 100% / 98.4% | 100% / 100% | sign-off coverage | met |
-| Setup, SS / TT / FF | no violation | func +21.3 / +269.6 / +320.7 ps; shift +6168 / +6337 / +6429 ps | func +21.8 / +248.3 / +332.3 ps; shift +6118 / +6300 / +6400 ps | sign-off slack | met |
-| Hold, SS / TT / FF | no violation | func +27.4 / +15.3 / +5.1 ps; shift +15.7 / +10.9 / +5.1 ps | func +43.6 / +19.8 / +6.0 ps; shift +20.4 / +14.5 / +6.0 ps | sign-off slack | met, by 6.0 ps at FF |
-| Slew, capacitance | Liberty limits | 13 of 13 items pass (worst slew 299.7 ps of 320 at SS) | 13 of 13 items pass | sign-off electrical | met |
-| Clock slew at register and macro clock pins, TT | at most 60 ps | under 60 ps (the clocks check passed) | 56.1 ps at worst | sign-off clocks | met |
-| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | 321.8, 400.8, 376.7 ps | 302.3, 393.7, 362.9 ps | `scripts/clock_report.tcl` | met |
-| Insertion delay at FF | as above | 188.7, 238.7, 221.1 ps | 180.2, 250.1, 220.0 ps | `scripts/clock_report.tcl` | met |
-| Skew within each domain, SS / FF | 80 ps | clk_lane 28.1 / 29.3, clk_fec 68.0 / 57.6, clk_smp 65.1 / 50.4 ps | clk_lane 29.8 / 38.8, clk_fec 66.9 / 72.1, clk_smp 61.0 / 46.7 ps | `scripts/clock_report.tcl` | met, by 7.9 ps for clk_fec at FF |
-| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 64.5 / 42.8, clk_lane to clk_fec 69.1 / 43.5, clk_fec to clk_lane 65.6 / 36.5, clk_smp to clk_lane 67.7 / 42.7, clk_smp to clk_fec 41.5 / 29.5 ps (no path from clk_fec to clk_smp) | clk_lane to clk_smp 62.6 / 41.8, clk_lane to clk_fec 69.4 / 42.8, clk_fec to clk_lane 69.4 / 39.8, clk_smp to clk_lane 47.0 / 24.0, clk_smp to clk_fec 48.8 / 39.4 ps | `scripts/clock_report.tcl` | met, by 10.6 ps at SS |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | sign-off coverage | met |
+| Setup, SS / TT / FF | no violation | func +21.8 / +248.3 / +332.3 ps; shift +6118 / +6300 / +6400 ps | func +27.8 / +284.8 / +325.9 ps; shift +6168 / +6336 / +6430 ps | sign-off slack | met |
+| Hold, SS / TT / FF | no violation | func +43.6 / +19.8 / +6.0 ps; shift +20.4 / +14.5 / +6.0 ps | func +35.3 / +19.1 / +5.1 ps; shift +12.1 / +10.6 / +5.1 ps | sign-off slack | met, by 5.1 ps at FF |
+| Slew, capacitance | Liberty limits | 13 of 13 items pass | 13 of 13 items pass | sign-off electrical | met |
+| Clock slew at register and macro clock pins, TT | at most 60 ps | 56.1 ps at worst | 50.5 ps at worst | sign-off clocks | met |
+| Insertion delay at SS | 350 ps clk_lane, 420 ps divided | 302.3, 393.7, 362.9 ps | 309.4, 396.4, 355.0 ps | `scripts/clock_report.tcl` | met |
+| Insertion delay at FF | as above | 180.2, 250.1, 220.0 ps | 180.2, 250.1, 222.2 ps | `scripts/clock_report.tcl` | met |
+| Skew within each domain, SS / FF | 80 ps | clk_lane 29.8 / 38.8, clk_fec 66.9 / 72.1, clk_smp 61.0 / 46.7 ps | clk_lane 36.4 / 38.1, clk_fec 64.8 / 67.8, clk_smp 43.8 / 42.2 ps | `scripts/clock_report.tcl` | met, by 12.2 ps for clk_fec at FF |
+| Skew at every crossing endpoint, SS / FF | 80 ps | clk_lane to clk_smp 62.6 / 41.8, clk_lane to clk_fec 69.4 / 42.8, clk_fec to clk_lane 69.4 / 39.8, clk_smp to clk_lane 47.0 / 24.0, clk_smp to clk_fec 48.8 / 39.4 ps | clk_lane to clk_smp 60.1 / 58.8, clk_lane to clk_fec 57.4 / 41.8, clk_fec to clk_lane 65.6 / 42.8, clk_smp to clk_lane 55.7 / 38.1, clk_smp to clk_fec 34.0 / 27.7 ps (no path from clk_fec to clk_smp) | `scripts/clock_report.tcl` | met, by 14.4 ps at SS |
 | Generated clock edges | as the gates make them | `CLOCK EDGES PASS` before and after a realign | the same | `scripts/check_clock_edges.sh` | met |
-| Idle standard-cell power | at most 15% of full load | 12.92% at SS (2.448 of 18.954 mW), 12.16% at TT, 11.98% at FF (2.0 script) | 13.27% at SS (2.523 of 19.006 mW), 12.48% at TT, 12.28% at FF (2.0 script) | `scripts/idle_power.sh`, `scripts/power/idle_power.sh` | met, by 1.73 points |
-| SLVT share | at most 28% of cells | 0.1% (38 of 43,660 cells) | 0.1% (39 of 43,874 cells) | `scripts/check_slvt.py` | met |
+| Idle standard-cell power | at most 15% of full load | 13.27% at SS (2.523 of 19.006 mW), 12.48% at TT, 12.28% at FF | 13.13% at SS (2.531 of 19.284 mW), 12.30% at TT, 12.10% at FF | `scripts/power/idle_power.sh` | met, by 1.87 points |
+| SLVT share | at most 28% of cells | 0.1% (39 of 43,874 cells) | 0.2% (67 of 43,363 cells) | `scripts/check_slvt.py` | met |
 | Static IR drop | at most 2% per rail | 1.17% (8.2 mV) | 1.17% (8.2 mV) | sign-off ir | met |
-| Power on the workload (TT) | none | 38.15 mW, of which 25.89 mW the macros | 38.40 mW, of which 25.89 mW the macros | sign-off power | reported |
+| Power on the workload (TT) | none | 38.40 mW, of which 25.89 mW the macros | 38.53 mW, of which 25.89 mW the macros | sign-off power | reported |
 | DRC, LVS, routing | no violation | 0 router violations, drc (no class beyond the stock markers), lvs and routing pass | the same | sign-off | met |
-| Footprint | 1.2's die and pins | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | `scripts/check_footprint.py` | met |
-| Spare field | about 1% of instances, a spare of each type near every register | 462 cells (1.07%), none in use; farthest register 19.3 um | 462 cells, none in use; farthest register 18.5 um | `eco/spare_report.tcl` | met |
-| Netlist against RTL, equivalence | proved equal | pass against the 2.0 RTL (5,694 of 6,295 register next states proved, the other 601, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist (all proved) | pass against the 2.1 RTL (5,708 of 6,311 register next states proved, the other 603, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist | sign-off rtl, equiv | met |
-| Crossings, structure, constraints | pass | 10 crossing entries, no unconstrained endpoint, every exception with its reason | 11 crossing entries (the three new reset synchronizers among them), otherwise the same | sign-off | met |
-| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4224 bits checked` | `SCAN PASS: 16 chains, 4214 bits checked` | `scripts/scan_shift_sim.sh` | met |
-| Four-state reset check | no unknown control output | `X-CHECK PASS` | `X-CHECK PASS`, with a `STATUS` read right after `presetn` with `rst_n` low | `scripts/xcheck.sh` | met |
-| Size | about 48,000 placed instances | 43,660 placed, 462 of them spares (39,431 synthesized) | 43,874 placed, 462 of them spares (39,504 synthesized) | sign-off placement, size | 8.6% under |
-| Starting utilization | 53% | 52.9% at the floorplan (59.7% routed) | 53.0% at the floorplan (CI rehearsal at commit 3b5d40b, the 2.1 sources of run 26) | `scripts/check_floorplan.py` | met |
+| Footprint | 1.2's die and pins | `FOOTPRINT PASS: 507 pins equal to tests/cases/footprint_1.2.txt` | the same | `scripts/check_footprint.py` | met |
+| Spare field | about 1% of instances, a spare of each type near every register | 462 cells, none in use; farthest register 18.5 um | 462 cells, none in use; farthest register 19.5 um | `eco/spare_report.tcl` | met |
+| Netlist against RTL, equivalence | proved equal | pass against the 2.1 RTL (5,708 of 6,311 register next states proved, the other 603, lane CRC bits among them, in 64 random runs of 20,000 cycles) and against its synthesized netlist | pass against the 2.2 RTL (5,723 of 6,311 proved, the other 588 in 64 random runs of 20,000 cycles) and against its synthesized netlist | sign-off rtl, equiv | met |
+| Crossings, structure, constraints | pass | 11 crossing entries, no unconstrained endpoint, every exception with its reason | the same | sign-off | met |
+| Scan chains | 16, shift through every chain | `SCAN PASS: 16 chains, 4214 bits checked` | `SCAN PASS: 16 chains, 4214 bits checked` | `scripts/scan_shift_sim.sh` | met |
+| Four-state reset check | no unknown control output | `X-CHECK PASS`, with a `STATUS` read right after `presetn` with `rst_n` low | the same | `scripts/xcheck.sh` | met |
+| Size | about 48,000 placed instances | 43,874 placed, 462 of them spares (39,504 synthesized) | 43,363 placed, 462 of them spares (39,315 synthesized) | sign-off placement, size | 9.7% under |
+| Starting utilization | 53% | 53.0% at the floorplan | 53% at the floorplan (effective 0.529, run 29's floorplan log) | `scripts/check_floorplan.py` | met |
 | Outline (fixed at RTL freeze) | 1.6:1, die area at most 15,624 um2 | die 156.816 x 99.630 um (15,624 um2), core 152.496 x 95.310 um (14,534 um2) | the same | sign-off goals | met |
-| Encoder region density | about 50% | 55% | 55% (floorplan log of the same CI rehearsal) | floorplan log | open |
+| Encoder region density | about 50% | 55% | 55% (the same log) | floorplan log | open |
 
-CHANNELS_PER_GROUP is 24, the top of its range. In 2.1 hold repair adds 2,351 buffers (2,350 in
-2.0, 3,373 in 1.x, 9,246 in run 10), so release 2.1 holds 43,874 placed instances, 462 of them
-spares, 8.6% under the planned 48,000. Nothing was added or removed to reach a size.
+CHANNELS_PER_GROUP is 24, the top of its range. In 2.2 hold repair adds 2,029 buffers (2,351 in
+2.1, 3,373 in 1.x, 9,246 in run 10), so release 2.2 holds 43,363 placed instances, 462 of them
+spares, 9.7% under the planned 48,000. Nothing was added or removed to reach a size.
 
 ## RTL freeze and outline
 
@@ -280,41 +324,48 @@ utilization gave at freeze is fixed in the floorplan script and held by the floo
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the reference model and its cases,
-the RTL, the bench with all twelve runs passing on RTL and netlists and at 21 channels, mutants and
-coverage, the constraints for both modes, the flow to GDS with its routed repair stage and its own
-checks, the hand-off views (`make views`, with setup and hold arcs for the group inputs), the
-integration notes with the interface timing as met, and CI. The three release 2.0 defects are
-repaired in the 2.1 RTL, and their tests fail on 2.0 and pass on 2.1 at 24 and 21 channels.
-Release 2.1 is signed off (run 26, SIGNOFF PASS from `--release` at a31c389, and run 27, SIGNOFF
-PASS from a clean `make signoff` at 948b78c), and so were releases
-2.0, 1.2, 1.1 and 1.0 at their own commits (runs 21, 15, 13 and 12).
+the RTL, the bench with all twelve runs passing on RTL and netlists and at 21 channels, the
+power-up check, mutants and coverage, the constraints for both modes, the flow to GDS with its
+routed repair stage and its own checks, the hand-off views (`make views`, with setup and hold arcs
+for the group inputs), the integration notes with the interface timing as met, and CI. The two
+release 2.1 defects are repaired in the 2.2 RTL, and their tests fail on 2.1 and pass on 2.2 at 24
+and 21 channels. Release 2.2 is signed off (run 29, SIGNOFF PASS from the whole `make signoff` at
+b5bf107 and from `--release` at e88ffcb), and so were releases 2.1, 2.0, 1.2, 1.1 and 1.0 at their
+own commits (runs 26, 21, 15, 13 and 12).
 
-Open in release 2.1, or met with little margin:
+Open in release 2.2, or met with little margin:
 
-- Hold at FF is +6.0 ps in both modes, on the clk_smp to clk_fec row hand-off into the frame
-  builder. The routed repair reaches such paths by threshold swaps checked at FF alone.
-- Setup at SS is +21.8 ps, from the training sequencer's word state into a lane word register.
-- The worst crossing skew is 69.4 ps at SS (clk_lane to clk_fec, and clk_fec to clk_lane), and
-  clk_fec's skew is 72.1 ps at FF. Both depend on the routed skew swaps, which work at SS. Before
-  the delay cell behind the frame builder's counter gate, clk_fec read 86.2 ps at FF (run 25).
-- The worst clock pin slew at TT is 56.1 ps against 60, on the leaf that carries 38 clk_lane
-  crossing registers. The routed repair bounds it at 62 ps on its own SS extraction, which is not
-  the sign-off corner, so the margin at TT is not held by any stage.
-- Idle share at SS is 13.27% (2.0: 12.92%, run 24: 13.22%).
-- A power-up state in which the core reset synchronizer's flops start released can fire the clk_rst
-  assertion `smp_on_fec` at the first clk_lane edge, before the reset has acted, in a two-state
-  simulation with random initial values (seen with Verilator's random reset at two of five seeds).
-  The sign-off bench starts from zeros and the four-state check holds X there, so neither shows it.
+- Hold at FF is +5.1 ps in both modes (2.1: +6.0 ps). The routed repair reaches the last paths by
+  threshold swaps checked at FF alone. Shift hold at SS is +12.1 ps (2.1: +20.4 ps).
+- The gearbox skew that `scripts/clock_report.tcl` reports beside the crossings, the spread between
+  the lane word registers and the gearbox registers, is 78.9 ps at SS against 80 (2.1: 68.5 ps).
+  The skew at the crossing endpoints themselves, which the specification limits, is 65.6 ps there.
+- clk_fec's skew is 67.8 ps at FF and 64.8 ps at SS. It depends on the routed skew swaps, which
+  work at SS, and on the tree stage's clock pin pass, which in run 28 left one lane register 21 ps
+  ahead of the branch until the 2.2 setting.
+- Setup at SS is +27.8 ps, from the training sequencer's word state into a lane word register.
+- The worst clock pin slew at TT is 50.5 ps against 60. The routed repair bounds it at 62 ps on its
+  own SS extraction, which is not the sign-off corner, so the margin at TT is not held by any stage.
+- A two-state simulation that starts with `rst_n` low and no falling edge leaves the reset
+  synchronizers at their power-up values until their first clock edge. `scripts/power_up.sh
+  --start-low` runs such states and fails on 2.2 in 2,602 of 6,000 at 24 channels and 2,554 at 21
+  (the lane branch never starts in most, and assertions of every domain fire in the rest). The
+  hardware's clear acts on the level of `rst_n`, so these states can't occur, and the specification
+  (Resets) asks a simulation to drive `rst_n` low at time zero. No flow or CI target runs it.
 - The two mutant survivors of the 2.0 draw remain: bit 29 of `REALIGNS` stuck at 0 in the counter
   read multiplexer, and the FIFO write strobe in shift mode.
-- The `rtl` check proves 5,708 of 6,311 register next states against the 2.1 RTL and compares the
-  other 603 (the lane CRCs among them) in 64 random runs of 20,000 cycles.
-- The encoder regions run at 55% instead of 50% in the fixed outline, as in 2.0.
+- The `rtl` check proves 5,723 of 6,311 register next states against the 2.2 RTL and compares the
+  other 588 (the lane CRCs among them) in 64 random runs of 20,000 cycles.
+- The encoder regions run at 55% instead of 50% in the fixed outline, as in 2.0 and 2.1.
 - The locked limits set `cells = 96000`, twice the requirements' 48,000 placed instances. The size
-  check counts 37,020 cells in run 26, and the item stands in `signoff/pending` as the project's
+  check counts 36,837 cells in run 29, and the item stands in `signoff/pending` as the project's
   own row.
 - Figures that touch the SRAMs (their power, the IR drop, and timing at their pins) rest on the
   macro's typical-only model and are estimates.
+
+Open in release 2.1, or met with little margin, at run 26: hold at FF +6.0 ps, setup at SS +21.8
+ps, the worst crossing skew 69.4 ps at SS and clk_fec's skew 72.1 ps at FF, clock slew 56.1 ps at
+TT, and the two defects that 2.2 repairs. Its figures are in `runs/26-release-2.1.rst`.
 
 In 2.0, run 18's misses were closed: the clock crossings by the branch offsets and routed skew
 swaps of run 19 (69.1 ps at worst against 94.6 ps), the APB outputs' shift hold by balancing pclk
@@ -398,13 +449,13 @@ Open in release 1.2, or met with little margin:
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro's simulation model |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model in Python, and the generator of `tests/cases/` |
-| `tests/` | the model's cases, the encoder unit test, the clock edge bench and the four-state reset check |
+| `tests/` | the model's cases, the encoder unit test, the clock edge bench, the four-state reset check and the power-up bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: common stage scripts in `flow/scripts/`, block files in `flow/royston_ser/` |
 | `scripts/` | the project's own checks and reports, and their fault tests |
 | `eco/` | releases 1.1 and 1.2: the RTL and test patches, the netlist changes, spares, ECO routing, fingerprints and their checks |
 | `power/` | release 2.0's RTL patch, the four clock gates; its flow settings are `flow/royston_ser/setup_2.0.tcl` |
-| `fixes/` | release 2.1's RTL, bench, model and four-state check patch; its flow settings are `flow/royston_ser/setup_2.1.tcl` |
+| `fixes/` | release 2.1's RTL, bench, model and four-state check patch, and release 2.2's RTL and bench patch; their flow settings are `flow/royston_ser/setup_2.1.tcl` and `setup_2.2.tcl` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | table of runs, their records, and `runs/signoff.csv` |
 
@@ -415,15 +466,17 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the AS
 OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks for them and installs make, Python and git
 from Debian if they are missing.
 
-The test command is `make ci`, which `.ci/run` runs. Its bench, model and flow through placement
-run on the 2.1 sources, and it also runs the bench at 21 channels. To build release 2.1 and sign
-it off from a clean checkout, run `make signoff THREADS=12` (about 74 minutes on 15 cores in run 26, 38 of them to GDS),
-and then `signoff run signoff/royston_ser_21.toml --release` where the locked limits are at hand.
-The hand-off views of 2.1 come from `make views VIEWS_FROM=build/r21/flow
-FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl"`. The scripts and
-patches of the earlier releases stay in the tree, outside the 2.1 build and CI: `make
-signoff-2.0` (release 2.0, run 21) and `make signoff-1.2 THREADS=12` (releases 1.0, 1.1 and 1.2,
-run 22) run at commit 0457a1c, the last commit of release 2.0. The tools also need GNU patch,
+The test command is `make ci`, which `.ci/run` runs. Its bench, model, power-up check and flow
+through placement run on the 2.2 sources, and it also runs the bench at 21 channels. To build
+release 2.2 and sign it off from a clean checkout, run `make signoff THREADS=12` (about 75 minutes
+on 15 cores in run 29, 37 of them to GDS), and then `signoff run signoff/royston_ser_22.toml
+--release` where the locked limits are at hand. The hand-off views of 2.2 come from `make views
+VIEWS_FROM=build/r22/flow FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl
+flow/royston_ser/setup_2.1.tcl flow/royston_ser/setup_2.2.tcl"`. The scripts and patches of the
+earlier releases stay in the tree, outside the 2.2 build and CI. `make signoff-2.1` builds release
+2.1 at this commit with its own settings (run 27 rebuilt it at 948b78c), and `make signoff-2.0`
+(release 2.0, run 21) and `make signoff-1.2 THREADS=12` (releases 1.0, 1.1 and 1.2, run 22) run
+at commit 0457a1c, the last commit of release 2.0. The tools also need GNU patch,
 which `.ci/run` installs.
 
 | Target | What it does |
@@ -436,18 +489,20 @@ which `.ci/run` installs.
 | `make early` | `signoff run --early` on the placed database |
 | `make selftest` | plants a fault for each own check and requires it to fail |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back-end stages, each saving its database; `eco` is the routed repair (threshold swaps only) |
-| `make signoff` | release 2.1: the 2.1 sources through every stage to GDS in `build/r21`, the whole sign-off command on `signoff/royston_ser_21.toml`, the project's own checks, the footprint against 1.2's pins, the power report, the spare report and the bench at 21 channels (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff` | release 2.2: the 2.2 sources through every stage to GDS in `build/r22`, the whole sign-off command on `signoff/royston_ser_22.toml`, the project's own checks, the footprint against 1.2's pins, the power report, the spare report, the bench at 21 channels and the power-up check (`RECORD=1` also writes `runs/signoff.csv`) |
+| `make signoff-2.1` | release 2.1 in `build/r21` on `signoff/royston_ser_21.toml`, with the same checks but the power-up check |
 | `make signoff-2.0` | release 2.0 in `build/r20` on `signoff/royston_ser_20.toml`, with the same checks but the bench at 21 channels |
 | `make signoff-1.2` | rebuilds 1.0, the 1.1 ECO and the 1.2 ECO, and runs the whole sign-off command on `signoff/royston_ser_eco12.toml` and the project's own checks |
-| `make r21-STAGE` | any flow stage target on the 2.1 build |
+| `make r22-STAGE`, `r21-STAGE` | any flow stage target on the 2.2 or 2.1 build |
 | `make r20-STAGE`, `r20-power` | any flow stage target on the 2.0 build (`R20`, `R20_PATCHES` and `R20_SETTINGS` name another, such as the baseline of run 17), and the 2.0 power breakdown at a stage |
 | `make signoff-1.1`, `signoff-1.0` | the same for the 1.1 database on `signoff/royston_ser_eco.toml`, or the 1.0 database on `signoff/royston_ser.toml` |
-| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit and four-state targets check the 2.1 copy in `build/r21/src` (`make bench-2.0`, `bench-1.2` and `bench-1.0` run the bench on the 2.0 and 1.2 copies and the frozen sources) |
+| `make eco-source`, `eco12-source` | apply `eco/r26.patch`, or it and `eco/f1.patch`, to a copy of the sources in `build/eco/src` or `build/eco12/src`; the bench, model, unit, power-up and four-state targets check the 2.2 copy in `build/r22/src` (`make bench-2.1`, `bench-2.0`, `bench-1.2` and `bench-1.0` run the bench on the 2.1, 2.0 and 1.2 copies and the frozen sources) |
 | `make eco-base-check`, `eco-edit`, `eco-route`, `eco-held-wires`, `eco-final` | the 1.1 ECO stages: the 1.0 database against run 12, the netlist change and spares, the routing with held wires and its check, and the routed repair, fillers and GDS |
 | `make eco12-base-check`, `eco12-edit`, `eco12-route`, `eco12-held-wires`, `eco12-final`, `eco12-fingerprints` | the 1.2 ECO stages: the 1.1 layout against run 13's fingerprints, the change by metal, the routing with held wires and its check, the routed repair as a report, fillers and GDS, and the fingerprints of 1.2 with the masks that differ from 1.1 |
 | `make views` | the hand-off views from the final database, each checked (`doc/integration.rst`) |
 | `make interface-timing` | budget, slack and port delays per interface at SS and FF |
-| `make picture`, `picture-2.1`, `picture-2.0` | redraw `doc/figures/royston_ser_placed.png` from the placed database, and `doc/figures/royston_ser_2.1_routed.png` or `royston_ser_2.0_routed.png` from the routed 2.1 or 2.0 database |
+| `make power-up` | the power-up check (`scripts/power_up.sh`) on the 2.2 sources |
+| `make picture`, `picture-2.2`, `picture-2.1`, `picture-2.0` | redraw `doc/figures/royston_ser_placed.png` from the placed database, and `doc/figures/royston_ser_2.2_routed.png`, `royston_ser_2.1_routed.png` or `royston_ser_2.0_routed.png` from the routed 2.2, 2.1 or 2.0 database |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 The project's own checks, which `make signoff` runs after the sign-off command:
@@ -469,8 +524,10 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | `eco/fingerprint.py` | the placed components and every GDS layer of a layout against committed fingerprints: the rebuilt 1.1 layout against run 13's (before the 1.2 ECO), and the masks that 1.2 changed |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset, and `STATUS` defined right after `presetn` with `rst_n` low |
 | `scripts/bench_channels.sh` | every bench run at another channel count, on a copy of the RTL with that default |
+| `scripts/power_up.sh` | power-up from random two-state initial states and directed FIFO states with the RTL assertions on, at 24 and 21 channels (`--start-low`: states with `rst_n` low from time zero, a listed miss) |
 | `scripts/check_floorplan.py` | outline, utilization, macros, keep-outs, pin sides, layers and chains (in CI) |
 
 Build output goes to `build/`. Only SIGNOFF PASS from a whole `signoff run
-signoff/royston_ser_21.toml` counts as release 2.1 signed off, from `signoff/royston_ser_20.toml`
+signoff/royston_ser_22.toml` counts as release 2.2 signed off, from `signoff/royston_ser_21.toml`
+as release 2.1, from `signoff/royston_ser_20.toml`
 as release 2.0, and from `signoff/royston_ser_eco12.toml` as release 1.2.
