@@ -6,13 +6,14 @@ signal pins on the block's edges (M5 on the north and south edges, M4 on the eas
 its VDD and VSS pins as the M7 straps, and nothing it may route over below M8. The ports and their
 timing are in the interface document.
 
-The figures below are of release 2.1 (run 26), release 2.0 with three RTL defects repaired and
-built again in the same footprint: the same outline, pins, port budgets and macro places as 1.2
-and 2.0, with a new layout and clock tree. Release 2.1 is signed off and is the block to hand off.
-2.0's figures (run 21) are in these notes at commit 0457a1c. A top that balances its clocks to the
-block must take the budget references of 2.1 from the tables below, since they moved with the new
-tree. The port and supply tables
-give 1.2 beside 2.1. 1.2's port tables are from run 14
+The figures below are of release 2.2 (run 29), release 2.1 with two RTL defects repaired and
+built again from synthesis in the same footprint: the same outline, pins, port budgets and macro
+places as 1.2, 2.0 and 2.1, with a new layout and a clock tree built with one new setting
+(``flow/royston_ser/setup_2.2.tcl``). Release 2.2 is signed off and is the block to hand off.
+2.1's figures (run 26) are in these notes at commit 245b00e, and 2.0's (run 21) at commit 0457a1c.
+A top that balances its clocks to the block must take the budget references of 2.2 from the tables
+below, since they moved with the new tree. The port tables give 1.2 beside 2.2, and the supply
+table 1.0 beside 2.2. 1.2's port tables are from run 14
 (the F1 fix as a metal-only ECO on the 1.1 layout), which run 15, the release run of 1.2, repeated.
 Other figures, where no run is named, are from run 12 (release 1.0) and hold for every release.
 
@@ -22,9 +23,9 @@ Hand-off views
 ``make views`` writes the views into ``build/views/`` from the final routed database and nothing
 else. The folder is emptied first, so every view is written again. ``VIEWS_FROM`` names another
 folder that holds a ``9_final.odb`` (the flow's build folder by default), and ``VIEWS`` another
-output folder. The 2.1 views come from ``make views VIEWS_FROM=build/r21/flow
-FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl"``, and every check
-below passed on run 26's database.
+output folder. The 2.2 views come from ``make views VIEWS_FROM=build/r22/flow
+FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl flow/royston_ser/setup_2.1.tcl
+flow/royston_ser/setup_2.2.tcl"``, and every check below passed on run 29's database.
 
 .. list-table::
    :header-rows: 1
@@ -67,13 +68,14 @@ supply connections. The kit's extraction rules hold a single model, so the two S
 same resistance and capacitance, and the corners differ in their cell libraries only. The 245
 drivers without parasitics in 1.x drive nothing (28 unused read data bits of each SRAM and the 21
 unread APB inputs). 2.0 has 665 (run 21), the same 245 and the open outputs of its 420 free spare
-gates, and 2.1 has the same spare field.
+gates, and 2.1 and 2.2 have the same spare field (665 in run 29).
 
 The committed SDC takes each port budget from the register nearest its clock's mean arrival, which
 a helper of the sign-off installation finds on the layout. The written SDC names that register as
 ``-reference_pin`` in every port delay, so it reads in any timer without the helper. The registers
-are chosen at SS. At FF the sign-off command picks its own, and the port slacks then differ by
-about 1 ps. In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at
+are chosen at SS. At FF the sign-off command picks its own, and in 2.2 the port slacks then differ
+by up to 4.3 ps (``lane_data`` setup reads +381.3 ps with the written SDC and +385.6 ps at
+sign-off). In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at
 1, so a timer of that kind needs the gates' ``SE`` pins set to 0 by case analysis, as the check
 does.
 
@@ -98,10 +100,10 @@ clock's mean arrival. The top must place its launching and capturing clocks at t
 which is the "budget reference" of the clock tables below, measured from the clock pin.
 
 The PHY captures ``lane_data`` on the ``clk_lane`` edge after the one that launched it, and needs it
-330 ps before that edge at the reference. In 2.1 the data changes at the pin between 368 and 515 ps
-after the ``clk_lane`` edge at the block's pin at SS, and between 201 and 271 ps at FF (1.2: 391 to
+330 ps before that edge at the reference. In 2.2 the data changes at the pin between 361 and 493 ps
+after the ``clk_lane`` edge at the block's pin at SS, and between 196 and 259 ps at FF (1.2: 391 to
 511 and 204 to 260 ps). Beyond the 330 ps that the budget leaves the PHY, its capture clock may
-therefore arrive up to 250 ps (the SS setup slack) before the reference, and up to 51 ps (the FF
+therefore arrive up to 277 ps (the SS setup slack) before the reference, and up to 47 ps (the FF
 hold slack) less its own hold time after it.
 
 The digitizer launches its rows on its own clk_smp, which rises on the ``clk_lane`` edges that the
@@ -119,10 +121,10 @@ edge after the launch and checks hold on the launch edge itself. With the digiti
 ``make views`` checks the models this way in a plain ``sta``. A wrapper carries each budget with the
 block's reference arrival added, the specification's uncertainties, a 5% derate and the
 multicycle above. The slacks at the top of the model agree with the block's own within 30 ps,
-which the check requires. The differences (up to 22 ps at SS) come from the derate, which a timer
+which the check requires. The differences (up to 25 ps at SS) come from the derate, which a timer
 applies to the model's delay arcs but not to its setup and hold arcs.
 
-.. list-table:: Worst port slack, block against model (ps), run 26 (release 2.1)
+.. list-table:: Worst port slack, block against model (ps), run 29 (release 2.2)
    :header-rows: 1
 
    * - Ports
@@ -133,45 +135,45 @@ applies to the model's delay arcs but not to its setup and hold arcs.
      - Model, FF
    * - ``grp_*``
      - setup
-     - +1312.9
-     - +1324.4
-     - +1457.0
-     - +1463.6
+     - +1310.2
+     - +1316.9
+     - +1461.9
+     - +1466.6
    * - ``grp_*``
      - hold
-     - +68.0
-     - +61.7
-     - +19.9
-     - +20.6
+     - +55.0
+     - +50.5
+     - +18.5
+     - +17.4
    * - ``lane_data``
      - setup
-     - +250.9
-     - +268.9
-     - +374.1
-     - +382.8
+     - +277.3
+     - +297.5
+     - +381.3
+     - +390.0
    * - ``lane_data``
      - hold
-     - +118.1
-     - +125.2
-     - +51.5
-     - +55.1
+     - +105.9
+     - +112.2
+     - +50.8
+     - +54.6
    * - ``align_strobe``
      - setup
-     - +242.7
-     - +265.0
-     - +332.8
-     - +344.4
+     - +226.5
+     - +251.6
+     - +330.1
+     - +342.9
    * - ``align_strobe``
      - hold
-     - +50.4
-     - +66.9
-     - +15.7
-     - +24.7
+     - +61.0
+     - +79.1
+     - +16.6
+     - +26.2
 
 The block's figures here are timed with the written SDC, which keeps the reference registers
 chosen at SS, on the views' own extraction. The interface tables below choose the references at
-each corner on the sign-off command's SPEF, so at FF 2.1's hold at the group inputs reads +19.9 ps
-here and +23.3 ps there.
+each corner on the sign-off command's SPEF, so at FF 2.2's hold at the group inputs reads +18.5 ps
+here and +20.8 ps there.
 
 .. list-table:: Worst port slack, block against model (ps), run 15 (release 1.2)
    :header-rows: 1
@@ -233,8 +235,8 @@ sign-off command's SPEF) reports each interface of the final database with its e
 corner a session, in functional mode with the sign-off derates and uncertainties. It writes rst
 tables into ``build/interface/`` and fails on a missing table or a figure that it can't read. The
 path delay runs from the launching register's clock pin to the output port, or from the input port
-to the capturing register's data pin. The tables below give 1.2 (run 14's database) beside 2.1
-(run 26's), each on the sign-off command's extraction of it. The ports and budgets are the same in
+to the capturing register's data pin. The tables below give 1.2 (run 14's database) beside 2.2
+(run 29's), each on the sign-off command's extraction of it. The ports and budgets are the same in
 both.
 
 .. list-table:: Ports at SS, functional mode (ps)
@@ -245,61 +247,61 @@ both.
      - Clock
      - Budget
      - Setup slack, 1.2
-     - Setup slack, 2.1
+     - Setup slack, 2.2
      - Hold slack, 1.2
-     - Hold slack, 2.1
+     - Hold slack, 2.2
      - Path delay, 1.2
-     - Path delay, 2.1
+     - Path delay, 2.2
    * - PHY
      - 80 of 80
      - clk_lane
      - 330 ps output delay
      - +288.8
-     - +250.9
+     - +277.3
      - +113.1
-     - +118.1
+     - +105.9
      - 125.5 to 191.8
-     - 128.1 to 221.5
+     - 125.7 to 190.5
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
      - +1267.7
-     - +1312.9
+     - +1310.2
      - +81.0
-     - +68.0
+     - +55.0
      - 99.8 to 286.3
-     - 96.3 to 218.7
+     - 89.6 to 226.9
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
      - +4819.1
-     - +4608.1
+     - +4658.7
      - +36.4
-     - +84.5
+     - +69.4
      - 77.4 to 318.4
-     - 121.9 to 511.9
+     - 106.3 to 473.5
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
      - +4945.6
-     - +4997.3
+     - +4988.8
      - +177.3
-     - +124.2
+     - +126.5
      - 185.6 to 254.4
-     - 131.3 to 201.2
+     - 132.1 to 210.5
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
      - +202.8
-     - +242.7
+     - +226.5
      - +72.7
-     - +50.4
+     - +61.0
      - 138.2 to 156.6
-     - 111.9 to 126.7
+     - 137.6 to 155.8
 
 .. list-table:: Ports at FF, functional mode (ps)
    :header-rows: 1
@@ -309,61 +311,61 @@ both.
      - Clock
      - Budget
      - Setup slack, 1.2
-     - Setup slack, 2.1
+     - Setup slack, 2.2
      - Hold slack, 1.2
-     - Hold slack, 2.1
+     - Hold slack, 2.2
      - Path delay, 1.2
-     - Path delay, 2.1
+     - Path delay, 2.2
    * - PHY
      - 80 of 80
      - clk_lane
      - 330 ps output delay
      - +392.9
-     - +374.6
+     - +385.6
      - +48.3
-     - +51.3
+     - +47.3
      - 59.8 to 87.1
-     - 61.1 to 99.7
+     - 60.0 to 86.9
    * - digitizer
      - 304 of 304
      - clk_smp
      - 1.65 ns input delay
      - +1443.2
-     - +1453.1
+     - +1458.9
      - +32.0
-     - +23.3
+     - +20.8
      - 49.2 to 127.3
-     - 47.6 to 99.4
+     - 41.6 to 101.1
    * - APB inputs
      - 26 of 47
      - pclk
      - 4.5 ns input delay
      - +5004.9
-     - +4911.0
+     - +4942.4
      - +12.7
-     - +34.5
+     - +26.6
      - 37.5 to 163.4
-     - 61.4 to 247.6
+     - 51.0 to 223.8
    * - APB outputs
      - 34 of 34
      - pclk
      - 4.5 ns output delay
      - +5080.6
-     - +5105.0
+     - +5101.9
      - +80.1
-     - +55.7
+     - +55.9
      - 88.5 to 119.4
-     - 63.0 to 93.6
+     - 63.5 to 97.5
    * - align strobe
      - 1 of 1
      - clk_lane
      - 375 ps input delay
      - +321.5
-     - +332.3
+     - +325.9
      - +24.8
-     - +15.9
+     - +20.2
      - 63.5 to 69.3
-     - 51.5 to 56.2
+     - 63.2 to 68.9
 
 The 21 APB inputs without a path are the unread address and data bits. The outputs change at the
 pin within these times of the clock edge at the block's clock pin:
@@ -384,11 +386,11 @@ pin within these times of the clock edge at the block's clock pin:
      - 204.2
      - 259.9
    * - PHY
-     - 2.1
-     - 367.9
-     - 514.7
-     - 201.1
-     - 270.9
+     - 2.2
+     - 360.7
+     - 493.3
+     - 196.3
+     - 258.8
    * - APB outputs
      - 1.2
      - 349.9
@@ -396,11 +398,11 @@ pin within these times of the clock edge at the block's clock pin:
      - 177.4
      - 223.3
    * - APB outputs
-     - 2.1
-     - 429.0
-     - 542.7
-     - 224.5
-     - 278.7
+     - 2.2
+     - 432.5
+     - 553.2
+     - 226.1
+     - 283.8
 
 .. list-table:: Clock arrival at the registers (ps from the clock pin)
    :header-rows: 1
@@ -420,12 +422,12 @@ pin within these times of the clock edge at the block's clock pin:
      - 167.0 / 174.3 / 190.4
      - 174.5
    * - clk_lane
-     - 2.1
+     - 2.2
      - 254
-     - 272.5 / 287.7 / 302.3
-     - 287.2
-     - 141.4 / 167.1 / 180.2
-     - 167.1
+     - 273.0 / 292.0 / 309.4
+     - 292.3
+     - 142.1 / 166.1 / 180.2
+     - 166.0
    * - clk_smp
      - 1.2
      - 1159
@@ -434,12 +436,12 @@ pin within these times of the clock edge at the block's clock pin:
      - 189.3 / 205.8 / 241.0
      - 205.2
    * - clk_smp
-     - 2.1
+     - 2.2
      - 1169
-     - 301.9 / 328.5 / 362.9
-     - 328.6
-     - 173.3 / 190.2 / 220.0
-     - 190.2
+     - 311.2 / 334.3 / 355.0
+     - 333.9
+     - 179.9 / 196.0 / 222.2
+     - 196.0
    * - pclk
      - 1.2
      - 83
@@ -448,18 +450,18 @@ pin within these times of the clock edge at the block's clock pin:
      - 102.1 / 103.9 / 104.9
      - 103.9
    * - pclk
-     - 2.1
+     - 2.2
      - 83
-     - 338.1 / 340.0 / 341.7
-     - 340.0
-     - 182.2 / 183.8 / 185.3
-     - 183.7
+     - 338.6 / 342.1 / 345.9
+     - 342.0
+     - 182.3 / 185.5 / 188.9
+     - 185.7
 
-The pclk branch of 2.0 and 2.1 arrives about 148 ps later than 1.2's at SS. Its scan clock mux is
-followed by eight delay cells, which balance it in shift mode to the mean clock arrival over every
-register, since the shift budgets of the APB ports count from that mean (run 19). Against the 10 ns
-pclk period and the 4.5 ns APB budgets this costs little, but a top that balances pclk to 2.1
-takes 340.0 ps at SS as its reference.
+The pclk branch has arrived later than 1.2's since 2.0, in 2.2 by about 150 ps at SS (mean 342.1
+against 192.1 ps). Its scan clock mux is followed by eight delay cells, which balance it in shift
+mode to the mean clock arrival over every register, since the shift budgets of the APB ports count
+from that mean (run 19). Against the 10 ns pclk period and the 4.5 ns APB budgets this costs little,
+but a top that balances pclk to 2.2 takes 342.0 ps at SS as its reference.
 
 Reset and align strobe
 ----------------------
@@ -502,11 +504,11 @@ not used then, and the shift simulation holds them low. ``scan_mode`` switches t
 keeps the SRAM enables low. ``scan_clk`` runs at up to 100 MHz, with 3 ns input and output delay on
 the scan ports. There is no capture mode. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` on the
 east edge (M4) and stays within one clock branch. Every scan flop has only an inverting output, so a
-chain of odd length returns its data inverted. In run 12 the 16 chains held 6,288 flops, and the
-longest took 456 ``scan_clk`` cycles. Shift mode leaves scan data in every flop, so functional use
+chain of odd length returns its data inverted. In 2.2 the 16 chains hold 6,298 flops, and the
+longest takes 456 ``scan_clk`` cycles. Shift mode leaves scan data in every flop, so functional use
 starts again only through ``rst_n``.
 
-.. list-table:: Scan chains, run 12
+.. list-table:: Scan chains, run 29 (release 2.2)
    :header-rows: 1
 
    * - Chains
@@ -523,7 +525,7 @@ starts again only through ``rst_n``.
      - yes
    * - 11
      - clk_lane
-     - 250
+     - 252
      - no
    * - 12
      - pclk
@@ -531,19 +533,17 @@ starts again only through ``rst_n``.
      - yes
    * - 13, 14
      - clk_smp
-     - 384
+     - 386
      - no
    * - 15
      - clk_smp
-     - 383
+     - 387
      - yes
 
 The chains are stitched after global placement (``flow/scripts/scan_stitch.tcl``), one clock gate's
-registers at a time and by location within them, and
-``scripts/scan_shift_sim.sh`` shifts a pattern through all 16 on the stitched netlist
-(``SCAN PASS: 16 chains, 4224 bits checked``). Release 2.1 has 16 chains by the same rules and
-passes the same shift simulation on its final database (``SCAN PASS: 16 chains, 4214 bits
-checked``, run 26).
+registers at a time and by location within them. ``scripts/scan_shift_sim.sh`` shifts a pattern
+through all 16 on the final database, and 2.2 passes it (``SCAN PASS: 16 chains, 4214 bits
+checked``, run 29).
 
 Supply, IR drop and power
 -------------------------
@@ -552,12 +552,12 @@ The block has one supply, VDD with VSS, at 0.7 V nominal. Each net has 14 M7 str
 0.544 um wide and running from y = 2.151 to 97.479 um, at a pitch of 10.8 um, with VSS first at
 x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
 
-.. list-table:: Supply and power, run 12 (release 1.0) and run 26 (release 2.1)
+.. list-table:: Supply and power, run 12 (release 1.0) and run 29 (release 2.2)
    :header-rows: 1
 
    * - Item
      - 1.0
-     - 2.1
+     - 2.2
      - Source
    * - Static IR drop, VDD and VSS
      - 1.17% (8.2 mV), worst at a FIFO macro (estimate)
@@ -565,7 +565,7 @@ x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
      - sign-off command, fed at every M7 strap, 1.5 mW per SRAM
    * - Power at full load, total
      - 39.3 mW at TT (estimate)
-     - 38.4 mW at TT (estimate)
+     - 38.5 mW at TT (estimate)
      - sign-off command on the bench's workload
    * - of which the SRAMs
      - 25.9 mW (estimate, typical-only model)
@@ -573,15 +573,15 @@ x = 3.888 um and VDD 5.4 um east of each VSS strap. The top joins them from M8.
      - as above
    * - of which standard cells
      - 13.4 mW (clock 2.2, registers 3.6, logic 7.6)
-     - 12.5 mW (clock 2.0, registers 3.4, logic 7.1)
+     - 12.6 mW (clock 2.0, registers 3.4, logic 7.2)
      - as above
    * - Standard cells, full load and idle
      - SS 20.63 and 2.98 mW (14.45%), TT 25.58 and 3.28 mW (12.81%), FF 33.71 and 4.25 mW
        (12.61%), ``scripts/idle_power.sh``
-     - SS 19.01 and 2.52 mW (13.27%), TT 24.03 and 3.00 mW (12.48%), FF 31.88 and 3.92 mW
-       (12.28%), ``scripts/power/idle_power.sh``
+     - SS 19.28 and 2.53 mW (13.13%), TT 24.35 and 3.00 mW (12.30%), FF 32.28 and 3.91 mW
+       (12.10%), ``scripts/power/idle_power.sh``
      - the idle script on the bench's RTL activity
 
 The two standard-cell figures at full load come from different activity and are not to be added.
-At idle the clk_smp gate is closed, so the SRAMs are not clocked, but their idle power has not been
-measured. Of the specification's 2% IR limit the block takes 1.17%, which leaves the top 0.83%.
+At idle the clk_smp gate is closed, so the SRAMs are not clocked. The idle script gives them 1.031 mW
+at SS from the macro's typical-only model, an estimate that it leaves out of the idle share. Of the specification's 2% IR limit the block takes 1.17%, which leaves the top 0.83%.
