@@ -382,11 +382,12 @@ divided domain must therefore get its clock during every other reset, so a soft 
 opens its domain's gate. The reset synchronizers are the only asynchronous-reset flops, and they are
 kept off the scan chains.
 
-The RTL's assertions are off while their domain is in reset and in shift mode. A two-state
-simulation must start ``rst_n`` high and drive it low at time zero. The reset synchronizers' clear
-acts on its level in the hardware, but a simulator applies it only on an edge, so with ``rst_n``
-low from the start they keep their power-up values until their first clock edge, and the lane
-branch may never start.
+No RTL assertion can fire while its domain is in reset or in shift mode. The clock, aligner and
+word FIFO assertions are off then, and the macro wrapper's assertion watches enables that are held
+low. A two-state simulation must start ``rst_n`` high and drive it low at time zero. The reset
+synchronizers' clear acts on its level in the hardware, but a simulator applies it only on an
+edge, so with ``rst_n`` low from the start they keep their power-up values until their first clock
+edge, and the lane branch may never start.
 
 .. list-table::
    :header-rows: 1
