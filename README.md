@@ -36,8 +36,9 @@ Release 2.1 (run 26, commit 0dd0525, SIGNOFF PASS from `signoff run --release` a
 release 1.1 is commit 5c30f36 (run 13, both passes) and release 1.0 is commit ae633a8 (run 12, both
 passes). The frozen sources are unchanged since 1.0. The RTL and test changes of 1.1 and 1.2 are
 patches that make applies to copies, 2.0's clock gates are a third, 2.1's repairs a fourth and
-2.2's a fifth. `make signoff-2.1` rebuilds 2.1 with its own settings, which the 2.2 changes leave
-as they were. `make signoff-2.0` and `make signoff-1.2 THREADS=12` (with `signoff-1.1` and
+2.2's a fifth. `make signoff-2.1` builds 2.1 with its own settings. The 2.2 setting is off for
+it, so its build should equal run 27's, but it was not rebuilt at this commit (run 27 rebuilt it at
+948b78c). `make signoff-2.0` and `make signoff-1.2 THREADS=12` (with `signoff-1.1` and
 `signoff-1.0`) run at commit 0457a1c, where run 22 rebuilt 1.0, 1.1 and 1.2 equal to their released
 layouts and signed off 1.2 with run 15's figures (`runs/22-1.x-rebuild-at-2.0.rst`). To rebuild a
 release at its own commit, check it out and run `make signoff THREADS=12`.
@@ -474,7 +475,7 @@ on 15 cores in run 29, 37 of them to GDS), and then `signoff run signoff/royston
 VIEWS_FROM=build/r22/flow FLOW_SETTINGS="flow/royston_ser/setup_2.0.tcl
 flow/royston_ser/setup_2.1.tcl flow/royston_ser/setup_2.2.tcl"`. The scripts and patches of the
 earlier releases stay in the tree, outside the 2.2 build and CI. `make signoff-2.1` builds release
-2.1 at this commit with its own settings (run 27 rebuilt it at 948b78c), and `make signoff-2.0`
+2.1 with its own settings (run 27 rebuilt it at 948b78c), and `make signoff-2.0`
 (release 2.0, run 21) and `make signoff-1.2 THREADS=12` (releases 1.0, 1.1 and 1.2, run 22) run
 at commit 0457a1c, the last commit of release 2.0. The tools also need GNU patch,
 which `.ci/run` installs.
