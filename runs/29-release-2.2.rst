@@ -147,3 +147,7 @@ Not run in this run: ``scripts/power_up.sh --start-low``, the states with ``rst_
 zero, which the hardware can't enter and in which 2.2 fails (2,602 and 2,554 of 6,000 states at 24
 and 21 channels, run before this build on the same sources). The hold buffer count is the sum of the four repair stages' RSZ-0032
 lines.
+
+CI rehearsal: ``.ci/run`` with an empty HOME in a clean clone of commit 1f96d07 returned 0 in
+about 13 minutes, with the power-up check passing on 2.2 and its self-test case failing as planted
+(``PASS power_up_enables: stopped with 'assert_one_port_per_address, directed'``).
